@@ -1,0 +1,91 @@
+=============================================
+Axminster-DEMOD burst demodulator: plan review
+=============================================
+
+1 Result
+========
+
+The architecture plan was reviewed against the statement of work before design
+work began, by working concrete cases through it. Each fault that could be
+shown with a failing case is listed below with its severity, the fix that the
+specification now carries (or the reason for none) and the test or run that
+covers it. Rows R1 to R11 come from the first review of the plan, rows C1 to
+C6 from a second review, and rows D1 to D3 were found while the specification
+was written.
+
+2 Faults
+========
+
+The faults are listed in the order they were found.
+
+==== ================================ ======== =============================== ==========================
+ID   Failing case                     Severity Fix or reason                   Covered by
+==== ================================ ======== =============================== ==========================
+R1   Macro rows faced their pin edges high     North row R0, south row MX, pin CI floorplan check
+     to the die edge, behind Metal1            edges towards the logic band    (orientation, pin side);
+     to Metal4 blockages: 2,896 SRAM                                           layout picture
+     pins with no room to escape
+R2   Two whole-burst banks drop one   high     Replaced by one 2,048-symbol    bench runs short and
+     128-symbol burst in three at              ring (see C1)                   modulations
+     the sustained rate
+R3   No MODCOD while accumulating:    high     MODCOD and ANSWER read at the   bench run modulations
+     32APSK rings cannot be split and          start flag, carried with the
+     the M2M4 SNR has no kurtosis              burst (spec 4, 7.2)
+R4   Registered dec_ready loses or    high     dec_ready drives the output     bench run backpressure
+     repeats a word when ready                 registers' load enable and the
+     toggles                                   read advance directly
+R5   One-sided FIFO reset replays     high     Flush on either reset, abort    bench runs resets
+     words 0 to 199 or releases                word from the dec_clk side
+     unwritten words                           (spec 11)
+R6   Datapath context fields never    high     Sweep to defaults after every   gate simulation from
+     initialised: pending = 1 from             core reset; pending set only    random and all-ones
+     random SRAM contents                      on acceptance, refusals counted starts; bench run requests
+R7   A core reset alone moved the     high     Plan select and branch enables  bench runs resets;
+     plan from B to A under traffic            reset at power-up only          plan switch test
+R8   Workload figure 2000.02 from     medium   Ten bursts, bursts 3 to last    bench run workload
+     dec_clk phase slip; truncation            counted, rounded
+     hides a bubble
+R9   Seven taps written in six        medium   Context window with staging     bench run host
+     accesses read half-written by a           words and a one-cycle commit
+     burst
+R10  Lost end flag holds a bank or    medium   Framing rules of spec 6.2, each bench run framing
+     overruns it                               case counted
+R11  Locked cell ceiling of 64,000 is medium   Not changed: every count is an  synthesis count in the
+     three times the plan                      estimate; N_TAPS holds the      runs table and README
+                                               count near 32,000
+C1   A 1,024-symbol burst followed by high     One 2,048-symbol ring over the  bench run modulations
+     64-symbol bursts at the                   four SRAMs, interleaved by the  (long then short bursts)
+     sustained rate finds no free              low address bits; a burst is
+     slot from cycle 2,432; six                accepted with 1,024 free
+     bursts are lost                           entries
+C2   Back-to-back 64-symbol bursts    high     Finalization pipelined to take  bench run modulations
+     overwrite the copied                      a burst every 64 cycles, at     (back-to-back bursts);
+     accumulators while the previous           most 120 cycles of latency      estimator unit bench
+     burst is finalized
+C3   Three parameter sets cannot      high     16 parameter sets, reserved at  bench run backpressure
+     serve the bursts held during a            the start flag; a burst without (long stall)
+     decoder stall                             a set is dropped and counted
+C4   An asynchronously asserted reset high     Each side synchronizes the      output buffer unit bench;
+     of one side clears the FIFO               other's reset, assertion        bench runs resets
+     pointers of the running side              included, clears synchronously,
+     inside its setup window                   and waits for both sides
+C5   Decisions on the previous        medium   Loop recursion indexed by       bench run modulations
+     burst's last three symbols                symbol; corrections of the      (same terminal and mixed
+     correct the next burst's first            previous burst discarded and    MODCODs back to back)
+     three                                     the integrator cleared at load
+C6   Nothing clears the pending flag  medium   REQUEST (datapath) and ANSWER   bench run requests
+     after the host answers                    (host) bits; pending while they
+                                               differ; ANSWER snapshot read
+                                               with the MODCOD
+D1   Slot or ring entries freed when  high     The reader prefetches only      bench run framing
+     a burst is aborted while the              entries of completed bursts
+     reader has already prefetched             (commit pointer)
+     them
+D2   A core reset acknowledged at the medium   The core serves a request only  bench run resets
+     register port but not yet seen            after it has been seen low once
+     by reg_clk is performed twice             after its reset; reg_port
+                                               re-issues
+D3   The plan mux's clk_a and clk_b   low      Those flip-flops are left out   scan shift script
+     flip-flops cannot shift on                of the eight chains
+     scan_clk
+==== ================================ ======== =============================== ==========================
