@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------------
+# tools.mk : vendor tool commands used by the Makefile
+# ---------------------------------------------------------------------------
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
+
+# Synthesis reads its settings from the environment (tools/synth.tcl). The
+# constraints source the sign-off helper, which lies beside the signoff
+# command, so synthesis may read there too.
+SIGNOFF_SDC_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+SYNTH           := $(GATESYN) tools/synth.tcl
+
+# The router takes OpenROAD Tcl: $(call PNR,LOG,SCRIPT)
+PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1) $(2)
+
+# The simulator, for netlist and scan runs
+SIM := $(POPPY) sim
+
+# Equivalence of a netlist with the RTL reference:
+# $(call EQUIV,WORK,REFERENCE,NETLIST,STAGES,LIBS,CLOCKS)
+EQUIV = EQCHECK="$(EQCHECK)" THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+
+# Tool versions, for run records
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
