@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_units.sh  Lint and unit testbenches in Verilator and the simulator
+# ============================================================================
+#
+# Usage: tb/unit/run_units.sh [testbench ...]   (from the project root)
+# Exits non-zero if a lint, build or run fails or a run does not end in PASS.
+
+set -u
+
+cd "$(dirname "$0")/../.."
+
+: "${PDK_ROOT:?PDK_ROOT is not set}"
+STDCELL=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+OUT=build/unit
+THREADS=4
+SEEDS="1 2 3"
+
+KIT_MODELS=(
+  -v "$STDCELL/sg13g2_stdcell.v"
+  -v "$STDCELL/sg13g2_udp.v"
+  -v "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  -v "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  -v "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  -v "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  -v "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+
+RTL=(
+  rtl/sram_sp_512x32.sv
+  rtl/sram_sp_512x64.sv
+  rtl/sram_tp_512x32.sv
+  rtl/clock_gate.sv
+  rtl/clock_mux_test.sv
+  rtl/sync_2ff.sv
+  rtl/reset_sync.sv
+)
+
+# Runs: name, testbench top, parameter override (or -)
+RUNS=(
+  "sram_sp_512x32       tb_sram_sp               WIDTH=32"
+  "sram_sp_512x64       tb_sram_sp               WIDTH=64"
+  "sram_tp_512x32       tb_sram_tp               -"
+  "clock_gate           tb_clock_gate            -"
+  "clock_mux_test       tb_clock_mux_test        -"
+  "sync_2ff             tb_sync_2ff              -"
+  "reset_sync           tb_reset_sync            -"
+)
+
+mkdir -p "$OUT"
+failures=0
+
+fail() {
+  echo "FAIL $*"
+  failures=$((failures + 1))
+}
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+for file in "${RTL[@]}"; do
+  top=$(basename "$file" .sv)
+  if [ $# -gt 0 ] && [[ " $* " != *" $top "* ]]; then
+    continue
+  fi
+  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL \
+       tb/unit/lint.vlt "${RTL[@]}" "${KIT_MODELS[@]}" --top-module "$top" \
+       > "$OUT/lint_$top.log" 2>&1; then
+    cat "$OUT/lint_$top.log"
+    fail "lint $top"
+  fi
+done
+
+# ----------------------------------------------------------------------------
+# Testbenches
+# ----------------------------------------------------------------------------
+
+check_log() {
+  local log=$1
+  local label=$2
+  if ! grep -q "^PASS" "$log" || grep -q "FAIL\|%Error\|ERROR" "$log"; then
+    tail -20 "$log"
+    fail "$label"
+  else
+    echo "pass $label"
+  fi
+}
+
+for run in "${RUNS[@]}"; do
+  read -r name tb param <<< "$run"
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  vl_param=()
+  if [ "$param" != "-" ]; then
+    vl_param=("-G$param")
+  fi
+  files=("${RTL[@]}" "tb/unit/$tb.sv")
+
+  # Verilator
+  dir=$OUT/$name
+  rm -rf "$dir"
+  if verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+       --timescale 1ns/1ps -DFUNCTIONAL -j "$THREADS" --build-jobs "$THREADS" \
+       "${vl_param[@]}" --top-module "$tb" --Mdir "$dir" -o "$tb" \
+       "${files[@]}" "${KIT_MODELS[@]}" > "$OUT/build_$name.log" 2>&1; then
+    for seed in $SEEDS; do
+      log=$OUT/verilator_${name}_$seed.log
+      "$dir/$tb" +verilator+seed+$seed > "$log" 2>&1
+      rc=$?
+      [ $rc -eq 0 ] || echo "exit $rc" >> "$log"
+      [ $rc -eq 0 ] || fail "verilator $name seed $seed (exit $rc)"
+      check_log "$log" "verilator $name seed $seed"
+    done
+  else
+    tail -20 "$OUT/build_$name.log"
+    fail "verilator build $name"
+  fi
+
+  # Simulator
+  for seed in $SEEDS; do
+    log=$OUT/sim_${name}_$seed.log
+    tools/sim_unit.sh "$tb" "$seed" "$param" -DFUNCTIONAL "${files[@]}" "${KIT_MODELS[@]}" > "$log" 2>&1
+    rc=$?
+    [ $rc -eq 0 ] || fail "simulator $name seed $seed (exit $rc)"
+    check_log "$log" "simulator $name seed $seed"
+  done
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "$failures failure(s)"
+  exit 1
+fi
+echo "all unit tests passed"
