@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# place.tcl : global placement, repair and legal placement
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(MAIN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Checks and results
+# ---------------------------------------------------------------------------
+set faults 0
+if {[catch {check_placement -verbose} message]} {
+    puts "Error: placement: $message"
+    incr faults
+}
+incr faults [check_macros_legal]
+incr faults [check_supplies_connected [list $power_net $ground_net]]
+foreach net [list $power_net $ground_net] {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "Error: grid of $net: $message"
+        incr faults
+    }
+}
+incr faults [check_constrained]
+stop_on_faults place $faults
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db      $stage_dir/place.odb
+write_def     $stage_dir/place.def
+write_verilog $stage_dir/$top.v
