@@ -1,0 +1,201 @@
+# ---------------------------------------------------------------------------
+# Makefile : axm_demod build, flow and checks
+# ---------------------------------------------------------------------------
+SHELL        := bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP          := axm_demod
+THREADS      ?= 8
+BUILD        := build/$(TOP)
+STAMPS       := $(BUILD)/stamps
+LOGS         := $(BUILD)/logs
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set)
+endif
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS       := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Views as sign-off reads them: the flow platform's copy where it has one,
+# else the kit's own.
+export PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+
+export TECH_LEF        := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+export SC_LEF          := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+export SLOW_LIB        := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+export MACRO_LEFS      := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
+export MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+export THREADS
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
+MAIN_SDC     := constraints/plan_a.sdc
+CLOCKS       := clk_a clk_b dec_clk reg_clk scan_clk
+
+# Content stamps: a stage reruns when the text of its inputs changes, not
+# their dates, because build/ outlives checkouts.
+# $(call content_stamp,FILES,WORDS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+SYNTH_DIR    := $(BUILD)/synth
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* \
+                  sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf* sg13g2_fill_* sg13g2_decap_*
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(TECH_LEF),$(RTL_FILES) $(SYNTH_DONT_USE))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(MAIN_SDC) SYNTH_RTL="$(RTL_FILES)" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log > /dev/null
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+
+synth: $(NETLIST)
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+BLOCK_DIR    := flow/$(TOP)
+FLOW_COMMON  := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/macros.tcl $(BLOCK_DIR)/setup.tcl
+FLOW_ENV      = BLOCK=$(TOP) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST) MAIN_SDC=$(MAIN_SDC)
+
+# A stage fails on any constraint that matches nothing.
+define check_log
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(1); then \
+	    echo "Error: constraints in $(1) match nothing"; exit 1; fi
+endef
+
+FLOORPLAN    := $(BUILD)/floorplan/floorplan.odb
+PLACE        := $(BUILD)/place/place.odb
+PLACE_DEF    := $(BUILD)/place/place.def
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+
+$(STAMPS)/floorplan.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(CONSTRAINTS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),)
+
+$(FLOORPLAN): $(NETLIST) $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS)
+	$(call FLOW_ENV,floorplan) $(call PNR,$(LOGS)/floorplan.log,flow/lib/floorplan.tcl) > /dev/null
+	$(call check_log,$(LOGS)/floorplan.log)
+
+$(STAMPS)/place.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/place.tcl $(CONSTRAINTS),)
+
+$(PLACE): $(FLOORPLAN) $(STAMPS)/place.sha
+	$(call FLOW_ENV,place) STAGE_INPUT=$(FLOORPLAN) $(call PNR,$(LOGS)/place.log,flow/lib/place.tcl) > /dev/null
+	$(call check_log,$(LOGS)/place.log)
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE)
+
+floorplan: $(FLOORPLAN)
+place: $(PLACE)
+
+.PHONY: synth floorplan place
+
+# ---------------------------------------------------------------------------
+# Timing after placement
+# ---------------------------------------------------------------------------
+TIMING_MODES := plan_a plan_b
+TIMING_DIR   := $(BUILD)/timing
+
+$(TIMING_DIR)/place_%.summary: $(PLACE)
+	@mkdir -p $(LOGS)
+	$(call FLOW_ENV,timing) STAGE_INPUT=$(PLACE) STAGE_NAME=place MODE=$* \
+	$(call PNR,$(LOGS)/timing_place_$*.log,flow/lib/timing.tcl) > /dev/null
+	$(call check_log,$(LOGS)/timing_place_$*.log)
+
+timing-place: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/place_$(mode).summary)
+	@cat $^
+
+.PHONY: timing-place
+
+# ---------------------------------------------------------------------------
+# Checks on the placed design
+# ---------------------------------------------------------------------------
+CHECK_ENV = CHECK_DEF=$(1) CHECK_STAGE=$(2) BLOCK_DIR=$(BLOCK_DIR)
+
+check-floorplan: $(PLACE_DEF)
+	$(call CHECK_ENV,$(PLACE_DEF),place) $(call PNR,$(LOGS)/check_floorplan.log,scripts/check_floorplan.tcl) \
+	    | grep -E '^(PASS|FAIL|NOTE) |passed, .* failed'
+
+# The check must fail on a bad floorplan: misturned and unfixed macros, a
+# missing keep-out, pins on the wrong edge or layer, split plan clocks.
+check-floorplan-fails:
+	@mkdir -p $(LOGS)
+	@if $(call CHECK_ENV,tests/cases/floorplan_bad.def,place) \
+	    $(call PNR,$(LOGS)/check_floorplan_bad.log,scripts/check_floorplan.tcl) > /dev/null; then \
+	    echo "Error: the floorplan check passed a bad floorplan"; exit 1; fi
+	@for item in 'north row is R0' 'has a keep-out' 'is fixed' 'every pin on its edge' \
+	             'clk_a and clk_b adjacent' 'signal pins on Metal5'; do \
+	    grep -q "^FAIL .*$$item" $(LOGS)/check_floorplan_bad.log || \
+	        { echo "Error: the floorplan check missed: $$item"; exit 1; }; done
+	@echo "floorplan check fails on tests/cases/floorplan_bad.def as it should"
+
+EQUIV_DIR    := $(BUILD)/eqcheck
+
+eqcheck: $(PLACE_NETLIST) $(NETLIST)
+	$(call EQUIV,$(EQUIV_DIR),$(SYNTH_DIR)/reference.v,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIB) $(MACRO_SLOW_LIBS),$(CLOCKS)) \
+	    > $(LOGS)/eqcheck.log 2>&1 || { tail -5 $(LOGS)/eqcheck.log; exit 1; }
+	@grep -o 'Verdict: [A-Z]*' $(LOGS)/eqcheck.log
+
+early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) 2>&1 | tee $(LOGS)/early.log
+
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench 2>&1 | tee $(LOGS)/signoff_function.log
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: check-floorplan check-floorplan-fails eqcheck early signoff-function tool-versions
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Each step runs even if an earlier one failed; the last line counts them.
+CI_STEPS := signoff-function synth floorplan place timing-place eqcheck early check-floorplan check-floorplan-fails
+
+ci:
+	@mkdir -p $(LOGS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(LOGS)/ci_$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	    fi; \
+	    printf '%-4s  %-22s %4d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
+	    if [ $$verdict = FAIL ]; then tail -15 $(LOGS)/ci_$$step.log | sed 's/^/      /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: ci

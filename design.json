@@ -1,0 +1,60 @@
+{
+  "top": "axm_demod",
+  "files": [
+    "rtl/axm_pkg.sv",
+    "rtl/axm_tables_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux_test.sv",
+    "rtl/clock_mux_glitchfree.sv",
+    "rtl/sram_sp_512x32.sv",
+    "rtl/sram_sp_512x64.sv",
+    "rtl/sram_tp_512x32.sv",
+    "rtl/clock_reset.sv",
+    "rtl/reg_port.sv",
+    "rtl/csr.sv",
+    "rtl/burst_writer.sv",
+    "rtl/burst_buffer.sv",
+    "rtl/estimator.sv",
+    "rtl/context_ctrl.sv",
+    "rtl/rate_ctrl.sv",
+    "rtl/equalizer.sv",
+    "rtl/phase_tracker.sv",
+    "rtl/demapper.sv",
+    "rtl/output_buffer.sv",
+    "rtl/axm_demod.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_a", "period_ns": 8.5106, "target_ns": 8.5106},
+    {"port": "clk_b", "period_ns": 10.6383, "target_ns": 10.6383},
+    {"port": "dec_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_dec_n", "active": "low", "sync": false},
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "axm_tb",
+    "files": ["model/axm_model_pkg.sv", "tb/axm_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/axm_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/axm_demod/setup.tcl", "sdc": ["constraints/plan_a.sdc"]},
+  "goal": {"figure": "bench_cycles_per_ksym", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
