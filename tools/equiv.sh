@@ -21,7 +21,9 @@ cp -r "$stages" "$work/inputs/stages"
 quote() { printf "'%s', " "$@" | sed 's/, $//'; }
 
 cat > "$work/job.yaml" <<JOB
-input_paths: [['inputs/reference.v', 'inputs/reference.v.boxes'], ['inputs/netlist.v', 'inputs/reference.v.boxes']]
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(quote $libs)]
