@@ -199,3 +199,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: ci
+
+# Trial global route of the placed design, for channel widths and layer use
+congestion: $(PLACE)
+	$(call FLOW_ENV,congestion) STAGE_INPUT=$(PLACE) $(call PNR,$(LOGS)/congestion.log,flow/lib/congestion.tcl) > /dev/null
+	@grep -E 'Total|overflow|Metal[1-5] ' $(LOGS)/congestion.log | tail -12
+
+.PHONY: congestion
