@@ -14,6 +14,9 @@ TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 SIGNOFF_SDC_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
 SYNTH           := $(GATESYN) tools/synth.tcl
 
+# Cells, area and slack of a synthesis log: $(call SYNTH_SUMMARY,LOG)
+SYNTH_SUMMARY = grep -h 'FLOW-040' $(1)
+
 # The router takes OpenROAD Tcl: $(call PNR,LOG,SCRIPT)
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1) $(2)
 
