@@ -75,7 +75,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(MAIN_SDC) SYNTH_RTL="$(RTL_FILES)" \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log > /dev/null
-	@grep -h "FLOW-040" $(LOGS)/synth.log
+	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log)
 
 synth: $(NETLIST)
 
