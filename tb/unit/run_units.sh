@@ -35,6 +35,7 @@ RTL=(
   rtl/clock_mux_test.sv
   rtl/sync_2ff.sv
   rtl/reset_sync.sv
+  rtl/clock_mux_glitchfree.sv
 )
 
 # Runs: name, testbench top, parameter override (or -)
@@ -46,6 +47,7 @@ RUNS=(
   "clock_mux_test       tb_clock_mux_test        -"
   "sync_2ff             tb_sync_2ff              -"
   "reset_sync           tb_reset_sync            -"
+  "clock_mux_glitchfree tb_clock_mux_glitchfree  -"
 )
 
 mkdir -p "$OUT"
