@@ -36,6 +36,7 @@ RTL=(
   rtl/sync_2ff.sv
   rtl/reset_sync.sv
   rtl/clock_mux_glitchfree.sv
+  rtl/clock_reset.sv
 )
 
 # Runs: name, testbench top, parameter override (or -)
@@ -48,6 +49,7 @@ RUNS=(
   "sync_2ff             tb_sync_2ff              -"
   "reset_sync           tb_reset_sync            -"
   "clock_mux_glitchfree tb_clock_mux_glitchfree  -"
+  "clock_reset          tb_clock_reset           -"
 )
 
 mkdir -p "$OUT"
