@@ -37,6 +37,7 @@ RTL=(
   rtl/reset_sync.sv
   rtl/clock_mux_glitchfree.sv
   rtl/clock_reset.sv
+  rtl/reg_port.sv
 )
 
 # Runs: name, testbench top, parameter override (or -)
@@ -50,6 +51,7 @@ RUNS=(
   "reset_sync           tb_reset_sync            -"
   "clock_mux_glitchfree tb_clock_mux_glitchfree  -"
   "clock_reset          tb_clock_reset           -"
+  "reg_port             tb_reg_port              -"
 )
 
 mkdir -p "$OUT"
