@@ -16,8 +16,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # ---------------------------------------------------------------------------
 # TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip.
-# The rails join TopMetal1 directly: Metal5 straps in the band blocked the
-# rails' via stacks within 8 um of them.
+# The rails join TopMetal1 directly, since they run parallel to Metal5.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} \
@@ -29,6 +28,14 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width \
     -pitch $strap_tm1_pitch -offset $strap_tm1_offset -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps across the band lie over rails of their own net. They stand in
+# a grid of their own, because in the core grid pdngen asks every rail to
+# reach Metal5 and fails on the rails between the straps (PDN-0179).
+define_pdn_grid -name band -voltage_domains CORE
+add_pdn_stripe -grid band -layer Metal5 -width $strap_m5_width \
+    -pitch $strap_m5_pitch -offset $strap_m5_offset -extend_to_core_ring
+add_pdn_connect -grid band -layers {Metal5 TopMetal1}
 
 # ---------------------------------------------------------------------------
 # SRAM grid

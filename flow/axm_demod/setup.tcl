@@ -50,9 +50,12 @@ set ring_width          5.0
 set ring_spacing        2.0
 set ring_offset         4.0
 set rail_width          0.44
+# Metal5 straps lie right over a Metal1 rail of their own net (VSS on even
+# rows, VDD five rows up), so that the rails' via stacks to TopMetal1 merge
+# with them instead of shorting to a strap of the other net.
 set strap_m5_width      2.2
-set strap_m5_pitch      37.8
-set strap_m5_offset     18.9
+set strap_m5_pitch      [expr {10 * $row_height}]
+set strap_m5_offset     [expr {10 * $row_height}]
 set strap_tm1_width     5.0
 set strap_tm1_pitch     75.6
 set strap_tm1_offset    37.8
