@@ -18,4 +18,4 @@ if [ "$param" != "-" ]; then
   params=(-G "$param")
 fi
 
-exec poppy sim --threads 4 --timescale 1ns/1ps "${params[@]}" --top "$top" --seed "$seed" "$@"
+exec "${POPPY:-poppy}" sim --threads 4 --timescale 1ns/1ps "${params[@]}" --top "$top" --seed "$seed" "$@"
