@@ -22,7 +22,13 @@ module reset_sync (
     end
   end
 
-  // Scan bypass so that the reset pin controls the domain during shift
-  assign sync_rst_n = scan_mode ? async_rst_n : stage_2;
+  // Scan bypass so that the reset pin controls the domain during shift. A
+  // mux cell, not gates, so that the reset cannot glitch when an input turns.
+  sg13g2_mux2_2 u_mux (
+    .A0 (stage_2),
+    .A1 (async_rst_n),
+    .S  (scan_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
