@@ -1,0 +1,65 @@
+// =============================================================================
+// serial_divider.sv : restoring divider with saturated quotient
+// =============================================================================
+
+module serial_divider #(
+  parameter int DIVIDEND_WIDTH = 20,
+  parameter int DIVISOR_WIDTH  = 7,
+  parameter int QUOTIENT_WIDTH = 13
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      start,
+  input  logic [DIVIDEND_WIDTH-1:0] dividend,
+  input  logic [DIVISOR_WIDTH-1:0]  divisor,
+  output logic [QUOTIENT_WIDTH-1:0] quotient
+);
+
+  // The quotient is read QUOTIENT_WIDTH + 1 cycles after start and holds
+  // until the next start. A quotient of 2^QUOTIENT_WIDTH or more, or a zero
+  // divisor, reads as all ones.
+  localparam int HIGH_WIDTH  = DIVIDEND_WIDTH - QUOTIENT_WIDTH;
+  localparam int COUNT_WIDTH = $clog2(QUOTIENT_WIDTH + 1);
+
+  logic [HIGH_WIDTH-1:0]     dividend_high;
+  logic [DIVISOR_WIDTH-1:0]  divisor_q;
+  logic [DIVISOR_WIDTH-1:0]  remainder_q;
+  logic [QUOTIENT_WIDTH-1:0] bits_q;
+  logic                      saturate_q;
+  logic [COUNT_WIDTH-1:0]    count_q;
+  logic [DIVISOR_WIDTH:0]    trial;
+  logic [DIVISOR_WIDTH:0]    difference;
+  logic                      fits;
+
+  assign dividend_high = dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+    end else if (start) begin
+      count_q <= COUNT_WIDTH'(QUOTIENT_WIDTH);
+    end else if (count_q != '0) begin
+      count_q <= count_q - 1'b1;
+    end
+  end
+
+  // Shift one dividend bit in and one quotient bit out per cycle
+  assign trial      = {remainder_q, bits_q[QUOTIENT_WIDTH-1]};
+  assign difference = trial - {1'b0, divisor_q};
+  assign fits       = !difference[DIVISOR_WIDTH];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      divisor_q   <= divisor;
+      remainder_q <= DIVISOR_WIDTH'(dividend_high);
+      bits_q      <= dividend[QUOTIENT_WIDTH-1:0];
+      saturate_q  <= ({{DIVISOR_WIDTH{1'b0}}, dividend_high} >= {{HIGH_WIDTH{1'b0}}, divisor});
+    end else if (count_q != '0) begin
+      remainder_q <= fits ? difference[DIVISOR_WIDTH-1:0] : trial[DIVISOR_WIDTH-1:0];
+      bits_q      <= {bits_q[QUOTIENT_WIDTH-2:0], fits};
+    end
+  end
+
+  assign quotient = saturate_q ? '1 : bits_q;
+
+endmodule
