@@ -135,6 +135,63 @@ for run in "${RUNS[@]}"; do
   done
 done
 
+# ----------------------------------------------------------------------------
+# Equalizer and phase tracker, one build for each tap count
+# ----------------------------------------------------------------------------
+
+BACK_END=(
+  rtl/axm_pkg.sv
+  rtl/axm_tables_pkg.sv
+  rtl/sine_cosine_table.sv
+  rtl/slicer.sv
+  rtl/equalizer.sv
+  rtl/phase_tracker.sv
+)
+
+if [ $# -eq 0 ] || [[ " $* " == *" phase_tracker "* ]]; then
+  for top in equalizer phase_tracker; do
+    if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM "${BACK_END[@]}" --top-module "$top" \
+         > "$OUT/lint_$top.log" 2>&1; then
+      cat "$OUT/lint_$top.log"
+      fail "lint $top"
+    fi
+  done
+  for taps in 3 5 7; do
+    name=phase_tracker_$taps
+    dir=$OUT/$name
+    rm -rf "$dir"
+    if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+         -j "$THREADS" --build-jobs "$THREADS" -GN_TAPS=$taps --top-module phase_tracker_tb \
+         --Mdir "$dir" -o phase_tracker_tb "${BACK_END[@]}" tb/unit/phase_tracker_tb.sv \
+         > "$OUT/build_$name.log" 2>&1; then
+      for seed in $SEEDS; do
+        log=$OUT/verilator_${name}_$seed.log
+        "$dir/phase_tracker_tb" +verilator+seed+$seed > "$log" 2>&1 || fail "verilator $name seed $seed"
+        if grep -q "^UNIT PASS" "$log"; then
+          echo "pass verilator $name seed $seed"
+        else
+          tail -20 "$log"
+          fail "verilator $name seed $seed"
+        fi
+      done
+    else
+      tail -20 "$OUT/build_$name.log"
+      fail "verilator build $name"
+    fi
+    for seed in $SEEDS; do
+      log=$OUT/sim_${name}_$seed.log
+      tools/sim_unit.sh phase_tracker_tb "$seed" "N_TAPS=$taps" "${BACK_END[@]}" \
+        tb/unit/phase_tracker_tb.sv > "$log" 2>&1 || fail "simulator $name seed $seed"
+      if grep -q "^UNIT PASS" "$log"; then
+        echo "pass simulator $name seed $seed"
+      else
+        tail -20 "$log"
+        fail "simulator $name seed $seed"
+      fi
+    done
+  done
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures failure(s)"
   exit 1
