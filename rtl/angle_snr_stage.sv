@@ -349,9 +349,9 @@ module angle_snr_stage
   // ---------------------------------------------------------------------------
 
   logic [4:0]  ring_shift_q;
-  logic [39:0] ring_scaled;
+  logic [19:0] ring_dividend_next;
 
-  assign ring_scaled = 40'(product_q) << ring_shift_q;
+  assign ring_dividend_next = 20'((36'(product_q) << ring_shift_q) >> 16);
 
   always_ff @(posedge clk) begin
     if (cycle == 6'(VECTOR_SECOND) || cycle == 6'(VECTOR_THIRD)) begin
@@ -360,13 +360,13 @@ module angle_snr_stage
       ring_shift_q <= vector_a_shift;
     end
     if (cycle == 6'(VECTOR_SECOND + 2)) begin
-      ring0_dividend <= ring_scaled[35:16];
+      ring0_dividend <= ring_dividend_next;
     end
     if (cycle == 6'(VECTOR_THIRD + 2)) begin
-      ring1_dividend <= ring_scaled[35:16];
+      ring1_dividend <= ring_dividend_next;
     end
     if (cycle == 6'(VECTOR_DONE + 2)) begin
-      ring2_dividend <= ring_scaled[35:16];
+      ring2_dividend <= ring_dividend_next;
     end
   end
 

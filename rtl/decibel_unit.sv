@@ -39,8 +39,8 @@ module decibel_unit #(
   always_ff @(posedge clk) begin
     value_q    <= value;
     exponent_q <= exponent_next;
-    mantissa_q <= normalized[WIDTH-2 -: 8];
-    decibels   <= product[22:12];
+    mantissa_q <= 8'(normalized >> (WIDTH - 9));
+    decibels   <= 11'(product >> 12);
     exponent   <= exponent_q;
   end
 

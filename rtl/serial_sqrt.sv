@@ -22,7 +22,7 @@ module serial_sqrt #(
   logic [COUNT_WIDTH-1:0]  count_q;
   logic [ROOT_WIDTH+2:0]   trial;
   logic [ROOT_WIDTH+2:0]   subtrahend;
-  logic [ROOT_WIDTH+2:0]   difference;
+  logic [ROOT_WIDTH:0]     difference;
   logic                    fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,7 +38,7 @@ module serial_sqrt #(
   // Two radicand bits per root bit; the remainder never exceeds 2 * root
   assign trial      = {remainder_q, pending_q[2*ROOT_WIDTH-1 -: 2]};
   assign subtrahend = {1'b0, root_q, 2'b01};
-  assign difference = trial - subtrahend;
+  assign difference = (ROOT_WIDTH+1)'(trial - subtrahend);
   assign fits       = (trial >= subtrahend);
 
   always_ff @(posedge clk) begin
@@ -48,7 +48,7 @@ module serial_sqrt #(
       root_q      <= '0;
     end else if (count_q != '0) begin
       pending_q   <= {pending_q[2*ROOT_WIDTH-3:0], 2'b00};
-      remainder_q <= fits ? difference[ROOT_WIDTH:0] : trial[ROOT_WIDTH:0];
+      remainder_q <= fits ? difference : trial[ROOT_WIDTH:0];
       root_q      <= {root_q[ROOT_WIDTH-2:0], fits};
     end
   end

@@ -111,8 +111,8 @@ module symbol_accumulator
   logic signed [13:0] signed_q;
   logic signed [13:0] cross_i;
   logic signed [13:0] cross_q;
-  logic signed [23:0] square_i;
-  logic signed [23:0] square_q;
+  logic [22:0]        square_i;
+  logic [22:0]        square_q;
 
   logic               s2_first;
   logic               s2_uw;
@@ -151,8 +151,8 @@ module symbol_accumulator
   // zU for UW symbols, zP for pilots
   always_ff @(posedge clk) begin
     s2_ring     <= s1_ring;
-    s2_square_i <= square_i[22:0];
-    s2_square_q <= square_q[22:0];
+    s2_square_i <= square_i;
+    s2_square_q <= square_q;
     if (s1_uw) begin
       s2_re <= signed_i + signed_q;
       s2_im <= cross_q - cross_i;

@@ -32,8 +32,8 @@ module vectoring_unit #(
   logic                    rotate_q;
   logic [3:0]              iteration_q;
 
-  logic signed [WIDTH-1:0] scaled_x;
-  logic signed [WIDTH-1:0] scaled_y;
+  logic signed [16:0]      scaled_x;
+  logic signed [16:0]      scaled_y;
   logic signed [16:0]      x_q;
   logic signed [16:0]      y_q;
   logic [15:0]             z_q;
@@ -86,20 +86,21 @@ module vectoring_unit #(
   // Rotation
   // ---------------------------------------------------------------------------
 
-  assign scaled_x = hold_x >>> shift_q;
-  assign scaled_y = hold_y >>> shift_q;
+  // Normalized values lie in -2^14 .. 2^14 - 1
+  assign scaled_x = 17'(hold_x >>> shift_q);
+  assign scaled_y = 17'(hold_y >>> shift_q);
   assign x_step   = x_q >>> iteration_q;
   assign y_step   = y_q >>> iteration_q;
 
   always_ff @(posedge clk) begin
     if (align_q) begin
       if (scaled_x < 0) begin
-        x_q <= -17'(scaled_x);
-        y_q <= -17'(scaled_y);
+        x_q <= -scaled_x;
+        y_q <= -scaled_y;
         z_q <= 16'd32768;
       end else begin
-        x_q <= 17'(scaled_x);
-        y_q <= 17'(scaled_y);
+        x_q <= scaled_x;
+        y_q <= scaled_y;
         z_q <= 16'd0;
       end
     end else if (rotate_q) begin
