@@ -76,8 +76,13 @@ core register access while the core is in the access waits, and is performed
 reset or sweeping the context             once after the reset ends (context
                                           window: after the sweep)
 core reset while a forwarded access waits the access is performed once after
-for its acknowledge                       the reset ends; its effect and read
-                                          data are those of the reset state
+for its acknowledge                       the reset ends, unless its read data
+                                          were already taken, in which case it
+                                          stands as performed before the reset
+core reset starting within three reg_clk  the access may be performed twice:
+cycles before a forwarded request rises   once by the core leaving reset and
+                                          once more when the port re-issues it
+                                          (listed as an open weakness)
 rst_reg_n asserted during an access       the access is dropped from the port;
                                           a forwarded one may still complete
                                           in the core

@@ -578,7 +578,9 @@ shift   scan_mode 1, scan_en 1           scan_clk              1.2 / 0.05 ns
 The plan is switched with traffic drained. The host waits until STATUS.IDLE is
 set (no burst held or open, back end empty, output FIFO empty, no context
 access pending), then writes PLAN. core_clk stops, and resumes on the new
-clock within 12 cycles of the slower one. No core state is reset, and no
+clock within 12 cycles of the slower one. The host writes PLAN again only
+after PLAN.A_ON and PLAN.B_ON show the previous switch complete, since a
+reversal in mid-switch can enable both branches for a moment. No core state is reset, and no
 context write is lost or repeated.
 
 11 Resets
