@@ -64,6 +64,8 @@ set strap_tm1_offset    37.8
 # Placement
 # ---------------------------------------------------------------------------
 set place_density       0.60
+set port_buffer         sg13g2_buf_2
+set static_inputs       {scan_mode scan_en}
 set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
                          sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 

@@ -14,6 +14,18 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every switching port gets a buffer. buffer_ports passes over inputs that
+# are under case analysis in some mode, so those get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port $static_inputs {
+    set net [get_nets -of_objects [get_ports $port]]
+    insert_buffer -buffer_cell $port_buffer -net $net \
+        -buffer_name input_$port -net_name ${port}_buffered
+}
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
