@@ -18,17 +18,15 @@ if {$plan eq "a"} {
     set dead_branch A
 }
 
-# Generated on the OR of the two gated branches, so that the tree builder and
-# the timer see one clock whatever the branch enables hold.
+# One clock at the OR of the gated branches, whatever the branch enables hold
 create_generated_clock -name core_clk -combinational \
     -source [get_ports $live_clock] -master_clock $live_clock \
     [get_pins $plan_mux/u_or/X]
 
-# The other plan's gated branch is held off while this plan runs, so only the
-# live branch reaches core_clk.
+# The other plan's branch is gated off while this plan runs
 set_case_analysis 0 [get_pins $plan_mux/u_or/$dead_branch]
 
-# Scan is off in the functional modes.
+# Test muxes pass the functional clocks outside shift
 set_case_analysis 0 [get_ports scan_mode]
-# Scan enable is held low outside shift.
+# Scan enable is held low outside shift
 set_case_analysis 0 [get_ports scan_en]

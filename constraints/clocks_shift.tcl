@@ -8,7 +8,7 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 create_clock -name clk_a -period 8.5106  [get_ports clk_a]
 create_clock -name clk_b -period 10.6383 [get_ports clk_b]
 
-# Test muxes select scan_clk in shift.
+# Test muxes select scan_clk in shift
 set_case_analysis 1 [get_ports scan_mode]
-# Every chain shifts.
+# Every chain shifts
 set_case_analysis 1 [get_ports scan_en]
