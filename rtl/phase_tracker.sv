@@ -427,7 +427,6 @@ module phase_tracker
       tr_valid    <= 1'b0;
       tr_first    <= 1'b0;
       tr_last     <= 1'b0;
-      set_release <= 1'b0;
     end else begin
       valid_q[1] <= eq_valid;
       first_q[1] <= eq_valid && eq_first;
@@ -440,9 +439,10 @@ module phase_tracker
       tr_valid    <= valid_q[2];
       tr_first    <= valid_q[2] && first_q[2];
       tr_last     <= valid_q[2] && last_q[2];
-      set_release <= valid_q[2] && last_q[2];
     end
   end
+
+  assign set_release = tr_last;
 
   assign busy = build_req || eq_valid || valid_q[1] || valid_q[2] || valid_q[3]
              || valid_q[4] || valid_q[5] || valid_q[6];

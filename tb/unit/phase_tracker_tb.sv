@@ -219,6 +219,8 @@ module phase_tracker_tb;
     length     = ($urandom_range(3) == 0) ? random_range(64, 1024) : random_range(64, 200);
     if (directed_back_to_back) begin
       length = 64;
+    end else if (burst == 1) begin
+      length = 1024;
     end
     terminal = random_range(0, 511);
     rho[0]   = random_range(150, 1300);
