@@ -40,11 +40,28 @@
   ],
   "bench": {
     "top": "axm_tb",
-    "files": ["model/axm_model_pkg.sv", "tb/axm_tb.sv"],
+    "files": [
+      "model/axm_model_pkg.sv",
+      "tb/axm_tb_pkg.sv",
+      "tb/axm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short_bursts",
+      "+test=modulations",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=tap_race",
+      "+test=capture_race",
+      "+test=requests",
+      "+test=reset_core",
+      "+test=reset_dec",
+      "+test=reset_reg",
+      "+test=plan_switch"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/axm_model_pkg.sv",
