@@ -192,6 +192,60 @@ if [ $# -eq 0 ] || [[ " $* " == *" phase_tracker "* ]]; then
   done
 fi
 
+# ----------------------------------------------------------------------------
+# Demapper
+# ----------------------------------------------------------------------------
+
+DEMAPPER=(
+  rtl/axm_pkg.sv
+  rtl/axm_tables_pkg.sv
+  rtl/constellation_pkg.sv
+  rtl/point_builder.sv
+  rtl/point_table.sv
+  rtl/point_scaler.sv
+  rtl/distance_unit.sv
+  rtl/minimum_search.sv
+  rtl/demapper.sv
+)
+
+if [ $# -eq 0 ] || [[ " $* " == *" demapper "* ]]; then
+  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM tb/unit/demapper_lint.vlt "${DEMAPPER[@]}" \
+       --top-module demapper > "$OUT/lint_demapper.log" 2>&1; then
+    cat "$OUT/lint_demapper.log"
+    fail "lint demapper"
+  fi
+  dir=$OUT/demapper
+  rm -rf "$dir"
+  if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       -j "$THREADS" --build-jobs "$THREADS" --top-module demapper_tb --Mdir "$dir" -o demapper_tb \
+       "${DEMAPPER[@]}" tb/unit/demapper_tb.sv > "$OUT/build_demapper.log" 2>&1; then
+    for seed in $SEEDS; do
+      log=$OUT/verilator_demapper_$seed.log
+      "$dir/demapper_tb" +verilator+seed+$seed > "$log" 2>&1 || fail "verilator demapper seed $seed"
+      if grep -q "^UNIT PASS" "$log"; then
+        echo "pass verilator demapper seed $seed"
+      else
+        tail -20 "$log"
+        fail "verilator demapper seed $seed"
+      fi
+    done
+  else
+    tail -20 "$OUT/build_demapper.log"
+    fail "verilator build demapper"
+  fi
+  for seed in $SEEDS; do
+    log=$OUT/sim_demapper_$seed.log
+    tools/sim_unit.sh demapper_tb "$seed" - "${DEMAPPER[@]}" tb/unit/demapper_tb.sv > "$log" 2>&1 \
+      || fail "simulator demapper seed $seed"
+    if grep -q "^UNIT PASS" "$log"; then
+      echo "pass simulator demapper seed $seed"
+    else
+      tail -20 "$log"
+      fail "simulator demapper seed $seed"
+    fi
+  done
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures failure(s)"
   exit 1

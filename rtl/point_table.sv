@@ -1,0 +1,126 @@
+// =============================================================================
+// point_table.sv : two banks of rebuilt points, tracker lookup
+// =============================================================================
+
+module point_table (
+  input  logic             clk,
+
+  input  logic             write_enable,
+  input  logic             write_bank,
+  input  logic [2:0]       write_entry,
+  input  logic             write_component,
+  input  logic [12:0]      write_point,
+  input  logic             write_remainder,
+  input  logic [1:0]       write_modulation,
+
+  input  logic             read_bank,
+  input  logic             read_half,
+  output logic [3:0][12:0] read_point_i,
+  output logic [3:0][12:0] read_point_q,
+  output logic [3:0]       read_remainder_i,
+  output logic [3:0]       read_remainder_q,
+
+  input  logic [1:0]       lookup_ring,
+  input  logic [3:0]       lookup_sector,
+  input  logic             lookup_bank,
+  output logic [12:0]      lookup_i,
+  output logic [12:0]      lookup_q
+);
+
+  // Entry and quadrant of each point, by {modulation, ring, sector}
+  typedef logic [255:0][4:0] point_entry_t;
+
+  function automatic point_entry_t point_entries();
+    point_entry_t entries;
+    logic [1:0]   modulation;
+    logic [1:0]   ring;
+    logic [3:0]   point;
+    logic [2:0]   quarter;
+    entries = '0;
+    for (int m = 0; m < 4; m++) begin
+      for (int e = 0; e < 8; e++) begin
+        modulation = 2'(m);
+        ring       = constellation_pkg::entry_ring(modulation, 3'(e));
+        quarter    = constellation_pkg::quarter_points(modulation, ring);
+        for (int q = 0; q < 4; q++) begin
+          point = constellation_pkg::entry_point(modulation, 3'(e)) + 4'(q) * {1'b0, quarter};
+          if (e < int'(constellation_pkg::entry_count(modulation))) begin
+            entries[{modulation, ring, point}] = {3'(e), 2'(q)};
+          end
+        end
+      end
+    end
+    return entries;
+  endfunction
+
+  localparam point_entry_t POINT_ENTRY = point_entries();
+
+  // Each entry holds (rho C(n)) >>> 11 and (rho S(n)) >>> 11, and whether
+  // the shift dropped nonzero bits.
+  logic [12:0] point_i     [2][8];
+  logic [12:0] point_q     [2][8];
+  logic        remainder_i [2][8];
+  logic        remainder_q [2][8];
+  logic [1:0]  modulation  [2];
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      modulation[write_bank] <= write_modulation;
+      if (write_component) begin
+        point_q[write_bank][write_entry]     <= write_point;
+        remainder_q[write_bank][write_entry] <= write_remainder;
+      end else begin
+        point_i[write_bank][write_entry]     <= write_point;
+        remainder_i[write_bank][write_entry] <= write_remainder;
+      end
+    end
+  end
+
+  // Symbol read: entries 0 to 3 or 4 to 7
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      read_point_i[entry]     = point_i[read_bank][{read_half, 2'(entry)}];
+      read_point_q[entry]     = point_q[read_bank][{read_half, 2'(entry)}];
+      read_remainder_i[entry] = remainder_i[read_bank][{read_half, 2'(entry)}];
+      read_remainder_q[entry] = remainder_q[read_bank][{read_half, 2'(entry)}];
+    end
+  end
+
+  // Tracker lookup. A quarter turn maps (pI, pQ) to (-(pQ + eQ), pI), where
+  // e marks a floor that was not exact.
+  logic [4:0]  lookup_code;
+  logic [2:0]  lookup_entry;
+  logic [12:0] base_i;
+  logic [12:0] base_q;
+  logic [12:0] turned_i;
+  logic [12:0] turned_q;
+
+  assign lookup_code  = POINT_ENTRY[{modulation[lookup_bank], lookup_ring, lookup_sector}];
+  assign lookup_entry = lookup_code[4:2];
+  assign base_i       = point_i[lookup_bank][lookup_entry];
+  assign base_q       = point_q[lookup_bank][lookup_entry];
+  assign turned_i     = ~base_i + {12'd0, ~remainder_i[lookup_bank][lookup_entry]};
+  assign turned_q     = ~base_q + {12'd0, ~remainder_q[lookup_bank][lookup_entry]};
+
+  always_comb begin
+    case (lookup_code[1:0])
+      2'd0: begin
+        lookup_i = base_i;
+        lookup_q = base_q;
+      end
+      2'd1: begin
+        lookup_i = turned_q;
+        lookup_q = base_i;
+      end
+      2'd2: begin
+        lookup_i = turned_i;
+        lookup_q = turned_q;
+      end
+      default: begin
+        lookup_i = base_q;
+        lookup_q = turned_i;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,4 @@
+`verilator_config
+// The demapper takes only some fields of the burst parameter set
+lint_off -rule UNUSEDSIGNAL -file "*/demapper.sv" -match "*tr_params*"
+lint_off -rule UNUSEDSIGNAL -file "*/point_builder.sv" -match "*build_params*"
