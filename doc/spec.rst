@@ -263,10 +263,12 @@ a long burst is followed by 64-symbol bursts at the sustained rate.
 5.1 Order and rate
 ------------------
 
-The back end processes bursts in arrival order. It starts a burst once the
-burst's estimates are final and its taps have been read from the context, and
-the first symbol of a burst follows the last symbol of the previous one by two
-cycles. It issues one symbol every two cycles while the output FIFO has room,
+The back end processes bursts in arrival order. It takes a burst's parameter
+set once the burst's estimates are final and the previous burst's second
+output has left the equalizer, reads the burst's taps, and rebuilds its
+constellation. The first symbol of a burst then follows the last symbol of the
+previous one by two cycles. From idle, a burst starts about 110 cycles after
+its parameter set is taken. It issues one symbol every two cycles while the output FIFO has room,
 and pauses without losing state when it has not.
 
 5.2 Equalizer
@@ -276,8 +278,9 @@ With taps ``h_t`` (``t = 0 .. N_TAPS-1``, complex, 12-bit, 1.0 = 1,024) and
 centre ``c = (N_TAPS - 1) / 2``, symbol ``m`` of a burst becomes
 ``y_m = sat((sum over t of h_t x_(m+c-t)) >>> 10, -2048, 2047)`` on each
 component, where ``x_k = 0`` for ``k < 0`` or ``k >= L``. Taps never reach
-into another burst. The taps are read from the terminal's context word when the
-burst starts in the back end.
+into another burst. The taps are read from the terminal's context word when
+the back end takes the burst's parameter set, which is at most one burst ahead
+of the burst's first symbol.
 
 5.3 Phase tracker
 -----------------
@@ -449,7 +452,7 @@ Prio Access             When                                         Fields
 2    write-back         8 cycles after the final read                datapath
 3    final read         when a burst's estimates are final           all
 4    start read         at a burst's start flag                      CTX2 word
-5    tap read           when a burst starts in the back end          taps
+5    tap read           when the back end takes a parameter set      taps
 6    host commit        CTX_COMMAND write                            host
 7    host read          CTX_COMMAND read capture                     all
 ==== ================== ============================================ ===========
