@@ -241,7 +241,7 @@ of ``x`` (0 for 0):
 =========== =====================================================
 Scale       Value
 =========== =====================================================
-amp_shift   ``max(0, bitlen(rho_(R-1)) - 8)``
+amp_shift   ``max(0, bitlen(rho_(R-1)) - 6)``
 llr_shift   ``sat(floor(log2 noise) - 10 - 2 amp_shift, 0, 31)``
 pd_shift    ``max(0, 2 bitlen(rho_0) - 13)``
 =========== =====================================================
@@ -353,8 +353,11 @@ this full-scale point.
 ------------
 
 For each data symbol the demapper scales the tracker's output and the points
-by ``amp_shift``: ``yn = sat(y' >>> amp_shift, -511, 511)`` and
-``pn = p >>> amp_shift`` on each component. The distance to every point is
+by ``amp_shift``, so that the outer ring lies below radius 64:
+``yn = sat(y' >>> amp_shift, -127, 127)`` and
+``pn = sat(p >>> amp_shift, -127, 127)`` on each component. At that scale a
+step is far below the noise at every MODCOD's operating SNR, and the
+differences need nine bits. The distance to every point is
 ``dist = (ynI - pnI)^2 + (ynQ - pnQ)^2``, and the LLR of label bit ``b`` is
 ``sat((min dist over points with bit b = 1 - min dist over points with
 bit b = 0) >>> llr_shift, -7, 7)``. A positive LLR favours a zero. The search
