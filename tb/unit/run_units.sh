@@ -246,6 +246,74 @@ if [ $# -eq 0 ] || [[ " $* " == *" demapper "* ]]; then
   done
 fi
 
+# ----------------------------------------------------------------------------
+# Output buffer and core registers
+# ----------------------------------------------------------------------------
+
+OUTPUT_BUFFER=(
+  rtl/sync_2ff.sv
+  rtl/reset_sync.sv
+  rtl/sram_tp_512x32.sv
+  rtl/descriptor_fifo.sv
+  rtl/llr_packer.sv
+  rtl/output_fifo_write.sv
+  rtl/output_fifo_read.sv
+  rtl/output_buffer.sv
+)
+CSR=(
+  rtl/axm_pkg.sv
+  rtl/sync_2ff.sv
+  rtl/csr.sv
+)
+
+for name in output_buffer csr; do
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  if [ "$name" = csr ]; then
+    files=("${CSR[@]}")
+  else
+    files=("${OUTPUT_BUFFER[@]}")
+  fi
+  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps -DFUNCTIONAL \
+       tb/unit/lint.vlt "${files[@]}" "${KIT_MODELS[@]}" --top-module "$name" \
+       > "$OUT/lint_$name.log" 2>&1; then
+    cat "$OUT/lint_$name.log"
+    fail "lint $name"
+  fi
+  dir=$OUT/$name
+  rm -rf "$dir"
+  if verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+       --timescale 1ns/1ps -DFUNCTIONAL -j "$THREADS" --build-jobs "$THREADS" \
+       --top-module "${name}_tb" --Mdir "$dir" -o "${name}_tb" \
+       "${files[@]}" "tb/unit/${name}_tb.sv" "${KIT_MODELS[@]}" > "$OUT/build_$name.log" 2>&1; then
+    for seed in $SEEDS; do
+      log=$OUT/verilator_${name}_$seed.log
+      "$dir/${name}_tb" +verilator+seed+$seed > "$log" 2>&1 || fail "verilator $name seed $seed"
+      if grep -q "^UNIT PASS" "$log"; then
+        echo "pass verilator $name seed $seed"
+      else
+        tail -20 "$log"
+        fail "verilator $name seed $seed"
+      fi
+    done
+  else
+    tail -20 "$OUT/build_$name.log"
+    fail "verilator build $name"
+  fi
+  for seed in $SEEDS; do
+    log=$OUT/sim_${name}_$seed.log
+    tools/sim_unit.sh "${name}_tb" "$seed" - -DFUNCTIONAL "${files[@]}" "tb/unit/${name}_tb.sv" \
+      "${KIT_MODELS[@]}" > "$log" 2>&1 || fail "simulator $name seed $seed"
+    if grep -q "^UNIT PASS" "$log"; then
+      echo "pass simulator $name seed $seed"
+    else
+      tail -20 "$log"
+      fail "simulator $name seed $seed"
+    fi
+  done
+done
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures failure(s)"
   exit 1
