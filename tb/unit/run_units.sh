@@ -314,6 +314,62 @@ for name in output_buffer csr; do
   done
 done
 
+# ----------------------------------------------------------------------------
+# Estimator
+# ----------------------------------------------------------------------------
+
+ESTIMATOR=(
+  rtl/axm_pkg.sv
+  rtl/axm_tables_pkg.sv
+  rtl/vectoring_unit.sv
+  rtl/serial_divider.sv
+  rtl/serial_sqrt.sv
+  rtl/decibel_unit.sv
+  rtl/param_fifo.sv
+  rtl/symbol_accumulator.sv
+  rtl/angle_snr_stage.sv
+  rtl/radius_scale_stage.sv
+  rtl/estimator.sv
+)
+
+if [ $# -eq 0 ] || [[ " $* " == *" estimator "* ]]; then
+  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET "${ESTIMATOR[@]}" \
+       --top-module estimator > "$OUT/lint_estimator.log" 2>&1; then
+    cat "$OUT/lint_estimator.log"
+    fail "lint estimator"
+  fi
+  dir=$OUT/estimator
+  rm -rf "$dir"
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       -j "$THREADS" --build-jobs "$THREADS" --top-module estimator_tb --Mdir "$dir" \
+       -o estimator_tb "${ESTIMATOR[@]}" tb/unit/estimator_tb.sv > "$OUT/build_estimator.log" 2>&1; then
+    for seed in $SEEDS; do
+      log=$OUT/verilator_estimator_$seed.log
+      "$dir/estimator_tb" +verilator+seed+$seed > "$log" 2>&1 || fail "verilator estimator seed $seed"
+      if grep -q "^UNIT PASS" "$log"; then
+        echo "pass verilator estimator seed $seed"
+      else
+        tail -20 "$log"
+        fail "verilator estimator seed $seed"
+      fi
+    done
+  else
+    tail -20 "$OUT/build_estimator.log"
+    fail "verilator build estimator"
+  fi
+  for seed in $SEEDS; do
+    log=$OUT/sim_estimator_$seed.log
+    tools/sim_unit.sh estimator_tb "$seed" - "${ESTIMATOR[@]}" tb/unit/estimator_tb.sv \
+      > "$log" 2>&1 || fail "simulator estimator seed $seed"
+    if grep -q "^UNIT PASS" "$log"; then
+      echo "pass simulator estimator seed $seed"
+    else
+      tail -20 "$log"
+      fail "simulator estimator seed $seed"
+    fi
+  done
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures failure(s)"
   exit 1
