@@ -38,7 +38,9 @@ module radius_scale_stage
   output logic signed [15:0] final_snr_bl
 );
 
-  // One division of 14 cycles per ring, rings in turn
+  // One division of 14 cycles per ring, rings in turn. The clamp of rho at
+  // 8,191 never binds: a ring's mean pilot magnitude is below 4,096 sqrt(2),
+  // so rho stays under 2,900 and the quotient always fits 13 bits.
   localparam int DIVIDE_CYCLES = 14;
   localparam int RING0_READY   = 1 + DIVIDE_CYCLES;
   localparam int RING1_READY   = RING0_READY + DIVIDE_CYCLES;
@@ -130,10 +132,10 @@ module radius_scale_stage
     if (busy_q && count_q == 6'd1) begin
       divide_start = 1'b1;
     end else if (busy_q && count_q == 6'(RING0_READY)) begin
-      divide_start = 1'b1;
+      divide_start = ring1_used;
       divide_ring  = 2'd1;
     end else if (busy_q && count_q == 6'(RING1_READY)) begin
-      divide_start = 1'b1;
+      divide_start = ring2_used;
       divide_ring  = 2'd2;
     end
   end

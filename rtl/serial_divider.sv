@@ -1,5 +1,5 @@
 // =============================================================================
-// serial_divider.sv : restoring divider with saturated quotient
+// serial_divider.sv : restoring divider, one quotient bit a cycle
 // =============================================================================
 
 module serial_divider #(
@@ -16,8 +16,7 @@ module serial_divider #(
 );
 
   // The quotient is read QUOTIENT_WIDTH + 1 cycles after start and holds
-  // until the next start. A quotient of 2^QUOTIENT_WIDTH or more, or a zero
-  // divisor, reads as all ones.
+  // until the next start. The caller guarantees that it fits.
   localparam int HIGH_WIDTH  = DIVIDEND_WIDTH - QUOTIENT_WIDTH;
   localparam int COUNT_WIDTH = $clog2(QUOTIENT_WIDTH + 1);
 
@@ -25,7 +24,6 @@ module serial_divider #(
   logic [DIVISOR_WIDTH-1:0]  divisor_q;
   logic [DIVISOR_WIDTH-1:0]  remainder_q;
   logic [QUOTIENT_WIDTH-1:0] bits_q;
-  logic                      saturate_q;
   logic [COUNT_WIDTH-1:0]    count_q;
   logic [DIVISOR_WIDTH:0]    trial;
   logic [DIVISOR_WIDTH:0]    difference;
@@ -53,13 +51,15 @@ module serial_divider #(
       divisor_q   <= divisor;
       remainder_q <= DIVISOR_WIDTH'(dividend_high);
       bits_q      <= dividend[QUOTIENT_WIDTH-1:0];
-      saturate_q  <= ({{DIVISOR_WIDTH{1'b0}}, dividend_high} >= {{HIGH_WIDTH{1'b0}}, divisor});
     end else if (count_q != '0) begin
       remainder_q <= fits ? difference[DIVISOR_WIDTH-1:0] : trial[DIVISOR_WIDTH-1:0];
       bits_q      <= {bits_q[QUOTIENT_WIDTH-2:0], fits};
     end
   end
 
-  assign quotient = saturate_q ? '1 : bits_q;
+  assign quotient = bits_q;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    start |-> ({{DIVISOR_WIDTH{1'b0}}, dividend_high} < {{HIGH_WIDTH{1'b0}}, divisor}));
 
 endmodule
