@@ -39,32 +39,28 @@ module demapper (
 );
 
   // ===========================================================================
-  // Label routing
+  // Search positions
   // ===========================================================================
 
   // Distance unit 4j + q measures entry j of the half, turned by q quarters.
-  // USES[position][unit] lists the {modulation, half} cases in which that
-  // unit holds the point labelled position (label bits 3:0).
+  // USES[position][unit][variant] lists the {modulation, half} cases in
+  // which that unit holds the point searched in that position.
   typedef logic [15:0][15:0][7:0] unit_use_t;
 
   function automatic unit_use_t unit_uses();
     unit_use_t  uses;
     logic [1:0] modulation;
     logic [2:0] entry;
-    logic [1:0] ring;
-    logic [4:0] point;
-    logic [3:0] label;
+    logic [3:0] position;
     uses = '0;
     for (int variant = 0; variant < 8; variant++) begin
       modulation = 2'(variant / 2);
       for (int unit = 0; unit < 16; unit++) begin
         entry = 3'(4 * (variant % 2) + unit / 4);
         if (4'(entry) < constellation_pkg::entry_count(modulation)) begin
-          ring  = constellation_pkg::entry_ring(modulation, entry);
-          point = {1'b0, constellation_pkg::entry_point(modulation, entry)}
-                  + 5'(unit % 4) * {2'b00, constellation_pkg::quarter_points(modulation, ring)};
-          label = axm_tables_pkg::POINT_LABEL[constellation_pkg::table_index(modulation, ring, point)][3:0];
-          uses[label][unit][variant] = 1'b1;
+          position = constellation_pkg::search_position(
+                       constellation_pkg::point_label(modulation, entry, 2'(unit % 4)));
+          uses[position][unit][variant] = 1'b1;
         end
       end
     end
@@ -73,62 +69,39 @@ module demapper (
 
   localparam unit_use_t USES = unit_uses();
 
-  function automatic logic position_present(input int position, input logic [2:0] variant);
-    logic present;
-    present = 1'b0;
-    for (int unit = 0; unit < 16; unit++) begin
-      present = present | USES[position][unit][variant];
-    end
-    return present;
-  endfunction
-
   // ===========================================================================
   // Arithmetic
   // ===========================================================================
 
-  function automatic logic [9:0] scale_symbol(input logic [11:0] component, input logic [2:0] shift);
+  function automatic logic [7:0] scale_symbol(input logic [11:0] component, input logic [2:0] shift);
     logic signed [11:0] value;
     logic signed [11:0] shifted;
     value   = component;
     shifted = value >>> shift;
-    if (shifted > 12'sd511) begin
-      return 10'd511;
+    if (shifted > 12'sd127) begin
+      return 8'd127;
     end
-    if (shifted < -12'sd511) begin
-      return -10'sd511;
+    if (shifted < -12'sd127) begin
+      return -8'sd127;
     end
-    return shifted[9:0];
-  endfunction
-
-  // |symbol - point| or |symbol + point|, at most 1022
-  function automatic logic [9:0] span(input logic [9:0] symbol, input logic [9:0] point, input logic add);
-    logic signed [10:0] left;
-    logic signed [10:0] right;
-    logic signed [10:0] difference;
-    left       = {symbol[9], symbol};
-    right      = {point[9], point};
-    difference = add ? left + right : left - right;
-    if (difference < 11'sd0) begin
-      difference = -difference;
-    end
-    return difference[9:0];
+    return shifted[7:0];
   endfunction
 
   // sat((one - zero) >>> shift, -7, 7). Bits at and above shift + 3
   // (high_bits) that differ from the sign mean the shifted value needs more
   // than four bits.
-  function automatic logic [3:0] bit_llr(input logic [20:0] one, input logic [20:0] zero,
-                                         input logic [4:0] shift, input logic [21:0] high_bits);
-    logic signed [21:0] difference;
+  function automatic logic [3:0] bit_llr(input logic [16:0] one, input logic [16:0] zero,
+                                         input logic [4:0] shift, input logic [17:0] high_bits);
+    logic signed [17:0] difference;
     logic [3:0]         low;
     logic               beyond;
     difference = {1'b0, one} - {1'b0, zero};
     low        = 4'(difference >>> shift);
-    beyond     = |((difference ^ {22{difference[21]}}) & high_bits);
-    if (!difference[21] && beyond) begin
+    beyond     = |((difference ^ {18{difference[17]}}) & high_bits);
+    if (!difference[17] && beyond) begin
       return 4'd7;
     end
-    if (difference[21] && (beyond || low == 4'b1000)) begin
+    if (difference[17] && (beyond || low == 4'b1000)) begin
       return -4'sd7;
     end
     return low;
@@ -138,20 +111,22 @@ module demapper (
   // Point table and rebuild
   // ===========================================================================
 
-  logic             builder_busy;
-  logic             write_enable;
-  logic             write_bank;
-  logic [2:0]       write_entry;
-  logic             write_component;
-  logic [12:0]      write_point;
-  logic             write_remainder;
-  logic [1:0]       write_modulation;
-  logic             symbol_bank;
-  logic             read_half;
-  logic [3:0][12:0] read_point_i;
-  logic [3:0][12:0] read_point_q;
-  logic [3:0]       read_remainder_i;
-  logic [3:0]       read_remainder_q;
+  logic            builder_busy;
+  logic            write_enable;
+  logic            write_bank;
+  logic [2:0]      write_entry;
+  logic            write_component;
+  logic [12:0]     write_point;
+  logic            write_remainder;
+  logic [7:0]      write_scaled;
+  logic            write_step;
+  logic [1:0]      write_modulation;
+  logic            scale_enable;
+  logic            read_half;
+  logic [3:0][7:0] read_point_i;
+  logic [3:0][7:0] read_point_q;
+  logic [3:0]      read_step_i;
+  logic [3:0]      read_step_q;
 
   point_builder u_point_builder (
     .clk              (clk),
@@ -160,6 +135,8 @@ module demapper (
     .build_bank       (build_bank),
     .build_params     (build_params),
     .build_done       (build_done),
+    .rescale          (tr_valid && tr_first),
+    .rescale_params   (tr_params),
     .busy             (builder_busy),
     .write_enable     (write_enable),
     .write_bank       (write_bank),
@@ -167,7 +144,10 @@ module demapper (
     .write_component  (write_component),
     .write_point      (write_point),
     .write_remainder  (write_remainder),
-    .write_modulation (write_modulation)
+    .write_modulation (write_modulation),
+    .scale_enable     (scale_enable),
+    .write_scaled     (write_scaled),
+    .write_step       (write_step)
   );
 
   point_table u_point_table (
@@ -179,12 +159,14 @@ module demapper (
     .write_point      (write_point),
     .write_remainder  (write_remainder),
     .write_modulation (write_modulation),
-    .read_bank        (symbol_bank),
+    .scale_enable     (scale_enable),
+    .write_scaled     (write_scaled),
+    .write_step       (write_step),
     .read_half        (read_half),
     .read_point_i     (read_point_i),
     .read_point_q     (read_point_q),
-    .read_remainder_i (read_remainder_i),
-    .read_remainder_q (read_remainder_q),
+    .read_step_i      (read_step_i),
+    .read_step_q      (read_step_q),
     .lookup_ring      (pt_ring),
     .lookup_sector    (pt_sector),
     .lookup_bank      (pt_bank),
@@ -199,12 +181,11 @@ module demapper (
   logic        data_symbol;
   logic [10:0] last_index;
   logic [9:0]  after_unique_word;
-  logic [2:0]  amp_shift;
   logic [4:0]  llr_shift;
   logic [1:0]  modulation;
   logic [9:0]  data_count;
-  logic [9:0]  symbol_i;
-  logic [9:0]  symbol_q;
+  logic [7:0]  symbol_i;
+  logic [7:0]  symbol_q;
   logic        symbol_first;
   logic        symbol_last;
   logic [7:1]  stage_valid;
@@ -218,7 +199,6 @@ module demapper (
   // last one, which has left the pipeline by then.
   always_ff @(posedge clk) begin
     if (data_symbol) begin
-      amp_shift    <= tr_params.amp_shift;
       llr_shift    <= tr_params.llr_shift;
       modulation   <= tr_params.modcod[3:2];
       llr_modcod   <= tr_params.modcod;
@@ -231,7 +211,6 @@ module demapper (
     if (data_symbol) begin
       symbol_i     <= scale_symbol(tr_i, tr_params.amp_shift);
       symbol_q     <= scale_symbol(tr_q, tr_params.amp_shift);
-      symbol_bank  <= tr_bank;
       symbol_first <= tr_index == 10'd16;
       symbol_last  <= {1'b0, tr_index} == last_index;
     end
@@ -250,143 +229,123 @@ module demapper (
   assign busy = builder_busy || (|stage_valid);
 
   // ===========================================================================
-  // Point scaling (entries 0 to 3, then 4 to 7)
+  // Distances (entries 0 to 3, then 4 to 7)
   // ===========================================================================
 
-  logic [3:0][9:0] floor_i;
-  logic [3:0][9:0] floor_q;
-  logic [3:0][9:0] ceiling_i;
-  logic [3:0][9:0] ceiling_q;
-  logic [9:0]      held_symbol_i;
-  logic [9:0]      held_symbol_q;
+  logic [15:0][16:0] unit_distance;
+  logic [2:0]        route_variant;
+  logic [15:0][16:0] routed;
+  logic [15:0]       present;
+  logic [15:0][16:0] distance;
 
-  assign read_half = !stage_valid[1];
+  assign read_half = stage_valid[2];
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_scaler
-    point_scaler u_scaler_i (
-      .clk            (clk),
-      .point          (read_point_i[entry]),
-      .remainder      (read_remainder_i[entry]),
-      .shift          (amp_shift),
-      .scaled_floor   (floor_i[entry]),
-      .scaled_ceiling (ceiling_i[entry])
-    );
-
-    point_scaler u_scaler_q (
-      .clk            (clk),
-      .point          (read_point_q[entry]),
-      .remainder      (read_remainder_q[entry]),
-      .shift          (amp_shift),
-      .scaled_floor   (floor_q[entry]),
-      .scaled_ceiling (ceiling_q[entry])
+  for (genvar unit = 0; unit < 16; unit++) begin : g_distance
+    distance_unit #(
+      .TURN (unit % 4)
+    ) u_distance_unit (
+      .symbol_i (symbol_i),
+      .symbol_q (symbol_q),
+      .point_i  (read_point_i[unit / 4]),
+      .point_q  (read_point_q[unit / 4]),
+      .step_i   (read_step_i[unit / 4]),
+      .step_q   (read_step_q[unit / 4]),
+      .distance (unit_distance[unit])
     );
   end
 
-  always_ff @(posedge clk) begin
-    held_symbol_i <= symbol_i;
-    held_symbol_q <= symbol_q;
-  end
-
-  // ===========================================================================
-  // Differences, routed to label positions
-  // ===========================================================================
-
-  // Turning by q quarters gives (pI, pQ), (-cQ, pI), (-cI, -cQ), (pQ, -cI)
-  // in scaled floors p and ceilings c.
-  logic [15:0][9:0] unit_i;
-  logic [15:0][9:0] unit_q;
-  logic [2:0]       route_variant;
-  logic [15:0][9:0] routed_i;
-  logic [15:0][9:0] routed_q;
-
-  always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      unit_i[4 * entry]     = span(held_symbol_i, floor_i[entry], 1'b0);
-      unit_q[4 * entry]     = span(held_symbol_q, floor_q[entry], 1'b0);
-      unit_i[4 * entry + 1] = span(held_symbol_i, ceiling_q[entry], 1'b1);
-      unit_q[4 * entry + 1] = span(held_symbol_q, floor_i[entry], 1'b0);
-      unit_i[4 * entry + 2] = span(held_symbol_i, ceiling_i[entry], 1'b1);
-      unit_q[4 * entry + 2] = span(held_symbol_q, ceiling_q[entry], 1'b1);
-      unit_i[4 * entry + 3] = span(held_symbol_i, floor_q[entry], 1'b0);
-      unit_q[4 * entry + 3] = span(held_symbol_q, ceiling_i[entry], 1'b1);
-    end
-  end
-
-  assign route_variant = {modulation, !stage_valid[2]};
+  // An absent point reads as all ones, above any real distance (at most
+  // 2 * 254^2), so it never wins a minimum.
+  assign route_variant = {modulation, stage_valid[2]};
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      routed_i[position] = '0;
-      routed_q[position] = '0;
+      routed[position]  = '0;
+      present[position] = 1'b0;
       for (int unit = 0; unit < 16; unit++) begin
         if (USES[position][unit][route_variant]) begin
-          routed_i[position] = routed_i[position] | unit_i[unit];
-          routed_q[position] = routed_q[position] | unit_q[unit];
+          routed[position]  = routed[position] | unit_distance[unit];
+          present[position] = 1'b1;
         end
       end
     end
   end
 
-  logic [15:0][9:0] difference_i;
-  logic [15:0][9:0] difference_q;
-
   always_ff @(posedge clk) begin
-    difference_i <= routed_i;
-    difference_q <= routed_q;
+    for (int position = 0; position < 16; position++) begin
+      distance[position] <= present[position] ? routed[position] : '1;
+    end
   end
 
   // ===========================================================================
-  // Distances and minima
+  // Minima
   // ===========================================================================
 
-  logic [2:0]        distance_variant;
-  logic [15:0][20:0] distance;
-  logic [4:0][20:0]  minimum_zero;
-  logic [4:0][20:0]  minimum_one;
-
-  assign distance_variant = {modulation, !stage_valid[3]};
-
-  for (genvar position = 0; position < 16; position++) begin : g_distance
-    distance_unit u_distance_unit (
-      .clk          (clk),
-      .difference_i (difference_i[position]),
-      .difference_q (difference_q[position]),
-      .absent       (!position_present(position, distance_variant)),
-      .distance     (distance[position])
-    );
-  end
+  logic [4:3][16:0] merged_zero;
+  logic [4:3][16:0] merged_one;
+  logic [2:0][16:0] minimum_zero;
+  logic [2:0][16:0] minimum_one;
 
   minimum_search u_minimum_search (
     .clk          (clk),
-    .first_half   (stage_valid[5]),
+    .merge        (stage_valid[4]),
     .distance     (distance),
+    .merged_zero  (merged_zero),
+    .merged_one   (merged_one),
     .minimum_zero (minimum_zero),
     .minimum_one  (minimum_one)
   );
 
   // ===========================================================================
-  // LLRs
+  // LLRs over two cycles: bits 4 and 3 while the halves merge, bits 2 to 0
+  // from the merged minima
   // ===========================================================================
 
-  logic [21:0]     high_bits;
-  logic [4:0][3:0] bit_value;
-  logic [19:0]     packed_value;
-  logic [12:0]     label_total;
-  logic [5:0][1:0] flag_delay;
+  logic [17:0]      high_bits;
+  logic [2:0][16:0] llr_one;
+  logic [2:0][16:0] llr_zero;
+  logic [2:0][3:0]  unit_value;
+  logic [1:0][3:0]  early_value;
+  logic [4:0][3:0]  bit_value;
+  logic [19:0]      packed_value;
+  logic [19:0]      word;
+  logic [12:0]      label_total;
+  logic [5:0][1:0]  flag_delay;
 
   always_comb begin
-    for (int k = 0; k < 22; k++) begin
+    for (int k = 0; k < 18; k++) begin
       high_bits[k] = 6'(k) >= {1'b0, llr_shift} + 6'd3;
     end
-    for (int b = 0; b < 5; b++) begin
-      bit_value[b] = bit_llr(minimum_one[b], minimum_zero[b], llr_shift, high_bits);
+    llr_one[0]  = stage_valid[4] ? merged_one[4] : minimum_one[0];
+    llr_zero[0] = stage_valid[4] ? merged_zero[4] : minimum_zero[0];
+    llr_one[1]  = stage_valid[4] ? merged_one[3] : minimum_one[1];
+    llr_zero[1] = stage_valid[4] ? merged_zero[3] : minimum_zero[1];
+    llr_one[2]  = minimum_one[2];
+    llr_zero[2] = minimum_zero[2];
+    for (int k = 0; k < 3; k++) begin
+      unit_value[k] = bit_llr(llr_one[k], llr_zero[k], llr_shift, high_bits);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    early_value <= unit_value[1:0];
+  end
+
+  assign bit_value = {early_value[0], early_value[1], unit_value[2], unit_value[1], unit_value[0]};
+
+  always_comb begin
     case (modulation)
-      axm_pkg::MOD_QPSK:  packed_value = {12'd0, bit_value[0], bit_value[1]};
-      axm_pkg::MOD_8PSK:  packed_value = {8'd0, bit_value[0], bit_value[1], bit_value[2]};
+      axm_pkg::MOD_QPSK:   packed_value = {12'd0, bit_value[0], bit_value[1]};
+      axm_pkg::MOD_8PSK:   packed_value = {8'd0, bit_value[0], bit_value[1], bit_value[2]};
       axm_pkg::MOD_16APSK: packed_value = {4'd0, bit_value[0], bit_value[1], bit_value[2], bit_value[3]};
-      default:            packed_value = {bit_value[0], bit_value[1], bit_value[2], bit_value[3], bit_value[4]};
+      default:             packed_value = {bit_value[0], bit_value[1], bit_value[2], bit_value[3], bit_value[4]};
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5]) begin
+      word <= packed_value;
+    end
   end
 
   // Words of the burst: ceil(nd B / 8)
@@ -399,7 +358,7 @@ module demapper (
 
   always_ff @(posedge clk) begin
     if (stage_valid[7]) begin
-      llr_data  <= packed_value;
+      llr_data  <= word;
       llr_first <= flag_delay[5][1];
       llr_last  <= flag_delay[5][0];
       llr_words <= 10'((label_total + 13'd7) >> 3);

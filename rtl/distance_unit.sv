@@ -2,24 +2,50 @@
 // distance_unit.sv : squared distance of one symbol to one point
 // =============================================================================
 
-module distance_unit (
-  input  logic        clk,
-  input  logic [9:0]  difference_i,
-  input  logic [9:0]  difference_q,
-  input  logic        absent,
-  output logic [20:0] distance
+module distance_unit #(
+  parameter int TURN = 0
+) (
+  input  logic signed [7:0] symbol_i,
+  input  logic signed [7:0] symbol_q,
+  input  logic signed [7:0] point_i,
+  input  logic signed [7:0] point_q,
+  input  logic              step_i,
+  input  logic              step_q,
+  output logic [16:0]       distance
 );
 
-  logic [19:0] square_i;
-  logic [19:0] square_q;
+  // The entry point (a, b) turned by TURN quarters is (a, b), (-b', a),
+  // (-a', -b') or (b, -a'), where a' = a + step_i and b' = b + step_q are
+  // the scaled ceilings.
+  logic signed [8:0] carry_i;
+  logic signed [8:0] carry_q;
+  logic signed [8:0] difference_i;
+  logic signed [8:0] difference_q;
 
-  assign square_i = difference_i * difference_i;
-  assign square_q = difference_q * difference_q;
+  assign carry_i = {8'd0, step_i};
+  assign carry_q = {8'd0, step_q};
 
-  // An absent point reads as all ones, above any real distance (at most
-  // 2 * 1022^2), so it never wins a minimum.
-  always_ff @(posedge clk) begin
-    distance <= absent ? '1 : {1'b0, square_i} + {1'b0, square_q};
+  always_comb begin
+    case (TURN)
+      1: begin
+        difference_i = symbol_i + point_q + carry_q;
+        difference_q = symbol_q - point_i;
+      end
+      2: begin
+        difference_i = symbol_i + point_i + carry_i;
+        difference_q = symbol_q + point_q + carry_q;
+      end
+      3: begin
+        difference_i = symbol_i - point_q;
+        difference_q = symbol_q + point_i + carry_i;
+      end
+      default: begin
+        difference_i = symbol_i - point_i;
+        difference_q = symbol_q - point_q;
+      end
+    endcase
   end
+
+  assign distance = 17'(difference_i * difference_i) + 17'(difference_q * difference_q);
 
 endmodule

@@ -1,41 +1,31 @@
 // =============================================================================
-// point_scaler.sv : scales one point component by amp_shift
+// point_scaler.sv : demapper scale of one rebuilt point component
 // =============================================================================
 
 module point_scaler (
-  input  logic        clk,
-  input  logic [12:0] point,
-  input  logic        remainder,
+  input  logic [22:0] magnitude,
+  input  logic        negative,
   input  logic [2:0]  shift,
-  output logic [9:0]  scaled_floor,
-  output logic [9:0]  scaled_ceiling
+  output logic [7:0]  scaled,
+  output logic        step
 );
 
-  function automatic logic [9:0] limit(input logic signed [13:0] wide);
-    if (wide > 14'sd511) begin
-      return 10'd511;
-    end
-    if (wide < -14'sd511) begin
-      return -10'sd511;
-    end
-    return wide[9:0];
-  endfunction
+  // The component is floor(+-magnitude / 2^(11 + shift)) saturated to 127.
+  // step marks a ceiling one above the floor, which is the point a quarter
+  // turn on; it is clear where both saturate.
+  logic [11:0] whole;
+  logic [11:0] shifted;
+  logic [6:0]  dropped;
+  logic        inexact;
+  logic [7:0]  limited;
 
-  // For p' = -(p + e), the point a quarter turn on, p' >>> s equals
-  // -ceil((p + e) / 2^s), so the ceiling is kept beside the floor.
-  logic signed [12:0] value;
-  logic signed [12:0] floor_value;
-  logic [6:0]         dropped;
-  logic signed [13:0] ceiling_value;
+  assign whole   = magnitude[22:11];
+  assign shifted = whole >> shift;
+  assign dropped = whole[6:0] & ~(7'h7F << shift);
+  assign inexact = (|magnitude[10:0]) || (|dropped);
+  assign limited = (shifted > 12'd127) ? 8'd127 : shifted[7:0];
 
-  assign value         = point;
-  assign floor_value   = value >>> shift;
-  assign dropped       = point[6:0] & ~(7'h7F << shift);
-  assign ceiling_value = {floor_value[12], floor_value} + {13'd0, (|dropped) | remainder};
-
-  always_ff @(posedge clk) begin
-    scaled_floor   <= limit({floor_value[12], floor_value});
-    scaled_ceiling <= limit(ceiling_value);
-  end
+  assign step   = inexact && (shifted < 12'd127);
+  assign scaled = negative ? 8'(8'd0 - limited - {7'd0, step}) : limited;
 
 endmodule

@@ -1,33 +1,35 @@
 // =============================================================================
-// point_table.sv : two banks of rebuilt points, tracker lookup
+// point_table.sv : rebuilt points, scaled points, tracker lookup
 // =============================================================================
 
 module point_table (
-  input  logic             clk,
+  input  logic            clk,
 
-  input  logic             write_enable,
-  input  logic             write_bank,
-  input  logic [2:0]       write_entry,
-  input  logic             write_component,
-  input  logic [12:0]      write_point,
-  input  logic             write_remainder,
-  input  logic [1:0]       write_modulation,
+  input  logic            write_enable,
+  input  logic            write_bank,
+  input  logic [2:0]      write_entry,
+  input  logic            write_component,
+  input  logic [12:0]     write_point,
+  input  logic            write_remainder,
+  input  logic [1:0]      write_modulation,
+  input  logic            scale_enable,
+  input  logic [7:0]      write_scaled,
+  input  logic            write_step,
 
-  input  logic             read_bank,
-  input  logic             read_half,
-  output logic [3:0][12:0] read_point_i,
-  output logic [3:0][12:0] read_point_q,
-  output logic [3:0]       read_remainder_i,
-  output logic [3:0]       read_remainder_q,
+  input  logic            read_half,
+  output logic [3:0][7:0] read_point_i,
+  output logic [3:0][7:0] read_point_q,
+  output logic [3:0]      read_step_i,
+  output logic [3:0]      read_step_q,
 
-  input  logic [1:0]       lookup_ring,
-  input  logic [3:0]       lookup_sector,
-  input  logic             lookup_bank,
-  output logic [12:0]      lookup_i,
-  output logic [12:0]      lookup_q
+  input  logic [1:0]      lookup_ring,
+  input  logic [3:0]      lookup_sector,
+  input  logic            lookup_bank,
+  output logic [12:0]     lookup_i,
+  output logic [12:0]     lookup_q
 );
 
-  // Entry and quadrant of each point, by {modulation, ring, sector}
+  // Entry and quarter turn of each point, by {modulation, ring, sector}
   typedef logic [255:0][4:0] point_entry_t;
 
   function automatic point_entry_t point_entries();
@@ -35,15 +37,13 @@ module point_table (
     logic [1:0]   modulation;
     logic [1:0]   ring;
     logic [3:0]   point;
-    logic [2:0]   quarter;
     entries = '0;
     for (int m = 0; m < 4; m++) begin
       for (int e = 0; e < 8; e++) begin
         modulation = 2'(m);
         ring       = constellation_pkg::entry_ring(modulation, 3'(e));
-        quarter    = constellation_pkg::quarter_points(modulation, ring);
         for (int q = 0; q < 4; q++) begin
-          point = constellation_pkg::entry_point(modulation, 3'(e)) + 4'(q) * {1'b0, quarter};
+          point = 4'(constellation_pkg::turned_point(modulation, 3'(e), 2'(q)));
           if (e < int'(constellation_pkg::entry_count(modulation))) begin
             entries[{modulation, ring, point}] = {3'(e), 2'(q)};
           end
@@ -55,13 +55,18 @@ module point_table (
 
   localparam point_entry_t POINT_ENTRY = point_entries();
 
-  // Each entry holds (rho C(n)) >>> 11 and (rho S(n)) >>> 11, and whether
-  // the shift dropped nonzero bits.
+  // Each bank entry holds (rho C(n)) >>> 11 and (rho S(n)) >>> 11 with a
+  // flag for nonzero dropped bits. The scaled bank holds the current burst's
+  // entries at the demapper scale with a flag for a ceiling one above.
   logic [12:0] point_i     [2][8];
   logic [12:0] point_q     [2][8];
   logic        remainder_i [2][8];
   logic        remainder_q [2][8];
   logic [1:0]  modulation  [2];
+  logic [7:0]  scaled_i    [8];
+  logic [7:0]  scaled_q    [8];
+  logic        step_i      [8];
+  logic        step_q      [8];
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
@@ -76,13 +81,25 @@ module point_table (
     end
   end
 
-  // Symbol read: entries 0 to 3 or 4 to 7
+  always_ff @(posedge clk) begin
+    if (scale_enable) begin
+      if (write_component) begin
+        scaled_q[write_entry] <= write_scaled;
+        step_q[write_entry]   <= write_step;
+      end else begin
+        scaled_i[write_entry] <= write_scaled;
+        step_i[write_entry]   <= write_step;
+      end
+    end
+  end
+
+  // Demapper read: entries 0 to 3 or 4 to 7
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      read_point_i[entry]     = point_i[read_bank][{read_half, 2'(entry)}];
-      read_point_q[entry]     = point_q[read_bank][{read_half, 2'(entry)}];
-      read_remainder_i[entry] = remainder_i[read_bank][{read_half, 2'(entry)}];
-      read_remainder_q[entry] = remainder_q[read_bank][{read_half, 2'(entry)}];
+      read_point_i[entry] = scaled_i[{read_half, 2'(entry)}];
+      read_point_q[entry] = scaled_q[{read_half, 2'(entry)}];
+      read_step_i[entry]  = step_i[{read_half, 2'(entry)}];
+      read_step_q[entry]  = step_q[{read_half, 2'(entry)}];
     end
   end
 

@@ -176,16 +176,16 @@ module demapper_tb;
     int          llr  [5];
     logic [19:0] word;
     amp       = int'(params.amp_shift);
-    yi        = limit(symbol_i >>> amp, -511, 511);
-    yq        = limit(symbol_q >>> amp, -511, 511);
+    yi        = limit(symbol_i >>> amp, -127, 127);
+    yq        = limit(symbol_q >>> amp, -127, 127);
     saturated = 1;
     for (int b = 0; b < 5; b++) begin
       best[b][0] = 32'h7FFF_FFFF;
       best[b][1] = 32'h7FFF_FFFF;
     end
     for (int p = 0; p < model.count; p++) begin
-      di       = yi - limit(model.pi[p] >>> amp, -511, 511);
-      dq       = yq - limit(model.pq[p] >>> amp, -511, 511);
+      di       = yi - limit(model.pi[p] >>> amp, -127, 127);
+      dq       = yq - limit(model.pq[p] >>> amp, -127, 127);
       distance = di * di + dq * dq;
       for (int b = 0; b < model.bits; b++) begin
         if (distance < best[b][(model.label[p] >> b) & 1]) begin
@@ -263,7 +263,7 @@ module demapper_tb;
       params.rho0 = 13'((rings == 1) ? outer : (rings == 2) ? outer * 100 / 275 : outer * 100 / 527);
       params.rho1 = 13'((rings == 2) ? outer : (rings == 3) ? outer * 284 / 527 : 0);
       params.rho2 = 13'((rings == 3) ? outer : 0);
-      params.amp_shift = 3'((bit_length(outer) > 8) ? bit_length(outer) - 8 : 0);
+      params.amp_shift = 3'((bit_length(outer) > 6) ? bit_length(outer) - 6 : 0);
       params.llr_shift = 5'($urandom_range(16, 4));
     end
     case (burst)
@@ -303,6 +303,42 @@ module demapper_tb;
       4: begin
         params.modcod    = 4'hE;
         params.length    = 11'd1024;
+      end
+      // Scaled points on either side of the limit of 127
+      5: begin
+        params.modcod    = 4'hD;
+        params.rho0      = 13'd1020;
+        params.rho1      = 13'd1023;
+        params.rho2      = 13'd1030;
+        params.amp_shift = 3'd3;
+        params.llr_shift = 5'd2;
+      end
+      6: begin
+        params.modcod    = 4'h9;
+        params.rho0      = 13'd4095;
+        params.rho1      = 13'd4095;
+        params.amp_shift = 3'd7;
+        params.llr_shift = 5'd0;
+      end
+      7: begin
+        params.modcod    = 4'h6;
+        params.rho0      = 13'd256;
+        params.amp_shift = 3'd1;
+        params.llr_shift = 5'd1;
+      end
+      8: begin
+        params.modcod    = 4'h3;
+        params.rho0      = 13'd720;
+        params.amp_shift = 3'd2;
+        params.llr_shift = 5'd4;
+      end
+      9: begin
+        params.modcod    = 4'hC;
+        params.rho0      = 13'd40;
+        params.rho1      = 13'd90;
+        params.rho2      = 13'd127;
+        params.amp_shift = 3'd0;
+        params.llr_shift = 5'd0;
       end
       default: begin
       end
