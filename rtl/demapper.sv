@@ -235,7 +235,6 @@ module demapper (
   logic [15:0][16:0] unit_distance;
   logic [2:0]        route_variant;
   logic [15:0][16:0] routed;
-  logic [15:0]       present;
   logic [15:0][16:0] distance;
 
   assign read_half = stage_valid[2];
@@ -255,26 +254,23 @@ module demapper (
   end
 
   // An absent point reads as all ones, above any real distance (at most
-  // 2 * 254^2), so it never wins a minimum.
+  // 2 * 254^2), so it never wins a minimum. The positions gather inverted
+  // distances, in which an absent point is simply none.
   assign route_variant = {modulation, stage_valid[2]};
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      routed[position]  = '0;
-      present[position] = 1'b0;
+      routed[position] = '0;
       for (int unit = 0; unit < 16; unit++) begin
         if (USES[position][unit][route_variant]) begin
-          routed[position]  = routed[position] | unit_distance[unit];
-          present[position] = 1'b1;
+          routed[position] = routed[position] | ~unit_distance[unit];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int position = 0; position < 16; position++) begin
-      distance[position] <= present[position] ? routed[position] : '1;
-    end
+    distance <= ~routed;
   end
 
   // ===========================================================================
