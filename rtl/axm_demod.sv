@@ -5,7 +5,7 @@
 module axm_demod
   import axm_pkg::*;
 #(
-  parameter int N_TAPS = 5
+  parameter int N_TAPS = 3
 ) (
   input  logic        clk_a,
   input  logic        clk_b,
