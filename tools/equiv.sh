@@ -20,6 +20,14 @@ cp -r "$stages" "$work/inputs/stages"
 
 quote() { printf "'%s', " "$@" | sed 's/, $//'; }
 
+# Where the RTL leaves a value open (x, undriven, full_case, parallel_case),
+# the reference's x may take any value that serves.
+golden_x=free
+findings=${reference%.v}.findings
+if [ -f "$findings" ] && grep -qE '^(x|undriven|full_case|parallel_case) ' "$findings"; then
+    golden_x=dont_care
+fi
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -28,7 +36,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(quote $libs)]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$(quote $clocks)]
 control_rule: off
