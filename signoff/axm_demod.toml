@@ -33,28 +33,45 @@ sdc  = ["constraints/shift.sdc"]
 
 # Crossings between the clock domains
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers are bypassed and the tester holds the resets still"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
-modes  = ["plan_a", "plan_b"]
-reason = "asynchronous reset inputs, released through a reset synchronizer in each domain"
+reason = "asynchronous reset pins, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.u_core_reset_sync.stage_2", "u_clock_reset.u_dec_reset_sync.stage_2"]
+reason = "a domain's own reset, caught in each neighbouring clock by a reset synchronizer for the in-reset status"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.*", "u_csr.*"]
-modes  = ["plan_a", "plan_b"]
-reason = "four-phase register handshake: request and acknowledge through two-flop synchronizers"
+from   = ["u_reg_port.plan_select", "u_clock_reset.u_plan_mux.enable_a", "u_clock_reset.u_plan_mux.enable_b"]
+reason = "plan select into each branch of the plan mux, branch enables between the branches and back to the register port"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_output_buffer.*"]
-modes  = ["plan_a", "plan_b"]
-reason = "output FIFO Gray pointers between core_clk and dec_clk"
+from   = ["u_reg_port.core_req_q", "u_csr.core_ack", "u_csr.irq_core"]
+reason = "four-phase register handshake and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.core_we_q", "u_reg_port.core_addr_q", "u_reg_port.core_wdata_q", "u_csr.core_rdata"]
+reason = "address, data and read data held while the synchronized request or acknowledge is high"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock_reset.*"]
-modes  = ["plan_a", "plan_b"]
-reason = "plan select and branch enables of the plan mux, and in-reset status of each domain"
+from   = ["u_output_buffer.u_write.write_gray", "u_output_buffer.u_read.read_gray", "u_output_buffer.u_write.desc_write_gray", "u_output_buffer.u_read.desc_read_gray", "u_output_buffer.u_write.flush_request", "u_output_buffer.u_read.flush_ack"]
+reason = "output FIFO Gray pointers and the flush handshake between core_clk and dec_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_output_buffer.u_desc_fifo.entry*"]
+reason = "descriptor words, read only behind the synchronized write pointer"
 
 # Port drivers and loads
 [[timing.port]]
