@@ -3,6 +3,7 @@
   "files": [
     "rtl/axm_pkg.sv",
     "rtl/axm_tables_pkg.sv",
+    "rtl/constellation_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
@@ -16,12 +17,31 @@
     "rtl/csr.sv",
     "rtl/burst_writer.sv",
     "rtl/burst_buffer.sv",
+    "rtl/symbol_accumulator.sv",
+    "rtl/param_fifo.sv",
+    "rtl/serial_divider.sv",
+    "rtl/radius_scale_stage.sv",
+    "rtl/serial_sqrt.sv",
+    "rtl/vectoring_unit.sv",
+    "rtl/decibel_unit.sv",
+    "rtl/angle_snr_stage.sv",
     "rtl/estimator.sv",
     "rtl/context_ctrl.sv",
     "rtl/rate_ctrl.sv",
     "rtl/equalizer.sv",
+    "rtl/sine_cosine_table.sv",
+    "rtl/slicer.sv",
     "rtl/phase_tracker.sv",
+    "rtl/point_scaler.sv",
+    "rtl/point_builder.sv",
+    "rtl/point_table.sv",
+    "rtl/distance_unit.sv",
+    "rtl/minimum_search.sv",
     "rtl/demapper.sv",
+    "rtl/llr_packer.sv",
+    "rtl/descriptor_fifo.sv",
+    "rtl/output_fifo_write.sv",
+    "rtl/output_fifo_read.sv",
     "rtl/output_buffer.sv",
     "rtl/axm_demod.sv"
   ],
