@@ -29,6 +29,12 @@ module burst_buffer_tb;
 
   always #4.255 clk = ~clk;
 
+  initial begin
+    #10ms;
+    $display("UNIT FAIL (watchdog)");
+    $finish;
+  end
+
   int errors = 0;
 
   task automatic fail(string what);
@@ -47,6 +53,7 @@ module burst_buffer_tb;
   longint      pending_time [$];
   longint      cycle = 0;
   bit [11:0]   write_ptr = '0;
+  bit [11:0]   committed = '0;
   bit [11:0]   model_release = '0;
   int          reads = 0;
   int          waits_checked = 0;
@@ -60,6 +67,8 @@ module burst_buffer_tb;
   // ---------------------------------------------------------------------------
 
   int  write_percent = 90;
+  int  pop_mode = 0;   // 0 every second cycle, 1 every cycle, 2 random, 3 stalled
+  longint mode_cycle = 0;
   bit  storm = 0;
 
   function automatic bit entry_free(bit [11:0] address);
@@ -69,33 +78,36 @@ module burst_buffer_tb;
   task automatic write_burst(int length, bit keep);
     bit [11:0] base;
     int        blocked;
-    base = commit_ptr;
+    base = committed;
     write_ptr = base;
     for (int k = 0; k < length; k++) begin
+      @(negedge clk);
       blocked = 0;
       while ($urandom_range(99) >= write_percent || !entry_free(write_ptr)) begin
-        wr_en <= 1'b0;
-        wr_addr <= 11'($urandom);
-        @(posedge clk);
+        wr_en   = 1'b0;
+        wr_addr = 11'($urandom);
+        @(negedge clk);
         blocked++;
         if (blocked > 3000 && pop_mode == 3) begin
-          pop_mode = 0;
+          pop_mode   = 0;
+          mode_cycle = cycle;
         end
       end
-      wr_en   <= 1'b1;
-      wr_addr <= write_ptr[10:0];
-      wr_data <= 24'($urandom);
-      @(posedge clk);
-      ring[wr_addr] = wr_data;
+      wr_en   = 1'b1;
+      wr_addr = write_ptr[10:0];
+      wr_data = 24'($urandom);
+      ring[write_ptr[10:0]] = wr_data;
       write_ptr++;
     end
-    wr_en <= 1'b0;
+    @(negedge clk);
+    wr_en = 1'b0;
     if (keep) begin
       for (bit [11:0] address = base; address != write_ptr; address++) begin
         pending_data.push_back(ring[address[10:0]]);
         pending_time.push_back(cycle);
       end
-      commit_ptr <= write_ptr;
+      committed  = write_ptr;
+      commit_ptr = write_ptr;
     end
   endtask
 
@@ -103,11 +115,13 @@ module burst_buffer_tb;
   // Reader
   // ---------------------------------------------------------------------------
 
-  int  pop_mode = 0;   // 0 every second cycle, 1 every cycle, 2 random, 3 stalled
   bit  turn = 0;
   bit  wants;
 
-  always @(negedge clk) begin
+  // Checked shortly after the rising edge, before the writer moves at the
+  // falling edge
+  always @(posedge clk) begin
+    #2;
     if (rst_n) begin
       // Pointers and status
       if (12'(commit_ptr - release_ptr) > 12'd2048) begin
@@ -140,7 +154,8 @@ module burst_buffer_tb;
           void'(pending_time.pop_front());
           reads++;
         end
-      end else if (wants && pop_mode == 0 && !storm && pending_time.size() != 0) begin
+      end else if (wants && pop_mode == 0 && !storm && pending_time.size() != 0
+                   && cycle > mode_cycle + FILL_CYCLES) begin
         waits_checked++;
         if (pending_time[0] + FILL_CYCLES <= cycle) begin
           fail("reader waited for an entry committed long ago");
@@ -182,7 +197,8 @@ module burst_buffer_tb;
     // Random traffic and reader modes
     while ($time < CYCLES * 8.51) begin
       if ($urandom_range(9) == 0) begin
-        pop_mode = $urandom_range(3);
+        pop_mode   = $urandom_range(3);
+        mode_cycle = cycle;
       end
       write_percent = $urandom_range(50, 100);
       write_burst($urandom_range(1, 1024), $urandom_range(4) != 0);

@@ -49,6 +49,12 @@ module burst_writer_tb;
 
   always #4.255 clk = ~clk;
 
+  initial begin
+    #10ms;
+    $display("UNIT FAIL (watchdog)");
+    $finish;
+  end
+
   // ---------------------------------------------------------------------------
   // Behavioural model
   // ---------------------------------------------------------------------------
@@ -245,21 +251,26 @@ module burst_writer_tb;
 
   int gap_percent = 10;
 
+  // Inputs change at the falling edge.
   task automatic send(bit sob, bit eob);
+    @(negedge clk);
     while ($urandom_range(99) < gap_percent) begin
-      ch_valid <= 1'b0;
-      ch_sob   <= $urandom_range(1);
-      ch_eob   <= $urandom_range(1);
-      @(posedge clk);
+      ch_valid = 1'b0;
+      ch_sob   = 1'($urandom_range(1));
+      ch_eob   = 1'($urandom_range(1));
+      @(negedge clk);
     end
-    ch_valid    <= 1'b1;
-    ch_sob      <= sob;
-    ch_eob      <= eob;
-    ch_data     <= 24'($urandom);
-    ch_terminal <= 9'($urandom);
-    ch_carrier  <= 3'($urandom);
-    @(posedge clk);
-    ch_valid <= 1'b0;
+    ch_valid    = 1'b1;
+    ch_sob      = sob;
+    ch_eob      = eob;
+    ch_data     = 24'($urandom);
+    ch_terminal = 9'($urandom);
+    ch_carrier  = 3'($urandom);
+  endtask
+
+  task automatic idle();
+    @(negedge clk);
+    ch_valid = 1'b0;
   endtask
 
   // A burst of length symbols; with_end 0 leaves it open
@@ -306,8 +317,8 @@ module burst_writer_tb;
         outside(20);
       end
       begin
-        repeat (60) @(posedge clk);
-        ctx_ready <= 1'b1;
+        repeat (60) @(negedge clk);
+        ctx_ready = 1'b1;
       end
     join
 
@@ -321,9 +332,10 @@ module burst_writer_tb;
     outside(5);
     burst(30, 0);                 // restart
     burst(70, 1);
-    set_available <= 1'b0;
+    @(negedge clk);
+    set_available = 1'b0;
     burst(80, 1);                 // no parameter set
-    set_available <= 1'b1;
+    set_available = 1'b1;
     burst(1, 0);
     burst(1, 0);
     burst(2, 1);
@@ -341,16 +353,17 @@ module burst_writer_tb;
       if ($urandom_range(99) < 5) begin
         gap_percent = $urandom_range(0, 1) * $urandom_range(0, 50);
       end
-      set_available <= $urandom_range(19) != 0;
+      set_available = $urandom_range(19) != 0;
       random_burst();
     end
 
     // Hold-off again in mid-traffic
-    ctx_ready <= 1'b0;
+    ctx_ready = 1'b0;
     burst(200, 1);
-    ctx_ready <= 1'b1;
+    ctx_ready = 1'b1;
     burst(100, 1);
-    repeat (4) @(posedge clk);
+    idle();
+    repeat (4) @(negedge clk);
 
     $display("bursts in %0d, no space %0d, short %0d, restart %0d, long %0d, outside %0d",
              totals[0], totals[1], totals[2], totals[3], totals[4], totals[5]);

@@ -370,6 +370,69 @@ if [ $# -eq 0 ] || [[ " $* " == *" estimator "* ]]; then
   done
 fi
 
+# ----------------------------------------------------------------------------
+# Burst writer, burst buffer, context and rate control
+# ----------------------------------------------------------------------------
+
+front_end_files() {
+  case $1 in
+    burst_writer) echo rtl/axm_pkg.sv rtl/burst_writer.sv ;;
+    burst_buffer) echo rtl/sram_sp_512x32.sv rtl/burst_buffer.sv ;;
+    context_ctrl) echo rtl/axm_pkg.sv rtl/sram_sp_512x64.sv rtl/context_ctrl.sv ;;
+    rate_ctrl)    echo rtl/axm_pkg.sv rtl/rate_ctrl.sv ;;
+  esac
+}
+
+for name in burst_writer burst_buffer context_ctrl rate_ctrl; do
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  read -r -a files <<< "$(front_end_files "$name")"
+  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps -DFUNCTIONAL \
+       tb/unit/lint.vlt "${files[@]}" "${KIT_MODELS[@]}" --top-module "$name" \
+       > "$OUT/lint_$name.log" 2>&1; then
+    cat "$OUT/lint_$name.log"
+    fail "lint $name"
+  fi
+  dir=$OUT/$name
+  rm -rf "$dir"
+  if verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+       --timescale 1ns/1ps -DFUNCTIONAL -j "$THREADS" --build-jobs "$THREADS" \
+       --top-module "${name}_tb" --Mdir "$dir" -o "${name}_tb" \
+       "${files[@]}" "tb/unit/${name}_tb.sv" "${KIT_MODELS[@]}" > "$OUT/build_$name.log" 2>&1; then
+    for seed in $SEEDS; do
+      log=$OUT/verilator_${name}_$seed.log
+      "$dir/${name}_tb" +verilator+seed+$seed 2>&1 | head -c 1000000 > "$log"
+      if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+        fail "verilator $name seed $seed"
+      fi
+      if grep -q "^UNIT PASS" "$log"; then
+        echo "pass verilator $name seed $seed"
+      else
+        tail -20 "$log"
+        fail "verilator $name seed $seed"
+      fi
+    done
+  else
+    tail -20 "$OUT/build_$name.log"
+    fail "verilator build $name"
+  fi
+  for seed in $SEEDS; do
+    log=$OUT/sim_${name}_$seed.log
+    tools/sim_unit.sh "${name}_tb" "$seed" - -DFUNCTIONAL "${files[@]}" "tb/unit/${name}_tb.sv" \
+      "${KIT_MODELS[@]}" 2>&1 | head -c 1000000 > "$log"
+    if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+      fail "simulator $name seed $seed"
+    fi
+    if grep -q "^UNIT PASS" "$log"; then
+      echo "pass simulator $name seed $seed"
+    else
+      tail -20 "$log"
+      fail "simulator $name seed $seed"
+    fi
+  done
+done
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures failure(s)"
   exit 1
