@@ -77,6 +77,8 @@ module rate_ctrl (
   logic signed [16:0] difference_q;
   logic signed [17:0] filtered_wide;
   logic signed [17:0] hyst_wide;
+  logic signed [17:0] level_less_hyst;
+  logic signed [17:0] level_plus_hyst;
   logic [15:0]        above_raised_q;
   logic [15:0]        above_q;
   logic               below_lowered_q;
@@ -159,10 +161,10 @@ module rate_ctrl (
     end
     if (step_q == 4'd3) begin
       for (int m = 0; m < 16; m++) begin
-        above_raised_q[m] <= filtered_wide >= 18'(thr[m]) + hyst_wide;
+        above_raised_q[m] <= level_less_hyst >= 18'(thr[m]);
         above_q[m]        <= filtered_wide >= 18'(thr[m]);
       end
-      below_lowered_q <= filtered_wide + hyst_wide < 18'(thr[modcod_q]);
+      below_lowered_q <= level_plus_hyst < 18'(thr[modcod_q]);
     end
     if (step_q == 4'd4) begin
       has_target_q <= raise_up || below_lowered_q;
@@ -176,8 +178,12 @@ module rate_ctrl (
   // FREQ keeps f20 >>> 4.
   assign unused_freq_fraction = fin_f20[3:0];
 
-  assign filtered_wide = 18'(filtered_q);
-  assign hyst_wide     = signed'({2'b00, hyst});
+  // THR[m] + HYST <= F is tested as THR[m] <= F - HYST, one subtraction for
+  // all sixteen thresholds.
+  assign filtered_wide   = 18'(filtered_q);
+  assign hyst_wide       = signed'({2'b00, hyst});
+  assign level_less_hyst = filtered_wide - hyst_wide;
+  assign level_plus_hyst = filtered_wide + hyst_wide;
 
   // ---------------------------------------------------------------------------
   // Target
