@@ -141,9 +141,14 @@ timing-place: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/place_$(mode).summary
 # ---------------------------------------------------------------------------
 CHECK_ENV = CHECK_DEF=$(1) CHECK_STAGE=$(2) BLOCK_DIR=$(BLOCK_DIR)
 
-check-floorplan: $(PLACE_DEF)
-	$(call CHECK_ENV,$(PLACE_DEF),place) $(call PNR,$(LOGS)/check_floorplan.log,scripts/check_floorplan.tcl) \
-	    | grep -E '^(PASS|FAIL|NOTE) |passed, .* failed'
+FLOORPLAN_DEF := $(BUILD)/floorplan/floorplan.def
+$(FLOORPLAN_DEF): $(FLOORPLAN)
+
+check-floorplan: $(FLOORPLAN_DEF) $(PLACE_DEF)
+	$(call CHECK_ENV,$(FLOORPLAN_DEF),floorplan) $(call PNR,$(LOGS)/check_floorplan_floorplan.log,scripts/check_floorplan.tcl) \
+	    | grep -E '^(FAIL|NOTE) |passed, .* failed' | sed 's/^/floorplan: /'
+	$(call CHECK_ENV,$(PLACE_DEF),place) $(call PNR,$(LOGS)/check_floorplan_place.log,scripts/check_floorplan.tcl) \
+	    | grep -E '^(FAIL|NOTE) |passed, .* failed' | sed 's/^/place: /'
 
 # The check must fail on a bad floorplan: misturned and unfixed macros, a
 # missing keep-out, pins on the wrong edge or layer, split plan clocks.
