@@ -17,6 +17,10 @@ set ground_net          VSS
 # The core is sized from the measured area of cells and macros.
 set utilization         0.52
 set aspect_ratio        4.0
+
+# Outline frozen at RTL freeze as {width height} of the core, from the
+# figures that the floorplan prints; empty while the RTL still moves.
+set frozen_core         {}
 set core_margin         20.0
 set site                CoreSite
 set row_height          3.78

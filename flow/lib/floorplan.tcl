@@ -48,8 +48,14 @@ foreach row [list $north_row $south_row] {
         set core_width [expr {ceil($least / $site_width) * $site_width}]
     }
 }
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um for %.0f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+
+if {[llength $frozen_core] == 2} {
+    lassign $frozen_core core_width core_height
+    puts [format "Outline: frozen core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 # Die corner at the origin, core inside the ring margin. The margins are
 # rounded up to whole sites and rows, so that the rows start at the core edge.
