@@ -211,3 +211,8 @@ congestion: $(PLACE)
 	@grep -E 'Total|overflow|Metal[1-5] ' $(LOGS)/congestion.log | tail -12
 
 .PHONY: congestion
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: clean
