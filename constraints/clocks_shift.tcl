@@ -12,3 +12,5 @@ create_clock -name clk_b -period 10.6383 [get_ports clk_b]
 set_case_analysis 1 [get_ports scan_mode]
 # Every chain shifts
 set_case_analysis 1 [get_ports scan_en]
+# Resets are held off while the chains shift
+set_case_analysis 1 [get_ports {rst_core_n rst_dec_n rst_reg_n}]
