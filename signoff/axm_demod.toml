@@ -33,12 +33,6 @@ sdc  = ["constraints/shift.sdc"]
 
 # Crossings between the clock domains
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizers are bypassed and the tester holds the resets still"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
 reason = "asynchronous reset pins, released through a reset synchronizer in each domain"
