@@ -122,7 +122,7 @@ place: $(PLACE)
 # ---------------------------------------------------------------------------
 # Timing after placement
 # ---------------------------------------------------------------------------
-TIMING_MODES := plan_a plan_b
+TIMING_MODES := plan_a plan_b shift
 TIMING_DIR   := $(BUILD)/timing
 
 $(TIMING_DIR)/place_%.summary: $(PLACE)
