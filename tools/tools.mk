@@ -17,6 +17,9 @@ SYNTH           := $(GATESYN) tools/synth.tcl
 # Cells, area and slack of a synthesis log: $(call SYNTH_SUMMARY,LOG)
 SYNTH_SUMMARY = grep -h 'FLOW-040' $(1)
 
+# Fails where synthesis could not apply a constraint: $(call SYNTH_SDC_CHECK,LOG)
+SYNTH_SDC_CHECK = ! grep -h 'Warning: \[SDC-' $(1)
+
 # The router takes OpenROAD Tcl: $(call PNR,LOG,SCRIPT)
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1) $(2)
 
