@@ -76,6 +76,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log)
+	@$(call SYNTH_SDC_CHECK,$(LOGS)/synth.log)
 
 synth: $(NETLIST)
 
@@ -198,6 +199,7 @@ ci:
 	        failed=$$((failed + 1)); verdict=FAIL; \
 	    fi; \
 	    printf '%-4s  %-22s %4d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
+	    if [ $$step = timing-place ]; then cat $(TIMING_DIR)/place_*.summary 2>/dev/null | sed 's/^/      /'; fi; \
 	    if [ $$verdict = FAIL ]; then tail -15 $(LOGS)/ci_$$step.log | sed 's/^/      /'; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
