@@ -484,7 +484,8 @@ the terminal's word and the burst's snapshot (MODCOD ``mc``, ANSWER ``a``).
 2. Target: with thresholds ``THR[0..15]`` and hysteresis ``HYST``, if
    ``mc < 15`` and ``F >= THR[mc+1] + HYST``, the target is the highest ``m``
    with ``THR[m] + HYST <= F``. If ``F < THR[mc] - HYST``, the target is the
-   highest ``m < mc`` with ``THR[m] <= F``, or 0. Otherwise there is none.
+   highest ``m < mc`` with ``THR[m] <= F``, or 0. Otherwise, and at
+   MODCOD 0 when the SNR falls, there is none.
 3. Request: a target is queued only if no request is pending
    (``REQUEST = a``). If the 16-entry queue accepts it, REQUEST is set to
    ``not a``; if the queue is full, REQ_REFUSED counts it and REQUEST is

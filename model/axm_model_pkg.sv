@@ -599,7 +599,7 @@ package axm_model_pkg;
         have_target = 1;
         for (int m = 0; m < 16; m++)
           if (threshold[m] + hysteresis <= snr_f) target = m;
-      end else if (snr_f < threshold[mc] - hysteresis) begin
+      end else if (mc > 0 && snr_f < threshold[mc] - hysteresis) begin
         have_target = 1;
         for (int m = 0; m < mc; m++)
           if (threshold[m] <= snr_f) target = m;

@@ -167,7 +167,7 @@ module rate_ctrl (
       below_lowered_q <= level_plus_hyst < 18'(thr[modcod_q]);
     end
     if (step_q == 4'd4) begin
-      has_target_q <= raise_up || below_lowered_q;
+      has_target_q <= raise_up || (below_lowered_q && (modcod_q != 4'd0));
       target_q     <= raise_up ? highest_raised : highest_below;
     end
     if (push) begin
