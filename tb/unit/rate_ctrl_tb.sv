@@ -77,7 +77,7 @@ module rate_ctrl_tb;
       end
       return 1;
     end
-    if (level < int'(thr[current]) - hysteresis) begin
+    if (current > 0 && level < int'(thr[current]) - hysteresis) begin
       for (int m = 0; m < current; m++) begin
         if (int'(thr[m]) <= level) begin
           target = m;
