@@ -334,7 +334,7 @@ package axm_model_pkg;
                - decibel((est.m2 - est.blind_root < 1) ? 1 : est.m2 - est.blind_root);
 
     // scales
-    est.amp_shift = bitlen(est.rho[est.rings - 1]) - 8;
+    est.amp_shift = bitlen(est.rho[est.rings - 1]) - 6;
     if (est.amp_shift < 0) est.amp_shift = 0;
     est.llr_shift = int'(sat(floor_log2(est.noise_power) - 10 - 2 * est.amp_shift, 0, 31));
     est.pd_shift  = 2 * bitlen(est.rho[0]) - 13;
@@ -484,12 +484,12 @@ package axm_model_pkg;
 
       // demapper
       if (symbol_role(m) != 2) continue;
-      yn_i = sat(rot_i >>> est.amp_shift, -511, 511);
-      yn_q = sat(rot_q >>> est.amp_shift, -511, 511);
+      yn_i = sat(rot_i >>> est.amp_shift, -127, 127);
+      yn_q = sat(rot_q >>> est.amp_shift, -127, 127);
       for (int r = 0; r < rings; r++) begin
         for (int p = 0; p < ring_points(modulation, r); p++) begin
-          pn_i = longint'(point_i[r][p]) >>> est.amp_shift;
-          pn_q = longint'(point_q[r][p]) >>> est.amp_shift;
+          pn_i = sat(longint'(point_i[r][p]) >>> est.amp_shift, -127, 127);
+          pn_q = sat(longint'(point_q[r][p]) >>> est.amp_shift, -127, 127);
           dist_table[r][p] = (yn_i - pn_i) * (yn_i - pn_i) + (yn_q - pn_q) * (yn_q - pn_q);
         end
       end
@@ -604,6 +604,9 @@ package axm_model_pkg;
         for (int m = 0; m < mc; m++)
           if (threshold[m] <= snr_f) target = m;
       end
+
+      // no request towards the MODCOD the terminal already has (MODCOD 0, falling)
+      if (have_target && target == mc) have_target = 0;
 
       request = word[CTX_REQUEST];
       if (have_target && request == logic'(burst.answer)) begin

@@ -1174,7 +1174,7 @@ module axm_tb;
     @(negedge clk_b);
     rst_core_n = 0;
     core_state_reset();
-    #(10 * period_b);
+    #(8 * period_reg);
     @(negedge clk_b);
     rst_core_n = 1;
 
