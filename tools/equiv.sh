@@ -48,4 +48,7 @@ log_file: eqcheck.log
 JOB
 
 cd "$work"
-${EQCHECK:-eqcheck} --config job.yaml
+status=0
+${EQCHECK:-eqcheck} --config job.yaml || status=$?
+grep -o 'Verdict: [A-Z]*' eqcheck.log 2>/dev/null | tail -1 || true
+exit $status

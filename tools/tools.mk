@@ -32,3 +32,11 @@ EQUIV = EQCHECK="$(EQCHECK)" THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(
 
 # Tool versions, for run records
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
+
+# Every tool above must be on PATH
+tools-present:
+	@missing=0; for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "Error: $$tool is not on PATH"; missing=1; }; done; \
+	exit $$missing
+
+.PHONY: tools-present
