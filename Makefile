@@ -14,6 +14,8 @@ LOGS         := $(BUILD)/logs
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 # ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
@@ -164,12 +166,12 @@ check-floorplan-fails:
 	        { echo "Error: the floorplan check missed: $$item"; exit 1; }; done
 	@echo "floorplan check fails on tests/cases/floorplan_bad.def as it should"
 
-EQUIV_DIR    := $(BUILD)/eqcheck
+EQUIV_DIR    := $(BUILD)/equivalence
 
-eqcheck: $(PLACE_NETLIST) $(NETLIST)
+equivalence: $(PLACE_NETLIST) $(NETLIST)
 	$(call EQUIV,$(EQUIV_DIR),$(SYNTH_DIR)/reference.v,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIB) $(MACRO_SLOW_LIBS),$(CLOCKS)) \
-	    > $(LOGS)/eqcheck.log 2>&1 || { tail -5 $(LOGS)/eqcheck.log; exit 1; }
-	@grep -o 'Verdict: [A-Z]*' $(LOGS)/eqcheck.log
+	    > $(LOGS)/equivalence.log 2>&1 || { tail -5 $(LOGS)/equivalence.log; exit 1; }
+	@tail -1 $(LOGS)/equivalence.log
 
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) 2>&1 | tee $(LOGS)/early.log
@@ -180,13 +182,13 @@ signoff-function:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: check-floorplan check-floorplan-fails eqcheck early signoff-function tool-versions
+.PHONY: check-floorplan check-floorplan-fails equivalence early signoff-function tool-versions
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Each step runs even if an earlier one failed; the last line counts them.
-CI_STEPS := signoff-function synth floorplan place timing-place eqcheck early check-floorplan check-floorplan-fails
+CI_STEPS := tools-present signoff-function synth floorplan place timing-place equivalence early check-floorplan check-floorplan-fails
 
 ci:
 	@mkdir -p $(LOGS)
@@ -214,7 +216,9 @@ congestion: $(PLACE)
 
 .PHONY: congestion
 
+all: timing-place check-floorplan
+
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: clean
+.PHONY: all clean
