@@ -238,6 +238,11 @@ package axm_model_pkg;
     logic [31:0] llr  [$];
     logic [15:0] desc [$];
     int          llr_values [$];
+    int          llr_symbol [$];
+    longint      llr_best_one [$];
+    longint      llr_best_zero [$];
+    int          rot_i [];
+    int          rot_q [];
     int          theta [];
     int          decided_ring [];
     int          decided_point [];
@@ -446,6 +451,8 @@ package axm_model_pkg;
     // tracker and demapper
     loop_c = new[length];
     out.theta = new[length];
+    out.rot_i = new[length];
+    out.rot_q = new[length];
     out.decided_ring = new[length];
     out.decided_point = new[length];
     theta = est.theta0;
@@ -470,6 +477,8 @@ package axm_model_pkg;
         if (amplitude >= threshold) ring++;
       end
       point = nearest_point(modulation, ring, rot_i, rot_q);
+      out.rot_i[m] = int'(rot_i);
+      out.rot_q[m] = int'(rot_q);
       out.decided_ring[m] = ring;
       out.decided_point[m] = point;
 
@@ -508,6 +517,9 @@ package axm_model_pkg;
         end
         llr = sat((best_one - best_zero) >>> est.llr_shift, -7, 7);
         out.llr_values.push_back(int'(llr));
+        out.llr_symbol.push_back(m);
+        out.llr_best_one.push_back(best_one);
+        out.llr_best_zero.push_back(best_zero);
         llr_word[4 * llr_count +: 4] = llr[3:0];
         llr_count++;
         if (llr_count == 8) begin

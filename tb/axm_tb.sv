@@ -176,6 +176,7 @@ module axm_tb;
   int           lost = 0;
   int           aborts = 0;
   realtime      delivered_time [$];
+  realtime      received_time [$];
   int           candidate_switches = 0;
 
   // register staging copy
@@ -527,9 +528,22 @@ module axm_tb;
                      rx_desc[w]));
     if (rx_llr[w] !== out.llr[w]) begin
       int lane = 0;
+      int index, symbol;
       while (lane < 8 && rx_llr[w][4 * lane +: 4] === out.llr[w][4 * lane +: 4]) lane++;
+      index = 8 * w + lane;
+      symbol = out.llr_symbol[index];
       fail($sformatf("%s word %0d: LLR word expected %08h got %08h (LLR %0d of the burst)", where,
-                     w, out.llr[w], rx_llr[w], 8 * w + lane));
+                     w, out.llr[w], rx_llr[w], index));
+      $display("  symbol %0d: x (%0d, %0d), theta %0d, y' (%0d, %0d), decision ring %0d point %0d",
+               symbol, entry.burst.sym_i[symbol], entry.burst.sym_q[symbol], out.theta[symbol],
+               out.rot_i[symbol], out.rot_q[symbol], out.decided_ring[symbol],
+               out.decided_point[symbol]);
+      $display("  minimum distance bit 1: %0d, bit 0: %0d, llr_shift %0d, amp_shift %0d, pd_shift %0d",
+               out.llr_best_one[index], out.llr_best_zero[index], entry.estimate.llr_shift,
+               entry.estimate.amp_shift, entry.estimate.pd_shift);
+      $display("  rho %0d %0d %0d, phi %0d %0d, f20 %0d, theta0 %0d", entry.estimate.rho[0],
+               entry.estimate.rho[1], entry.estimate.rho[2], entry.estimate.phi[1],
+               entry.estimate.phi[2], entry.estimate.f20, entry.estimate.theta0);
     end
   endfunction
 
@@ -557,6 +571,7 @@ module axm_tb;
       fail($sformatf("unexpected burst of %0d words, descriptor %04h", rx_llr.size(), rx_desc[0]));
       return;
     end
+    received_time.push_back($realtime);
     if (found < 0) begin
       report_mismatch(expected_q[0], first_out, t_first);
       void'(expected_q.pop_front());
@@ -878,9 +893,9 @@ module axm_tb;
     for (int i = 0; i < bursts; i++)
       void'(push_burst(terminals[i % 4], i % 8, 1024, 1024));
     finish_checks(terminals);
-    if (delivered_time.size() < bursts) return;
+    if (received_time.size() < bursts) return;
     for (int i = 2; i < bursts; i++) symbols += 1024;
-    cycles = (delivered_time[bursts - 1] - delivered_time[1]) / period_a;
+    cycles = (received_time[bursts - 1] - received_time[1]) / period_a;
     $display("FIGURE cycles_per_ksym %0d", $rtoi(cycles * 1000.0 / symbols + 0.5));
   endtask
 
@@ -1319,7 +1334,8 @@ module axm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     begin
-      longint unsigned name_hash = 64'(seed);
+      longint unsigned name_hash;
+      name_hash = 64'(seed);
       for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 64'd131 + 64'(test_name[i]);
       random = new(name_hash);
     end
