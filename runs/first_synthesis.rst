@@ -6,22 +6,25 @@ First synthesis and the tap count
 =====
 
 The full design was synthesized at the slow corner against the plan A
-constraints, first at the planned five equalizer taps (RTL of commit
-14eaa48), then at three taps after the demapper was reworked (commit
-0f9e984). Counts are of logic cells, buffers and macros aside.
+constraints. The first run, at the planned five equalizer taps, was made on
+the working tree of about commit 14eaa48, before every unit had landed, so it
+cannot be rebuilt from a commit. The RTL of commit 0f9e984 was then
+synthesized at five taps (the top's parameter edited in a scratch copy) and
+at three. Counts are of logic cells, buffers and macros aside.
 
-============================= ============ ============ =========
-Build                         Logic cells  Registers    Area (um2)
-============================= ============ ============ =========
-N_TAPS = 5, first demapper    78,072       11,650       2,455,980
-N_TAPS = 3, reworked demapper 68,663       10,992       2,337,869
-============================= ============ ============ =========
+================================== ============ ============ =========
+Build                              Logic cells  Registers    Area (um2)
+================================== ============ ============ =========
+first run, N_TAPS = 5              78,072       11,650       2,455,980
+0f9e984, N_TAPS = 5                72,168       11,252       2,381,022
+0f9e984, N_TAPS = 3                68,663       10,992       2,337,869
+================================== ============ ============ =========
 
 2 Decision
 ==========
 
 Every tap count from 3 to 7 lies far above the planned 32,000, so N_TAPS is
-set to 3, the count nearest to it. Each tap costs about 1,950 cells.
+set to 3, the count nearest to it. Each tap costs about 1,750 cells.
 
 The largest units, from synthesis of each unit alone, are the estimator
 (27,300 cells, of which the 16-entry parameter FIFO is 10,500), the demapper

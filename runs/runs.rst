@@ -11,6 +11,7 @@ trial global route of the placed design.
 Run          Commit  Stage  WNS plan  TNS plan  Hold WNS   Overflow DRC   Area (um2,    Record
                             A (ns)    A (ns)    (ns)                      cells+macros)
 ============ ======= ====== ========= ========= ========== ======== ===== ============= =====================
-synth-ntaps5 14eaa48 synth  --        --        --         --       --    2,455,980     first_synthesis.rst
+synth-first  (tree)  synth  --        --        --         --       --    2,455,980     first_synthesis.rst
+synth-ntaps5 0f9e984 synth  --        --        --         --       --    2,381,022     first_synthesis.rst
 place-1      0f9e984 place  +0.692    0.000     -0.779     35       --    2,337,869     first_placement.rst
 ============ ======= ====== ========= ========= ========== ======== ===== ============= =====================
