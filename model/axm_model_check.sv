@@ -120,7 +120,7 @@ module axm_model_check;
   initial begin
     axm_random random;
     axm_burst_generator generator;
-    int lengths [4] = '{64, 1024, 1023, 200};
+    static int lengths [4] = '{64, 1024, 1023, 200};
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("dump=%d", dump));
     random = new(seed);
@@ -141,7 +141,8 @@ module axm_model_check;
     end
     begin
       longint magnitude;
-      int angle = vectoring(1000, 1000, magnitude);
+      int angle;
+      angle = vectoring(1000, 1000, magnitude);
       if (angle < 8180 || angle > 8204 || magnitude < 2320 || magnitude > 2340) begin
         $display("model check: vectoring(1000, 1000) gives %0d, %0d", angle, magnitude);
         errors++;

@@ -108,6 +108,7 @@ module axm_tb;
   int           seed = 1;
   int           errors = 0;
   axm_random    random;
+  axm_random    line_random;
   axm_burst_generator generator;
   axm_rate_model      model;
   axm_framing_model   framing;
@@ -295,9 +296,9 @@ module axm_tb;
       ch_valid    = beat.valid;
       ch_sob      = beat.sob;
       ch_eob      = beat.eob;
-      ch_data     = beat.valid ? beat.data : 24'(random.next());
-      ch_terminal = beat.valid ? beat.terminal : 9'(random.next());
-      ch_carrier  = beat.valid ? beat.carrier : 3'(random.next());
+      ch_data     = beat.valid ? beat.data : 24'(line_random.next());
+      ch_terminal = beat.valid ? beat.terminal : 9'(line_random.next());
+      ch_carrier  = beat.valid ? beat.carrier : 3'(line_random.next());
       if (beat.valid) begin
         if (beat.sob) take_snapshot(int'(beat.terminal));
         done = framing.transfer(beat.sob, beat.eob, beat.data, int'(beat.terminal),
@@ -477,7 +478,7 @@ module axm_tb;
     forever begin
       @(negedge dec_clk);
       case (ready_mode)
-        1:       dec_ready = random.chance(ready_percent);
+        1:       dec_ready = line_random.chance(ready_percent);
         2:       dec_ready = 0;
         3:       dec_ready = ~dec_ready;
         default: dec_ready = 1;
@@ -541,6 +542,18 @@ module axm_tb;
       $display("  minimum distance bit 1: %0d, bit 0: %0d, llr_shift %0d, amp_shift %0d, pd_shift %0d",
                out.llr_best_one[index], out.llr_best_zero[index], entry.estimate.llr_shift,
                entry.estimate.amp_shift, entry.estimate.pd_shift);
+      begin
+        int differing = 0;
+        string positions = "";
+        for (int v = 0; v < rx_llr.size() && v < out.llr.size(); v++) begin
+          if (rx_llr[v] !== out.llr[v]) begin
+            differing++;
+            if (differing <= 6) positions = {positions, $sformatf(" %0d(symbol %0d)", v,
+                                             out.llr_symbol[8 * v])};
+          end
+        end
+        $display("  %0d of %0d LLR words differ, at words%s", differing, out.llr.size(), positions);
+      end
       $display("  rho %0d %0d %0d, phi %0d %0d, f20 %0d, theta0 %0d", entry.estimate.rho[0],
                entry.estimate.rho[1], entry.estimate.rho[2], entry.estimate.phi[1],
                entry.estimate.phi[2], entry.estimate.f20, entry.estimate.theta0);
@@ -606,9 +619,9 @@ module axm_tb;
     end
     if (found < 0) begin
       fail($sformatf("aborted burst of %0d words matches no burst lost by the reset", rx_llr.size()));
-      return;
+      found = 0;
     end
-    for (int e = 0; e <= found; e++) begin
+    for (int e = 0; e <= found && expected_q.size() != 0; e++) begin
       void'(expected_q.pop_front());
       lost++;
     end
@@ -1338,6 +1351,7 @@ module axm_tb;
       name_hash = 64'(seed);
       for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 64'd131 + 64'(test_name[i]);
       random = new(name_hash);
+      line_random = new(~name_hash);
     end
     generator = new(random);
     framing = new();
