@@ -72,18 +72,43 @@ cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin_edge
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-set channelizer_pins {}
-set decoder_pins     {}
-set west_pins        {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match ch_* $name]} {
-        lappend channelizer_pins $name
-    } elseif {[regexp {^dec_(valid|ready|llr|desc)} $name]} {
-        lappend decoder_pins $name
-    } else {
-        lappend west_pins $name
+# Each interface keeps a fixed order, so the neighbours can mirror it: single
+# signals first, then each bus from its top bit down.
+proc ordered_pins {block patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name]} {
+                regexp {\[(\d+)\]$} $name -> bit
+                if {![info exists bit]} {
+                    set bit 0
+                }
+                lappend matched [list $name $bit]
+                unset bit
+            }
+        }
+        foreach entry [lsort -integer -decreasing -index 1 $matched] {
+            lappend names [lindex $entry 0]
+        }
     }
+    return $names
+}
+
+set channelizer_pins [ordered_pins $block {ch_valid ch_sob ch_eob ch_carrier* ch_terminal* ch_data*}]
+set decoder_pins     [ordered_pins $block {dec_valid dec_ready dec_desc* dec_llr*}]
+set west_pins        [ordered_pins $block {clk_a clk_b rst_core_n dec_clk rst_dec_n reg_clk rst_reg_n \
+                                           reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq \
+                                           scan_clk scan_mode scan_en scan_in* scan_out*}]
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {[llength $channelizer_pins] + [llength $decoder_pins] + [llength $west_pins] != $signal_pins} {
+    error "floorplan.tcl: a signal pin belongs to no interface"
 }
 
 # Pin windows are in die coordinates; a small inset keeps pins off the
@@ -96,7 +121,9 @@ set_io_pin_constraint -pin_names $decoder_pins -region \
 set_io_pin_constraint -pin_names $west_pins -region left:*
 
 # The plan references stand side by side, so both branches see the same wire.
-set_io_pin_constraint -pin_names {clk_a clk_b} -group -order
+set_io_pin_constraint -pin_names $channelizer_pins -group -order
+set_io_pin_constraint -pin_names $decoder_pins -group -order
+set_io_pin_constraint -pin_names $west_pins -group -order
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance 30 -min_distance 2 -min_distance_in_tracks
