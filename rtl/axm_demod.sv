@@ -368,6 +368,7 @@ module axm_demod
   estimator u_estimator (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .sym_valid      (sym_valid),
     .sym_data       (sym_data),
     .sym_index      (sym_index),

@@ -7,6 +7,7 @@ module estimator
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   // Accepted symbols from the burst writer
   input  logic          sym_valid,
@@ -266,6 +267,7 @@ module estimator
   param_fifo u_param_fifo (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .reserve       (burst_start),
     .cancel        (burst_cancel),
     .release_set   (set_release),

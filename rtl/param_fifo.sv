@@ -7,6 +7,7 @@ module param_fifo
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   // Reservation
   input  logic          reserve,
@@ -30,6 +31,7 @@ module param_fifo
   logic [POINTER_WIDTH:0]   count_q;
   logic [POINTER_WIDTH:0]   reserved_q;
   logic                     popping;
+  logic [PARAM_SETS-1:0]    entry_clk;
 
   // ---------------------------------------------------------------------------
   // Reservation count
@@ -69,10 +71,22 @@ module param_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr_q] <= push_params;
+  // One clock gate per entry replaces the hold multiplexers.
+  for (genvar e = 0; e < PARAM_SETS; e++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_ptr_q == POINTER_WIDTH'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[e])
+    );
+
+    burst_params_t entry_q;
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_q <= push_params;
     end
+
+    assign entries[e] = entry_q;
   end
 
   assign head_valid  = (count_q != '0);

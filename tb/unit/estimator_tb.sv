@@ -14,6 +14,7 @@ module estimator_tb;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          test_enable = 1'b0;
   logic          sym_valid = 1'b0;
   logic [23:0]   sym_data = '0;
   logic [9:0]    sym_index = '0;

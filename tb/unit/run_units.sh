@@ -325,6 +325,7 @@ ESTIMATOR=(
   rtl/serial_divider.sv
   rtl/serial_sqrt.sv
   rtl/decibel_unit.sv
+  rtl/clock_gate.sv
   rtl/param_fifo.sv
   rtl/symbol_accumulator.sv
   rtl/angle_snr_stage.sv
@@ -333,16 +334,18 @@ ESTIMATOR=(
 )
 
 if [ $# -eq 0 ] || [[ " $* " == *" estimator "* ]]; then
-  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET "${ESTIMATOR[@]}" \
+  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --timescale 1ns/1ps \
+       -DFUNCTIONAL tb/unit/lint.vlt "${ESTIMATOR[@]}" "${KIT_MODELS[@]}" \
        --top-module estimator > "$OUT/lint_estimator.log" 2>&1; then
     cat "$OUT/lint_estimator.log"
     fail "lint estimator"
   fi
   dir=$OUT/estimator
   rm -rf "$dir"
-  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       -j "$THREADS" --build-jobs "$THREADS" --top-module estimator_tb --Mdir "$dir" \
-       -o estimator_tb "${ESTIMATOR[@]}" tb/unit/estimator_tb.sv > "$OUT/build_estimator.log" 2>&1; then
+  if verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style --timescale 1ns/1ps \
+       -DFUNCTIONAL -j "$THREADS" --build-jobs "$THREADS" --top-module estimator_tb --Mdir "$dir" \
+       -o estimator_tb "${ESTIMATOR[@]}" tb/unit/estimator_tb.sv "${KIT_MODELS[@]}" \
+       > "$OUT/build_estimator.log" 2>&1; then
     for seed in $SEEDS; do
       log=$OUT/verilator_estimator_$seed.log
       "$dir/estimator_tb" +verilator+seed+$seed > "$log" 2>&1 || fail "verilator estimator seed $seed"
@@ -359,8 +362,8 @@ if [ $# -eq 0 ] || [[ " $* " == *" estimator "* ]]; then
   fi
   for seed in $SEEDS; do
     log=$OUT/sim_estimator_$seed.log
-    tools/sim_unit.sh estimator_tb "$seed" - "${ESTIMATOR[@]}" tb/unit/estimator_tb.sv \
-      > "$log" 2>&1 || fail "simulator estimator seed $seed"
+    tools/sim_unit.sh estimator_tb "$seed" - -DFUNCTIONAL "${ESTIMATOR[@]}" tb/unit/estimator_tb.sv \
+      "${KIT_MODELS[@]}" > "$log" 2>&1 || fail "simulator estimator seed $seed"
     if grep -q "^UNIT PASS" "$log"; then
       echo "pass simulator estimator seed $seed"
     else
