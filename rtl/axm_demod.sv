@@ -441,6 +441,7 @@ module axm_demod
   rate_ctrl u_rate_ctrl (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .fin_valid          (fin_valid),
     .fin_terminal       (fin_terminal),
     .fin_carrier        (fin_carrier),

@@ -5,6 +5,7 @@
 module rate_ctrl (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic               fin_valid,
   input  logic [8:0]         fin_terminal,
@@ -94,6 +95,8 @@ module rate_ctrl (
   logic               push;
   logic               pop;
   logic [35:0]        queue_q [QUEUE_DEPTH];
+  logic [35:0]        queue_entry;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
   logic [3:0]         head_q;
   logic [3:0]         tail_q;
   logic [4:0]         count_entries_q;
@@ -233,10 +236,24 @@ module rate_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[tail_q] <= {target_q, modcod_q, carrier_q, terminal_q, filtered_q};
+  assign queue_entry = {target_q, modcod_q, carrier_q, terminal_q, filtered_q};
+
+  // One clock gate per entry replaces the hold multiplexers.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic [35:0] entry_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (tail_q == 4'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_q <= queue_entry;
     end
+
+    assign queue_q[e] = entry_q;
   end
 
   assign req_head        = queue_q[head_q][35:16];

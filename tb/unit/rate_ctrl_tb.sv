@@ -10,6 +10,7 @@ module rate_ctrl_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               test_enable = 1'b0;
 
   logic               fin_valid = 1'b0;
   logic [8:0]         fin_terminal = '0;

@@ -382,7 +382,7 @@ front_end_files() {
     burst_writer) echo rtl/axm_pkg.sv rtl/burst_writer.sv ;;
     burst_buffer) echo rtl/sram_sp_512x32.sv rtl/burst_buffer.sv ;;
     context_ctrl) echo rtl/axm_pkg.sv rtl/sram_sp_512x64.sv rtl/context_ctrl.sv ;;
-    rate_ctrl)    echo rtl/axm_pkg.sv rtl/rate_ctrl.sv ;;
+    rate_ctrl)    echo rtl/axm_pkg.sv rtl/clock_gate.sv rtl/rate_ctrl.sv ;;
   esac
 }
 
