@@ -535,6 +535,7 @@ module axm_demod
   demapper u_demapper (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .build_req    (build_req),
     .build_bank   (build_bank),
     .build_params (build_params),

@@ -5,6 +5,7 @@
 module demapper (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic                   build_req,
   input  logic                   build_bank,
@@ -152,6 +153,7 @@ module demapper (
 
   point_table u_point_table (
     .clk              (clk),
+    .test_enable      (test_enable),
     .write_enable     (write_enable),
     .write_bank       (write_bank),
     .write_entry      (write_entry),

@@ -4,6 +4,7 @@
 
 module point_table (
   input  logic            clk,
+  input  logic            test_enable,
 
   input  logic            write_enable,
   input  logic            write_bank,
@@ -68,28 +69,63 @@ module point_table (
   logic        step_i      [8];
   logic        step_q      [8];
 
+  // Words by {bank, entry, component} and {entry, component}, Q odd
+  logic [13:0] point_word  [32];
+  logic [8:0]  scaled_word [16];
+  logic [31:0] point_clk;
+  logic [15:0] scaled_clk;
+
   always_ff @(posedge clk) begin
     if (write_enable) begin
       modulation[write_bank] <= write_modulation;
-      if (write_component) begin
-        point_q[write_bank][write_entry]     <= write_point;
-        remainder_q[write_bank][write_entry] <= write_remainder;
-      end else begin
-        point_i[write_bank][write_entry]     <= write_point;
-        remainder_i[write_bank][write_entry] <= write_remainder;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_enable) begin
-      if (write_component) begin
-        scaled_q[write_entry] <= write_scaled;
-        step_q[write_entry]   <= write_step;
-      end else begin
-        scaled_i[write_entry] <= write_scaled;
-        step_i[write_entry]   <= write_step;
+  // One clock gate per written word replaces the hold multiplexers.
+  for (genvar w = 0; w < 32; w++) begin : g_point
+    logic [13:0] word_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable && ({write_bank, write_entry, write_component} == 5'(w))),
+      .test_enable (test_enable),
+      .gated_clk   (point_clk[w])
+    );
+
+    always_ff @(posedge point_clk[w]) begin
+      word_q <= {write_remainder, write_point};
+    end
+
+    assign point_word[w] = word_q;
+  end
+
+  for (genvar w = 0; w < 16; w++) begin : g_scaled
+    logic [8:0] word_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (scale_enable && ({write_entry, write_component} == 4'(w))),
+      .test_enable (test_enable),
+      .gated_clk   (scaled_clk[w])
+    );
+
+    always_ff @(posedge scaled_clk[w]) begin
+      word_q <= {write_step, write_scaled};
+    end
+
+    assign scaled_word[w] = word_q;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        {remainder_i[bank][entry], point_i[bank][entry]} = point_word[{1'(bank), 3'(entry), 1'b0}];
+        {remainder_q[bank][entry], point_q[bank][entry]} = point_word[{1'(bank), 3'(entry), 1'b1}];
       end
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      {step_i[entry], scaled_i[entry]} = scaled_word[{3'(entry), 1'b0}];
+      {step_q[entry], scaled_q[entry]} = scaled_word[{3'(entry), 1'b1}];
     end
   end
 

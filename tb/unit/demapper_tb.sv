@@ -31,6 +31,7 @@ module demapper_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n;
+  logic                   test_enable = 1'b0;
   logic                   build_req;
   logic                   build_bank;
   axm_pkg::burst_params_t build_params;

@@ -200,6 +200,7 @@ DEMAPPER=(
   rtl/axm_pkg.sv
   rtl/axm_tables_pkg.sv
   rtl/constellation_pkg.sv
+  rtl/clock_gate.sv
   rtl/point_builder.sv
   rtl/point_table.sv
   rtl/point_scaler.sv
@@ -209,16 +210,17 @@ DEMAPPER=(
 )
 
 if [ $# -eq 0 ] || [[ " $* " == *" demapper "* ]]; then
-  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM tb/unit/demapper_lint.vlt "${DEMAPPER[@]}" \
+  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps -DFUNCTIONAL \
+       tb/unit/lint.vlt tb/unit/demapper_lint.vlt "${DEMAPPER[@]}" "${KIT_MODELS[@]}" \
        --top-module demapper > "$OUT/lint_demapper.log" 2>&1; then
     cat "$OUT/lint_demapper.log"
     fail "lint demapper"
   fi
   dir=$OUT/demapper
   rm -rf "$dir"
-  if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       -j "$THREADS" --build-jobs "$THREADS" --top-module demapper_tb --Mdir "$dir" -o demapper_tb \
-       "${DEMAPPER[@]}" tb/unit/demapper_tb.sv > "$OUT/build_demapper.log" 2>&1; then
+  if verilator --binary --timing --assert -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style --timescale 1ns/1ps \
+       -DFUNCTIONAL -j "$THREADS" --build-jobs "$THREADS" --top-module demapper_tb --Mdir "$dir" -o demapper_tb \
+       "${DEMAPPER[@]}" tb/unit/demapper_tb.sv "${KIT_MODELS[@]}" > "$OUT/build_demapper.log" 2>&1; then
     for seed in $SEEDS; do
       log=$OUT/verilator_demapper_$seed.log
       "$dir/demapper_tb" +verilator+seed+$seed > "$log" 2>&1 || fail "verilator demapper seed $seed"
@@ -235,8 +237,8 @@ if [ $# -eq 0 ] || [[ " $* " == *" demapper "* ]]; then
   fi
   for seed in $SEEDS; do
     log=$OUT/sim_demapper_$seed.log
-    tools/sim_unit.sh demapper_tb "$seed" - "${DEMAPPER[@]}" tb/unit/demapper_tb.sv > "$log" 2>&1 \
-      || fail "simulator demapper seed $seed"
+    tools/sim_unit.sh demapper_tb "$seed" - -DFUNCTIONAL "${DEMAPPER[@]}" tb/unit/demapper_tb.sv \
+      "${KIT_MODELS[@]}" > "$log" 2>&1 || fail "simulator demapper seed $seed"
     if grep -q "^UNIT PASS" "$log"; then
       echo "pass simulator demapper seed $seed"
     else
