@@ -618,7 +618,16 @@ module axm_tb;
       if (found >= 0) break;
     end
     if (found < 0) begin
-      fail($sformatf("aborted burst of %0d words matches no burst lost by the reset", rx_llr.size()));
+      int differing = 0;
+      if (expected_q.size() != 0) begin
+        tap_candidates(expected_q[0], rx_first_time, candidates);
+        out = expected_output(expected_q[0], candidates[0]);
+        for (int v = 0; v < rx_llr.size(); v++)
+          if (v >= out.llr.size() || rx_llr[v] !== out.llr[v] || rx_desc[v] !== out.desc[v])
+            differing++;
+      end
+      fail($sformatf("aborted burst of %0d words matches no burst lost by the reset (%0d words differ from burst %0d)",
+                     rx_llr.size(), differing, expected_q.size() ? expected_q[0].serial : -1));
       found = 0;
     end
     for (int e = 0; e <= found && expected_q.size() != 0; e++) begin
