@@ -258,6 +258,7 @@ module axm_demod
   ) u_csr (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .core_req           (core_req),
     .core_we            (core_we),
     .core_addr          (core_addr),

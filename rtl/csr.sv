@@ -7,6 +7,7 @@ module csr #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               core_req,
   input  logic               core_we,
   input  logic [11:0]        core_addr,
@@ -106,13 +107,19 @@ module csr #(
   logic        read;
 
   logic [COUNTERS-1:0] increment;
+  logic [COUNTERS-1:0] clear;
+  logic [COUNTERS-1:0] counter_clk;
   logic [31:0]         counter [COUNTERS];
+  logic [15:0]         threshold_clk;
+  logic                resetting;
   logic [1:0]          irq_enable;
   logic                drop;
   logic                drop_event;
   logic [15:0]         req_snr;
   logic [8:0]          ctx_terminal;
   logic [31:0]         stage [8];
+  logic [7:0]          stage_clk;
+  logic                stage_capture;
   logic                capture;
   logic                req_nonempty;
   logic                back_end_idle;
@@ -129,6 +136,7 @@ module csr #(
   logic [12:0]         last_rho0;
   logic [12:0]         last_rho1;
   logic [12:0]         last_rho2;
+  logic                last_clk;
 
   // ---------------------------------------------------------------------------
   // Request handshake
@@ -221,20 +229,34 @@ module csr #(
                       inc_abort_restart, inc_drop_short, inc_drop_no_space, inc_bursts_out,
                       inc_bursts_in};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (write && (access_addr == ADDR_COUNTER + 12'(i))) begin
-          counter[i] <= '0;
-        end else if (increment[i]) begin
-          counter[i] <= counter[i] + 32'd1;
-        end
+  // The gates also open during reset, because a reset that is low from time
+  // zero has no edge for a simulator to see.
+  assign resetting = !rst_n;
+
+  // One clock gate per counter, open on an increment or a clear
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [31:0] count_q;
+
+    assign clear[i] = write && (access_addr == ADDR_COUNTER + 12'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear[i] || increment[i] || resetting),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk[i])
+    );
+
+    always_ff @(posedge counter_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (clear[i]) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign counter[i] = count_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -252,9 +274,6 @@ module csr #(
       ki         <= DEFAULT_KI;
       alpha      <= DEFAULT_ALPHA;
       hyst       <= DEFAULT_HYST;
-      for (int m = 0; m < 16; m++) begin
-        thr[m] <= 16'(-32 + 24 * m);
-      end
       ctx_terminal <= '0;
     end else begin
       if (write) begin
@@ -276,9 +295,6 @@ module csr #(
           default: begin
           end
         endcase
-        if (access_addr[11:4] == ADDR_THR[11:4]) begin
-          thr[access_addr[3:0]] <= access_wdata[15:0];
-        end
       end
 
       // Set wins over the W1C clear
@@ -288,6 +304,28 @@ module csr #(
         drop <= 1'b0;
       end
     end
+  end
+
+  // One clock gate per threshold
+  for (genvar m = 0; m < 16; m++) begin : g_threshold
+    logic signed [15:0] threshold_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write && (access_addr == ADDR_THR + 12'(m))) || resetting),
+      .test_enable (test_enable),
+      .gated_clk   (threshold_clk[m])
+    );
+
+    always_ff @(posedge threshold_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        threshold_q <= 16'(-32 + 24 * m);
+      end else begin
+        threshold_q <= access_wdata[15:0];
+      end
+    end
+
+    assign thr[m] = threshold_q;
   end
 
   assign req_nonempty = (req_count != 5'd0);
@@ -327,25 +365,44 @@ module csr #(
     host_data[175:160] = stage[5][15:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int w = 0; w < 8; w++) begin
-        stage[w] <= '0;
+  assign stage_capture = capture && host_done;
+
+  // One clock gate per staging word; a capture loads all eight
+  for (genvar w = 0; w < 8; w++) begin : g_stage
+    logic [31:0] word_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_capture || (write && (access_addr == ADDR_CTX_STAGE + 12'(w))) || resetting),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[w])
+    );
+
+    always_ff @(posedge stage_clk[w] or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else if (stage_capture) begin
+        word_q <= host_read_data[32*w +: 32];
+      end else begin
+        word_q <= access_wdata;
       end
-    end else if (capture && host_done) begin
-      for (int w = 0; w < 8; w++) begin
-        stage[w] <= host_read_data[32*w +: 32];
-      end
-    end else if (write && (access_addr[11:3] == ADDR_CTX_STAGE[11:3])) begin
-      stage[access_addr[2:0]] <= access_wdata;
     end
+
+    assign stage[w] = word_q;
   end
 
   // ---------------------------------------------------------------------------
   // Last burst
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (fin_valid || resetting),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_terminal <= '0;
       last_carrier  <= '0;
@@ -357,7 +414,7 @@ module csr #(
       last_rho0     <= '0;
       last_rho1     <= '0;
       last_rho2     <= '0;
-    end else if (fin_valid) begin
+    end else begin
       last_terminal <= fin_terminal;
       last_carrier  <= fin_carrier;
       last_modcod   <= fin_modcod;

@@ -13,6 +13,7 @@ module csr_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_enable = 1'b0;
 
   always #4.2553 clk = ~clk;
   always #20.0   reg_clk = ~reg_clk;
@@ -65,6 +66,7 @@ module csr_tb;
   ) dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .core_req           (core_req),
     .core_we            (core_we),
     .core_addr          (core_addr),
@@ -448,6 +450,7 @@ module csr_tb;
       begin
         repeat (300) @(posedge clk);
         if (performed_window_early) fail("window served before ready");
+        @(negedge clk);
         ctx_ready = 1'b1;
       end
     join
@@ -471,6 +474,7 @@ module csr_tb;
         fork
           begin
             repeat ($urandom_range(200, 20)) @(posedge clk);
+            @(negedge clk);
             ctx_ready = 1'b1;
           end
         join_none

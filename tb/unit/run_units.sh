@@ -265,6 +265,7 @@ OUTPUT_BUFFER=(
 CSR=(
   rtl/axm_pkg.sv
   rtl/sync_2ff.sv
+  rtl/clock_gate.sv
   rtl/csr.sv
 )
 
