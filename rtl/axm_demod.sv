@@ -479,6 +479,7 @@ module axm_demod
   ) u_equalizer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .params_valid (params_valid),
     .params       (params),
     .params_pop   (params_pop),
@@ -503,6 +504,7 @@ module axm_demod
   phase_tracker u_phase_tracker (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .eq_valid     (eq_valid),
     .eq_i         (eq_i),
     .eq_q         (eq_q),

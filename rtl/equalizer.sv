@@ -9,6 +9,7 @@ module equalizer
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 params_valid,
   input  burst_params_t        params,
@@ -64,6 +65,12 @@ module equalizer
   logic                     flush;
   logic                     shift;
   logic                     take;
+
+  // Gated clocks
+  logic                     params_clk;
+  logic [1:0]               tap_clk;
+  logic                     window_clk;
+  logic                     resetting;
 
   // Taps, two banks selected by burst tag
   logic signed [11:0]       tap_re_q [2][N_TAPS];
@@ -133,12 +140,10 @@ module equalizer
       read_index_q     <= '0;
       read_length_q    <= '0;
       read_tag_q       <= 1'b0;
-      eq_params        <= '0;
     end else begin
       phase_q <= !phase_q;
 
       if (pop) begin
-        eq_params        <= params;
         newest_tag_q     <= !newest_tag_q;
         newest_running_q <= 1'b0;
         pending_q        <= 1'b1;
@@ -173,13 +178,47 @@ module equalizer
     end
   end
 
-  // Tap banks
-  always_ff @(posedge clk) begin
-    if (tap_valid && tap_read_req) begin
+  // The gate also opens during reset, because a reset that is low from time
+  // zero has no edge for a simulator to see.
+  assign resetting = !rst_n;
+
+  clock_gate u_params_gate (
+    .clk         (clk),
+    .enable      (pop || resetting),
+    .test_enable (test_enable),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge params_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_params <= '0;
+    end else begin
+      eq_params <= params;
+    end
+  end
+
+  // Tap banks, one clock gate each
+  for (genvar bank = 0; bank < 2; bank++) begin : g_tap_bank
+    logic signed [11:0] re_q [N_TAPS];
+    logic signed [11:0] im_q [N_TAPS];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tap_valid && tap_read_req && (newest_tag_q == 1'(bank))),
+      .test_enable (test_enable),
+      .gated_clk   (tap_clk[bank])
+    );
+
+    always_ff @(posedge tap_clk[bank]) begin
       for (int tap = 0; tap < N_TAPS; tap++) begin
-        tap_re_q[newest_tag_q][tap] <= tap_data[24*tap +: 12];
-        tap_im_q[newest_tag_q][tap] <= tap_data[24*tap+12 +: 12];
+        re_q[tap] <= tap_data[24*tap +: 12];
+        im_q[tap] <= tap_data[24*tap+12 +: 12];
       end
+    end
+
+    for (genvar tap = 0; tap < N_TAPS; tap++) begin : g_tap
+      assign tap_re_q[bank][tap] = re_q[tap];
+      assign tap_im_q[bank][tap] = im_q[tap];
     end
   end
 
@@ -206,20 +245,25 @@ module equalizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      window_tag_q[0]   <= start ? newest_tag_q : read_tag_q;
-      window_i_q[0]     <= rd_data[23:12];
-      window_q_q[0]     <= rd_data[11:0];
-      window_index_q[0] <= start ? 10'd0 : read_index_q[9:0];
-      window_last_q[0]  <= !start && ((read_index_q + 11'd1) == read_length_q);
-      for (int position = 1; position < N_TAPS; position++) begin
-        window_tag_q[position]   <= window_tag_q[position-1];
-        window_i_q[position]     <= window_i_q[position-1];
-        window_q_q[position]     <= window_q_q[position-1];
-        window_index_q[position] <= window_index_q[position-1];
-        window_last_q[position]  <= window_last_q[position-1];
-      end
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_tag_q[0]   <= start ? newest_tag_q : read_tag_q;
+    window_i_q[0]     <= rd_data[23:12];
+    window_q_q[0]     <= rd_data[11:0];
+    window_index_q[0] <= start ? 10'd0 : read_index_q[9:0];
+    window_last_q[0]  <= !start && ((read_index_q + 11'd1) == read_length_q);
+    for (int position = 1; position < N_TAPS; position++) begin
+      window_tag_q[position]   <= window_tag_q[position-1];
+      window_i_q[position]     <= window_i_q[position-1];
+      window_q_q[position]     <= window_q_q[position-1];
+      window_index_q[position] <= window_index_q[position-1];
+      window_last_q[position]  <= window_last_q[position-1];
     end
   end
 

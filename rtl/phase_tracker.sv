@@ -7,6 +7,7 @@ module phase_tracker
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 eq_valid,
   input  logic signed [11:0]   eq_i,
@@ -62,6 +63,7 @@ module phase_tracker
   logic [1:0]               modulation_q;
   logic [4:0]               pd_shift_q;
   logic [21:0]              built_q;
+  logic                     params_clk;
 
   // Stage 0: rotation
   logic [19:0]              angle;
@@ -69,6 +71,7 @@ module phase_tracker
   logic signed [11:0]       sine;
 
   // Stage 1: derotation and NCO
+  logic                     input_clk;
   logic [19:0]              angle_q;
   logic signed [11:0]       derotate_i_q;
   logic signed [11:0]       derotate_q_q;
@@ -191,15 +194,25 @@ module phase_tracker
     .sine   (sine)
   );
 
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (eq_valid),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    angle_q      <= angle;
+    derotate_i_q <= eq_i;
+    derotate_q_q <= eq_q;
+    cosine_q     <= cosine;
+    sine_q       <= sine;
+  end
+
   always_ff @(posedge clk) begin
     if (eq_valid) begin
-      angle_q      <= angle;
-      derotate_i_q <= eq_i;
-      derotate_q_q <= eq_q;
-      cosine_q     <= cosine;
-      sine_q       <= sine;
-      index_q[1]   <= eq_index;
-      last_q[1]    <= eq_last;
+      index_q[1] <= eq_index;
+      last_q[1]  <= eq_last;
     end
   end
 
@@ -295,13 +308,21 @@ module phase_tracker
       point_modulation_q <= modulation_q;
       shift_3_q          <= pd_shift_q;
     end
-    if (valid_q[2] && first_q[2]) begin
-      tr_params <= eq_params;
-    end
     if (valid_q[1]) begin
       index_q[2] <= index_q[1];
       last_q[2]  <= last_q[1];
     end
+  end
+
+  clock_gate u_params_gate (
+    .clk         (clk),
+    .enable      (valid_q[2] && first_q[2]),
+    .test_enable (test_enable),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    tr_params <= eq_params;
   end
 
   // ---------------------------------------------------------------------------

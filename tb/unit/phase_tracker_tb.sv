@@ -21,6 +21,7 @@ module phase_tracker_tb;
 
   logic                 clk = 1'b0;
   logic                 rst_n;
+  logic                 test_enable = 1'b0;
 
   logic                 params_valid;
   burst_params_t        params;
@@ -70,6 +71,7 @@ module phase_tracker_tb;
   equalizer #(.N_TAPS(N_TAPS)) u_equalizer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .params_valid (params_valid),
     .params       (params),
     .params_pop   (params_pop),
@@ -94,6 +96,7 @@ module phase_tracker_tb;
   phase_tracker u_phase_tracker (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .eq_valid     (eq_valid),
     .eq_i         (eq_i),
     .eq_q         (eq_q),

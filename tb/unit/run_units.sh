@@ -142,6 +142,7 @@ done
 BACK_END=(
   rtl/axm_pkg.sv
   rtl/axm_tables_pkg.sv
+  rtl/clock_gate.sv
   rtl/sine_cosine_table.sv
   rtl/slicer.sv
   rtl/equalizer.sv
@@ -150,7 +151,8 @@ BACK_END=(
 
 if [ $# -eq 0 ] || [[ " $* " == *" phase_tracker "* ]]; then
   for top in equalizer phase_tracker; do
-    if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM "${BACK_END[@]}" --top-module "$top" \
+    if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps -DFUNCTIONAL \
+         tb/unit/lint.vlt "${BACK_END[@]}" "${KIT_MODELS[@]}" --top-module "$top" \
          > "$OUT/lint_$top.log" 2>&1; then
       cat "$OUT/lint_$top.log"
       fail "lint $top"
@@ -160,9 +162,9 @@ if [ $# -eq 0 ] || [[ " $* " == *" phase_tracker "* ]]; then
     name=phase_tracker_$taps
     dir=$OUT/$name
     rm -rf "$dir"
-    if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-         -j "$THREADS" --build-jobs "$THREADS" -GN_TAPS=$taps --top-module phase_tracker_tb \
-         --Mdir "$dir" -o phase_tracker_tb "${BACK_END[@]}" tb/unit/phase_tracker_tb.sv \
+    if verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style --timescale 1ns/1ps \
+         -DFUNCTIONAL -j "$THREADS" --build-jobs "$THREADS" -GN_TAPS=$taps --top-module phase_tracker_tb \
+         --Mdir "$dir" -o phase_tracker_tb "${BACK_END[@]}" tb/unit/phase_tracker_tb.sv "${KIT_MODELS[@]}" \
          > "$OUT/build_$name.log" 2>&1; then
       for seed in $SEEDS; do
         log=$OUT/verilator_${name}_$seed.log
@@ -180,8 +182,8 @@ if [ $# -eq 0 ] || [[ " $* " == *" phase_tracker "* ]]; then
     fi
     for seed in $SEEDS; do
       log=$OUT/sim_${name}_$seed.log
-      tools/sim_unit.sh phase_tracker_tb "$seed" "N_TAPS=$taps" "${BACK_END[@]}" \
-        tb/unit/phase_tracker_tb.sv > "$log" 2>&1 || fail "simulator $name seed $seed"
+      tools/sim_unit.sh phase_tracker_tb "$seed" "N_TAPS=$taps" -DFUNCTIONAL "${BACK_END[@]}" \
+        tb/unit/phase_tracker_tb.sv "${KIT_MODELS[@]}" > "$log" 2>&1 || fail "simulator $name seed $seed"
       if grep -q "^UNIT PASS" "$log"; then
         echo "pass simulator $name seed $seed"
       else
