@@ -570,6 +570,7 @@ module axm_demod
   output_buffer u_output_buffer (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .dec_clk            (dec_clk_int),
     .dec_rst_n          (dec_rst_n),
     .core_in_reset_dec  (core_in_reset_dec),

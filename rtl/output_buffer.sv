@@ -5,6 +5,7 @@
 module output_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        dec_clk,
   input  logic        dec_rst_n,
   input  logic        core_in_reset_dec,
@@ -103,6 +104,7 @@ module output_buffer (
 
   descriptor_fifo u_desc_fifo (
     .write_clk    (clk),
+    .test_enable  (test_enable),
     .write_enable (desc_push),
     .write_index  (desc_write_index),
     .write_data   (desc_write_data),

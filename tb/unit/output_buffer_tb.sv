@@ -100,6 +100,7 @@ module output_buffer_tb;
   output_buffer dut (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_enable        (1'b0),
     .dec_clk            (dec_clk),
     .dec_rst_n          (dec_rst_n),
     .core_in_reset_dec  (!core_running),

@@ -255,6 +255,7 @@ fi
 # ----------------------------------------------------------------------------
 
 OUTPUT_BUFFER=(
+  rtl/clock_gate.sv
   rtl/sync_2ff.sv
   rtl/reset_sync.sv
   rtl/sram_tp_512x32.sv
