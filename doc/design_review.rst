@@ -10,8 +10,8 @@ work began, by working concrete cases through it. Each fault that could be
 shown with a failing case is listed below with its severity, the fix that the
 specification now carries (or the reason for none) and the test or run that
 covers it. Rows R1 to R11 come from the first review of the plan, rows C1 to
-C6 from a second review, and rows D1 to D3 were found while the specification
-was written.
+C6 from a second review, and rows D1 to D4 were found while the specification
+was written and tested.
 
 2 Faults
 ========
@@ -88,4 +88,11 @@ D2   A core reset acknowledged at the medium   The core serves a request only  b
 D3   The plan mux's clk_a and clk_b   low      Those flip-flops are left out   scan shift script
      flip-flops cannot shift on                of the eight chains
      scan_clk
+D4   A 32APSK burst with a carrier    medium   Open. The bench keeps offsets   listed in the README as an
+     offset of 0.002 cycles a symbol           below 1e-4 cycles a symbol. The open weakness
+     rotates its pilots by two turns;          fix is to correct the pilots by
+     the pilot sums cancel, the radii          a coarse UW frequency before
+     collapse and the LLRs are wrong,          they are summed, or to take
+     although the frequency estimate           radii and ring phases from
+     reaches 1/64 of the symbol rate           differential pilot products
 ==== ================================ ======== =============================== ==========================

@@ -58,7 +58,8 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises
 ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read.
 The host then drops ``reg_req``, and the block drops ``reg_ack``. The host
 starts no new access until ``reg_ack`` is low. Addresses select 32-bit
-registers; an unused address reads zero and ignores writes.
+registers; an unused address reads zero and ignores writes, and unused bits
+of a register read zero.
 
 Addresses 0x000 and 0x001 are served in the reg_clk domain. Every other
 address is forwarded to the core domain through a synchronized request and
@@ -113,7 +114,8 @@ Address Name             Type Fields
 0x004   IRQ_ENABLE       RW   0 request queue not empty; 1 drop event
 0x005   IRQ_STATUS       W1C  0 REQ_NONEMPTY (RO level); 1 DROP (sticky)
 0x006   TRACK_GAIN       RW   4:0 KP (3); 12:8 KI (8)
-0x007   SNR_FILTER       RW   3:0 ALPHA (3); 31:16 HYST (8), 1/16 dB
+0x007   SNR_FILTER       RW   3:0 ALPHA (3); 31:16 HYST (8), unsigned,
+                              1/16 dB
 0x008   BURSTS_IN        CNT  bursts accepted
 0x009   BURSTS_OUT       CNT  bursts whose last word entered the output FIFO
 0x00A   DROP_NO_SPACE    CNT  bursts dropped for buffer space or parameter set
@@ -126,7 +128,8 @@ Address Name             Type Fields
 0x020+m THR[m]           RW   15:0 threshold of MODCOD m, signed, 1/16 dB
                               (reset ``-32 + 24 m``)
 0x030   REQ_POP          RO   read pops the queue head: 31 VALID; 19:16 TARGET;
-                              15:12 CURRENT; 11:9 CARRIER; 8:0 TERMINAL
+                              15:12 CURRENT; 11:9 CARRIER; 8:0 TERMINAL;
+                              an empty queue reads 0
 0x031   REQ_SNR          RO   15:0 filtered SNR of the entry last popped
 0x040   CTX_TERMINAL     RW   8:0 terminal of the context window
 0x041   CTX_COMMAND      WO   0 COMMIT (host fields from the staging words);

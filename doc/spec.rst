@@ -396,8 +396,10 @@ end flag before symbol 64            burst dropped, entries    DROP_SHORT
 valid outside any burst              symbol ignored            OUTSIDE_SYMBOLS
 ==================================== ========================= ===============
 
-The symbols after a long abort up to the next start flag count as outside
-symbols. A dropped burst's symbols are not counted again. A burst that is
+BURSTS_IN counts every burst accepted at its start flag, including those
+later aborted or dropped short. The symbols after a long abort up to the next
+start flag count as outside symbols; the 1,025th symbol itself does not. A
+dropped burst's symbols are not counted again. A burst that is
 aborted or dropped leaves no trace in the estimator, the context or the output.
 
 6.3 Buffer
@@ -535,7 +537,8 @@ Bits   Field    Meaning
 ====== ======== ================================================
 
 A burst reaches the decoder whole, or closed by a word with LAST and ABORT set
-and zero LLRs after a core reset (section 11).
+and zero LLRs after a core reset (section 11). The closing word carries the
+MODCOD and TERMINAL of the burst that it closes.
 
 10 Clocks and modes
 ===================
@@ -611,9 +614,10 @@ rst_core_n  All core state is cleared: open burst, buffer, estimator,
             last, it then receives one closing word with LAST and ABORT set.
             A register access to the core waits until the reset ends.
 rst_dec_n   The decoder port and read side are cleared, and ``dec_valid`` is
-            low until the reset ends. The output FIFO is flushed, and the core
-            side discards the rest of the burst that it is writing; the next
-            burst reaches the decoder whole. While the reset is asserted the
+            low until the reset ends. The output FIFO is flushed, which loses
+            every burst with words in it, and the core side discards the rest
+            of the burst that it is writing, which alone counts in
+            BURSTS_FLUSHED; the next burst reaches the decoder whole. While the reset is asserted the
             back end pauses as if the FIFO were full.
 rst_reg_n   The register port is cleared and takes no request; ``reg_ack``
             and ``reg_irq`` are low. Core state, the plan and traffic are
