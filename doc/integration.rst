@@ -1,0 +1,103 @@
+================================================
+Axminster-DEMOD burst demodulator: integration
+================================================
+
+1 Block
+=======
+
+The hub chip carries two instances of ``axm_demod``, one for each return-link
+channelizer. Each instance is a hard block with its own SRAMs, hardened flat.
+Its channelizer port is on the north long edge, its decoder port on the south
+long edge, and its clocks, resets, register port and scan ports on the west
+edge. The order of the signal pins on each edge is given in the pin-order
+table (Axminster-DEMOD pin order), which is generated from the placed design.
+
+The hand-off views are the GDS, the LEF abstract, Liberty views for each
+corner, the routed netlist, SPEF and the SDC of each mode. They come from the
+routed database and are not built at this milestone.
+
+2 Clocks and resets
+===================
+
+clk_a and clk_b come from the two plan references on the board and enter the
+block side by side on the west edge; route them from the pads with matched
+buffers, because the block's insertion delay at its port registers may differ
+between plans by 0.2 ns at most. dec_clk comes from the decoder and reg_clk
+from the control processor; both are asynchronous to every other clock.
+scan_clk is used in shift only, with ``scan_mode`` high.
+
+At power-up, assert ``rst_core_n`` and ``rst_reg_n`` together: only that
+combination returns the plan select to plan A. Each reset may afterwards be
+asserted alone; the block specification (section 11) gives its effect. After
+a core reset the block sweeps its context memory for 512 core cycles, and
+STATUS.READY shows when it has finished.
+
+3 Ports and budgets
+===================
+
+The port budgets that the block meets are listed below. Port registers sit at
+the block edge, so the rest of each cycle belongs to the neighbour.
+
+============== ========== =============== =====================================
+Interface      Clock      Budget inside   Note
+============== ========== =============== =====================================
+channelizer    core_clk   3.8 ns input    same insertion in both plans
+               (from      delay used      (0.2 ns at most apart)
+               clk_a or   outside
+               clk_b)
+decoder        dec_clk    4.5 ns input    timed at the block's dec_clk pin;
+                          and output      dec_ready acts in the same cycle
+                          delay outside
+register port  reg_clk    20 ns each way  four-phase handshake
+============== ========== =============== =====================================
+
+Inputs are assumed driven by ``sg13g2_buf_2`` (data) and ``sg13g2_buf_8``
+(clocks and resets). Outputs are specified into 20 fF (channelizer, decoder,
+scan) and 50 fF (register port).
+
+4 Host software
+===============
+
+4.1 Start
+---------
+
+After power-up, wait for STATUS.READY, then program TRACK_GAIN, SNR_FILTER
+and the thresholds THR, and load each active terminal's taps and MODCOD
+through the context window.
+
+4.2 Context updates
+-------------------
+
+Write CTX_TERMINAL, the eight CTX_STAGE words, then CTX_COMMAND.COMMIT. The
+commit writes all host fields of the terminal in one cycle, so a burst uses
+either all old or all new taps. To read a terminal's word, write
+CTX_TERMINAL, then CTX_COMMAND.CAPTURE, then read CTX_STAGE.
+
+4.3 Requests
+------------
+
+reg_irq with IRQ_ENABLE bit 0 set signals a non-empty request queue. Read
+REQ_POP until VALID is clear. For each request, capture the terminal's word,
+write the new MODCOD (or keep the old one to decline) and set ANSWER equal to
+REQUEST, then commit. A request stays pending, and no new one is raised for
+the terminal, until ANSWER equals REQUEST.
+
+4.4 Plan switch
+---------------
+
+Stop the channelizer's traffic, wait for STATUS.IDLE, write PLAN, and wait
+until PLAN.A_ON and PLAN.B_ON show the new branch alone before traffic
+resumes or PLAN is written again.
+
+5 Power and test
+================
+
+The block's supply pins are its TopMetal1 straps, on which the chip's
+TopMetal2 grid lands; the block draws nothing on TopMetal2. The static IR-drop
+limit of 3% per rail is shared between the chip's grid and the block's; the
+block's share is set when its drop is measured at the next milestone.
+
+Scan has eight chains, six in core_clk and one each in dec_clk and reg_clk,
+with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge. The chains are
+stitched in layout, at the next milestone; until then ``scan_out`` is tied
+low. The plan mux's own flip-flops on clk_a and clk_b are not scanned.
