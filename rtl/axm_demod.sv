@@ -355,6 +355,7 @@ module axm_demod
   burst_buffer u_burst_buffer (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .wr_en       (wr_en),
     .wr_addr     (wr_addr),
     .wr_data     (wr_data),

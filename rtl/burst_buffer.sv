@@ -5,6 +5,7 @@
 module burst_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        wr_en,
   input  logic [10:0] wr_addr,
@@ -54,6 +55,7 @@ module burst_buffer (
 
   // Prefetch queue, head in entry 0
   logic [23:0] queue_data_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] slot_clk;
   logic [2:0]  queue_count_q;
   logic [2:0]  push_slot;
   logic [23:0] push_data;
@@ -204,22 +206,42 @@ module burst_buffer (
     end
   end
 
+  // One clock gate per slot replaces the hold multiplexers.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic        push_here;
+    logic [23:0] slot_q;
+
+    assign push_here = capture_q && (push_slot == 3'(slot));
+
     if (slot < QUEUE_DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (capture_q && (push_slot == 3'(slot))) begin
-          queue_data_q[slot] <= push_data;
-        end else if (pop) begin
-          queue_data_q[slot] <= queue_data_q[slot + 1];
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push_here || pop),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk[slot])
+      );
+
+      always_ff @(posedge slot_clk[slot]) begin
+        if (push_here) begin
+          slot_q <= push_data;
+        end else begin
+          slot_q <= queue_data_q[slot + 1];
         end
       end
     end else begin : g_tail
-      always_ff @(posedge clk) begin
-        if (capture_q && (push_slot == 3'(slot))) begin
-          queue_data_q[slot] <= push_data;
-        end
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push_here),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk[slot])
+      );
+
+      always_ff @(posedge slot_clk[slot]) begin
+        slot_q <= push_data;
       end
     end
+
+    assign queue_data_q[slot] = slot_q;
   end
 
   assign rd_valid    = queue_count_q != 3'd0;

@@ -14,6 +14,7 @@ module burst_buffer_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_enable = 1'b0;
 
   logic        wr_en = 1'b0;
   logic [10:0] wr_addr = '0;

@@ -386,7 +386,7 @@ fi
 front_end_files() {
   case $1 in
     burst_writer) echo rtl/axm_pkg.sv rtl/burst_writer.sv ;;
-    burst_buffer) echo rtl/sram_sp_512x32.sv rtl/burst_buffer.sv ;;
+    burst_buffer) echo rtl/sram_sp_512x32.sv rtl/clock_gate.sv rtl/burst_buffer.sv ;;
     context_ctrl) echo rtl/axm_pkg.sv rtl/sram_sp_512x64.sv rtl/context_ctrl.sv ;;
     rate_ctrl)    echo rtl/axm_pkg.sv rtl/clock_gate.sv rtl/rate_ctrl.sv ;;
   esac
