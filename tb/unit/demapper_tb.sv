@@ -27,6 +27,9 @@ module demapper_tb;
     logic [3:0]  modcod;
     logic [8:0]  terminal;
     logic [9:0]  words;
+    int          symbol_i;
+    int          symbol_q;
+    int          best [5][2];
   } expected_t;
 
   logic                   clk = 1'b0;
@@ -164,29 +167,33 @@ module demapper_tb;
     return model;
   endfunction
 
+  function automatic int scaled(int value, int amp);
+    return limit(value >>> amp, -127, 127);
+  endfunction
+
   // Points are scaled with the same limits as the symbol
   function automatic logic [19:0] demap(constellation_t model, axm_pkg::burst_params_t params,
-                                        int symbol_i, int symbol_q, output int saturated);
+                                        int symbol_i, int symbol_q, output int saturated,
+                                        output int best [5][2]);
     int          amp;
     int          yi;
     int          yq;
     int          di;
     int          dq;
     int          distance;
-    int          best [5][2];
     int          llr  [5];
     logic [19:0] word;
     amp       = int'(params.amp_shift);
-    yi        = limit(symbol_i >>> amp, -127, 127);
-    yq        = limit(symbol_q >>> amp, -127, 127);
+    yi        = scaled(symbol_i, amp);
+    yq        = scaled(symbol_q, amp);
     saturated = 1;
     for (int b = 0; b < 5; b++) begin
       best[b][0] = 32'h7FFF_FFFF;
       best[b][1] = 32'h7FFF_FFFF;
     end
     for (int p = 0; p < model.count; p++) begin
-      di       = yi - limit(model.pi[p] >>> amp, -127, 127);
-      dq       = yq - limit(model.pq[p] >>> amp, -127, 127);
+      di       = yi - scaled(model.pi[p], amp);
+      dq       = yq - scaled(model.pq[p], amp);
       distance = di * di + dq * dq;
       for (int b = 0; b < model.bits; b++) begin
         if (distance < best[b][(model.label[p] >> b) & 1]) begin
@@ -227,6 +234,15 @@ module demapper_tb;
     return bits;
   endfunction
 
+  // Any offset, or one within a step of an index edge, which puts the
+  // 45-degree points of every ring on an index edge as well
+  function automatic logic [15:0] pick_phase();
+    if ($urandom_range(1) == 0) begin
+      return 16'($urandom);
+    end
+    return 16'(128 * $urandom_range(511) + $urandom_range(2) - 1);
+  endfunction
+
   // Directed bursts first, then random ones. A third of the random bursts
   // take unrelated radii and scales, the rest follow the estimator's rules.
   // Radii stay below 4096, as 12-bit symbols ensure.
@@ -244,8 +260,8 @@ module demapper_tb;
     params.f20       = 20'($urandom);
     params.theta0    = 20'($urandom);
     params.pd_shift  = 5'($urandom);
-    params.phi1      = 16'($urandom);
-    params.phi2      = 16'($urandom);
+    params.phi1      = pick_phase();
+    params.phi2      = pick_phase();
     case ($urandom_range(9))
       0:       params.length = 11'($urandom_range(1024, 300));
       1, 2:    params.length = 11'(64 + 8 * $urandom_range(12));
@@ -347,24 +363,51 @@ module demapper_tb;
     return params;
   endfunction
 
-  // A point of the burst with noise, a uniform symbol, or a corner
-  task automatic pick_symbol(constellation_t model, output logic [11:0] symbol_i, output logic [11:0] symbol_q);
-    int choice;
+  // Symbol anywhere in the square, at or near a scaled point, on the
+  // boundary between two scaled points, or a point with wide noise
+  task automatic pick_symbol(constellation_t model, axm_pkg::burst_params_t params,
+                             output logic [11:0] symbol_i, output logic [11:0] symbol_q);
+    int amp;
     int point;
+    int other;
     int spread;
-    choice = $urandom_range(19);
-    if (choice == 0) begin
-      symbol_i = 12'($urandom);
-      symbol_q = 12'($urandom);
-    end else if (choice == 1) begin
-      symbol_i = ($urandom_range(1) == 0) ? 12'h800 : 12'h7FF;
-      symbol_q = ($urandom_range(1) == 0) ? 12'h800 : 12'h7FF;
-    end else begin
-      point    = $urandom_range(model.count - 1);
-      spread   = 1 + $urandom_range(200);
-      symbol_i = 12'(limit(model.pi[point] + int'($urandom_range(2 * spread)) - spread, -2048, 2047));
-      symbol_q = 12'(limit(model.pq[point] + int'($urandom_range(2 * spread)) - spread, -2048, 2047));
-    end
+    int value_i;
+    int value_q;
+    amp   = int'(params.amp_shift);
+    point = $urandom_range(model.count - 1);
+    other = $urandom_range(model.count - 1);
+    case ($urandom_range(9))
+      0, 1: begin
+        value_i = int'($urandom_range(4095)) - 2048;
+        value_q = int'($urandom_range(4095)) - 2048;
+      end
+      2: begin
+        value_i = ($urandom_range(1) == 0) ? -2048 : 2047;
+        value_q = int'($urandom_range(4095)) - 2048;
+        if ($urandom_range(1) == 0) begin
+          {value_i, value_q} = {value_q, value_i};
+        end
+      end
+      3, 4, 5: begin
+        value_i = (scaled(model.pi[point], amp) + int'($urandom_range(6)) - 3) <<< amp;
+        value_q = (scaled(model.pq[point], amp) + int'($urandom_range(6)) - 3) <<< amp;
+        value_i = value_i + int'($urandom_range((1 << amp) - 1));
+        value_q = value_q + int'($urandom_range((1 << amp) - 1));
+      end
+      6, 7, 8: begin
+        value_i = ((scaled(model.pi[point], amp) + scaled(model.pi[other], amp)) <<< amp) >>> 1;
+        value_q = ((scaled(model.pq[point], amp) + scaled(model.pq[other], amp)) <<< amp) >>> 1;
+        value_i = value_i + int'($urandom_range(2 << amp)) - (1 << amp);
+        value_q = value_q + int'($urandom_range(2 << amp)) - (1 << amp);
+      end
+      default: begin
+        spread  = 1 + $urandom_range(200);
+        value_i = model.pi[point] + int'($urandom_range(2 * spread)) - spread;
+        value_q = model.pq[point] + int'($urandom_range(2 * spread)) - spread;
+      end
+    endcase
+    symbol_i = 12'(limit(value_i, -2048, 2047));
+    symbol_q = 12'(limit(value_q, -2048, 2047));
   endtask
 
   task automatic idle_inputs();
@@ -418,9 +461,11 @@ module demapper_tb;
       tr_last   = (k == length - 1);
       tr_bank   = 1'(bank);
       tr_params = params;
-      pick_symbol(model, tr_i, tr_q);
+      pick_symbol(model, params, tr_i, tr_q);
       if (k >= 16 && k % 8 != 7) begin
-        item.data     = demap(model, params, int'($signed(tr_i)), int'($signed(tr_q)), saturated);
+        item.data     = demap(model, params, int'($signed(tr_i)), int'($signed(tr_q)), saturated, item.best);
+        item.symbol_i = int'($signed(tr_i));
+        item.symbol_q = int'($signed(tr_q));
         item.count    = 3'(model.bits);
         item.first    = (k == 16);
         item.last     = (k == last_data(length));
@@ -460,6 +505,11 @@ module demapper_tb;
                    $time, llr_data, llr_count, llr_first, llr_last, llr_modcod, llr_terminal, llr_words);
           $display("      expected data %h count %0d first %b last %b modcod %h terminal %0d words %0d",
                    item.data, item.count, item.first, item.last, item.modcod, item.terminal, item.words);
+          $display("      symbol %0d,%0d", item.symbol_i, item.symbol_q);
+          for (int b = int'(item.count) - 1; b >= 0; b--) begin
+            $display("      bit %0d: minimum distance %0d over ones, %0d over zeros", b, item.best[b][1],
+                     item.best[b][0]);
+          end
           errors++;
         end
       end
