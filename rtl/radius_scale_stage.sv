@@ -187,7 +187,7 @@ module radius_scale_stage
   assign outer_radius = ring2_used ? rho_q[2] : (ring1_used ? rho_q[1] : rho_q[0]);
   assign outer_length = bit_length(outer_radius);
   assign inner_length = bit_length(rho_q[0]);
-  assign amp_shift    = (outer_length > 4'd8) ? 3'(outer_length - 4'd8) : 3'd0;
+  assign amp_shift    = (outer_length > 4'd6) ? 3'(outer_length - 4'd6) : 3'd0;
 
   // The exponent is at most 32, so the upper clamp at 31 never binds
   assign llr_level = 8'(noise_exponent_q) - 8'sd10 - 8'({amp_shift, 1'b0});

@@ -250,7 +250,7 @@ module estimator_tb;
     y_value = (x_value <= 0) ? 0 : ((x_value >>> 12) * kurtosis) >> 4;
     root    = isqrt(y_value);
 
-    amp_shift = bit_length(rho[rings-1]) - 8;
+    amp_shift = bit_length(rho[rings-1]) - 6;
     amp_shift = (amp_shift < 0) ? 0 : amp_shift;
     llr_shift = (bit_length(noise) - 1) - 10 - 2 * amp_shift;
     llr_shift = (llr_shift < 0) ? 0 : ((llr_shift > 31) ? 31 : llr_shift);
