@@ -101,3 +101,5 @@ Scan has eight chains, six in core_clk and one each in dec_clk and reg_clk,
 with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge. The chains are
 stitched in layout, at the next milestone; until then ``scan_out`` is tied
 low. The plan mux's own flip-flops on clk_a and clk_b are not scanned.
+``scan_en`` also drives the test pins of the 133 clock gates on core_clk, and
+must be held low in functional operation.

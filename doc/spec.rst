@@ -566,6 +566,15 @@ other branch's enable is seen off, and the two gated clocks are ORed. A test
 mux on each functional clock root selects scan_clk while ``scan_mode`` is
 high. No core_clk phase is shorter than 4.255 ns, half the period of clk_a.
 
+Register arrays that load seldom (the parameter sets, the request queue, the
+point tables, the thresholds, staging words and counters, the tap banks and
+the equalizer window, among others) take their clock through 133 latch-based
+clock gates on core_clk, one for each word. ``scan_en`` drives the test pin of
+every gate, so that every flip-flop is clocked while the chains shift. The
+gates of the core registers and of the equalizer's burst parameters are also
+open while the core reset is asserted, so that a reset held from power-up
+loads their reset values in every simulator.
+
 10.2 Modes
 ----------
 
