@@ -228,7 +228,7 @@ PICTURE      := $(BUILD)/picture/place.png
 
 $(PICTURE): $(PLACE_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
-	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
 picture: $(PICTURE)

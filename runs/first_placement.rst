@@ -24,8 +24,7 @@ is the SRAM hold time against ideal clocks, which the clock tree stage repairs.
 2 Picture and congestion
 ========================
 
-The placed design (``place_0f9e984.png``) has both macro rows facing the band.
-The cells gather in the middle of the band, and about 600 um east of BB3 stay
+The placed design had both macro rows facing the band. The cells gather in the middle of the band, and about 600 um east of BB3 stay
 almost empty, because the macro rows end there and nothing draws logic east.
 The trial global route shows 35 overflows, 28 of them on Metal2, scattered
 over the middle of the band.
