@@ -473,7 +473,7 @@ module phase_tracker
   // ---------------------------------------------------------------------------
 
   // Equalizer lead, one parity per burst stream, queue depth
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       table_ready: assert (!(eq_valid && eq_first && build_req));
       params_held: assert (!(valid_q[2] && first_q[2])
