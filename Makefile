@@ -177,7 +177,7 @@ early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) 2>&1 | tee $(LOGS)/early.log
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants 2>--only lock,design,bench 2>&11 | tee $(LOGS)/signoff_function.log
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants 2>&1 | tee $(LOGS)/signoff_function.log
 
 tool-versions:
 	@$(TOOL_VERSIONS)
