@@ -242,6 +242,29 @@ module axm_tb;
     return burst;
   endfunction
 
+  // Burst with a chosen phase and SNR; a sparse burst keeps one data symbol
+  // in four at full size, which makes the blind estimate's X negative
+  function automatic axm_burst push_channel_burst(int terminal, int carrier, int length, real phase,
+                                                  real snr_db, bit sparse, int gap,
+                                                  real radius = 0.0);
+    int modcod = int'(history[terminal].host_bits[$][CTX_MODCOD_LSB +: 4]);
+    axm_burst burst;
+    generator.randomize_channel((modcod >> 2) & 3);
+    generator.phase = phase;
+    generator.snr_db = snr_db;
+    if (radius > 0.0) generator.outer_radius = radius;
+    burst = generator.make(terminal, carrier, modcod, length);
+    if (sparse)
+      for (int k = 0; k < length; k++)
+        if (burst.label[k] >= 0 && k % 4 != 0) begin
+          burst.sym_i[k] = burst.sym_i[k] / 16;
+          burst.sym_q[k] = burst.sym_q[k] / 16;
+        end
+    push_symbols(burst, 0, length, 1, 1);
+    push_idle(gap);
+    return burst;
+  endfunction
+
   task automatic wait_channel_empty();
     while (ch_queue.size() != 0) #(period_a);
   endtask
@@ -762,14 +785,19 @@ module axm_tb;
     check_defaults();
   endtask
 
+  task automatic check_thresholds(string when);
+    for (int m = 0; m < 16; m++)
+      reg_check(ADDR_THR + m, 32'(model.threshold[m]), 32'h0000_FFFF,
+                $sformatf("THR[%0d] %s", m, when));
+  endtask
+
   task automatic check_defaults();
     reg_check(ADDR_STATUS, 32'h0004_0003, STATUS_MASK, "STATUS");
     reg_check(ADDR_TRACK_GAIN, 32'h0000_0803, 32'h0000_1F1F, "TRACK_GAIN");
     reg_check(ADDR_SNR_FILTER, 32'h0008_0003, 32'hFFFF_000F, "SNR_FILTER");
     reg_check(ADDR_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE");
     reg_check(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS");
-    for (int m = 0; m < 16; m += 5)
-      reg_check(ADDR_THR + m, 32'(-32 + 24 * m), 32'h0000_FFFF, $sformatf("THR[%0d]", m));
+    check_thresholds("after reset");
     for (int a = ADDR_BURSTS_IN; a <= ADDR_FLUSHED; a++)
       reg_check(a, 32'h0, '1, $sformatf("counter 0x%03h", a));
     reg_check(ADDR_REQ_POP, 32'h0, 32'h8000_0000, "REQ_POP");
@@ -835,6 +863,7 @@ module axm_tb;
     reg_check_either(ADDR_BURSTS_IN, 32'(framing.bursts_complete),
                      32'(framing.bursts_complete + aborted), "BURSTS_IN");
     reg_check(ADDR_BURSTS_OUT, 32'(framing.bursts_complete), '1, "BURSTS_OUT");
+    reg_check(ADDR_BURSTS_OUT, 32'(framing.bursts_complete), '1, "BURSTS_OUT read again");
     reg_check(ADDR_DROP_NO_SPACE, 32'h0, '1, "DROP_NO_SPACE");
     reg_check(ADDR_DROP_SHORT, 32'(framing.drop_short), '1, "DROP_SHORT");
     reg_check(ADDR_ABORT_RESTART, 32'(framing.abort_restart), '1, "ABORT_RESTART");
@@ -951,6 +980,48 @@ module axm_tb;
     void'(push_burst(terminals[13], 5, 1024, 1024));
     for (int i = 0; i < 5; i++) void'(push_burst(terminals[7], 6, 64 + 32 * i, 0));
     finish_checks(terminals);
+    estimator_corners(terminals);
+  endtask
+
+  // One burst at a time, each estimate read back from the LAST registers:
+  // NCO phases in every quadrant, sparse data with a negative blind X, and
+  // APSK bursts at low SNR, whose LLRs mostly stay below saturation
+  task automatic estimator_corners(int terminals [$]);
+    int modcods [6] = '{1, 6, 9, 11, 14, 15};
+    for (int q = 0; q < 8; q++) begin
+      void'(push_channel_burst(terminals[modcods[q % 6]], q, 512, 0.4 + 0.785398 * q, 24.0, 0, 0));
+      drain();
+      check_last_registers();
+    end
+    foreach (modcods[i]) begin
+      void'(push_channel_burst(terminals[modcods[i]], i, 300, 1.0 * i, 20.0, 1, 0));
+      drain();
+      check_last_registers();
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(push_channel_burst(terminals[i < 2 ? 11 : 15], i, 1024, 0.7 * i, i < 2 ? 9.0 : 13.0, 0, 0));
+      drain();
+      check_last_registers();
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(push_channel_burst(terminals[i % 2 ? 15 : 11], i, 1024, 0.5 + 0.9 * i, 16.0, 0, 0,
+                               80.0 + 16.0 * i));
+      drain();
+      check_last_registers();
+    end
+
+    // ring 1 and ring 2 turned so that one point of the quadrant lies on the
+    // axis, where its scaled value is exact and its ceiling step is zero
+    generator.clean_known = 1;
+    for (int i = 0; i < 4; i++) begin
+      generator.ring_turn = '{0.0, (i % 2) ? -74.6 : -44.6, -44.6};
+      void'(push_channel_burst(terminals[i < 2 ? 10 : 15], i, 1024, 0.3, 12.0 + i, 0, 0));
+      drain();
+      check_last_registers();
+    end
+    generator.clean_known = 0;
+    generator.ring_turn = '{0.0, 0.0, 0.0};
+    finish_checks(terminals);
   endtask
 
   // Malformed framing and every counter
@@ -1023,6 +1094,27 @@ module axm_tb;
     void'(push_burst(6, 5, 100, 100));
     drain();
     check_framing_counters();
+
+    // a clear reaches its own counter only
+    reg_read(ADDR_BURSTS_IN, data);
+    if (data == 0) fail("bench: BURSTS_IN is zero before the single clear");
+    reg_write(ADDR_BURSTS_OUT, 32'h0);
+    reg_check(ADDR_BURSTS_OUT, 32'h0, '1, "BURSTS_OUT after its clear");
+    reg_check(ADDR_BURSTS_IN, data, '1, "BURSTS_IN after BURSTS_OUT was cleared");
+    reg_check(ADDR_BURSTS_IN, data, '1, "BURSTS_IN read again");
+
+    // every threshold keeps its own write
+    for (int m = 0; m < 16; m++) begin
+      model.threshold[m] = -700 + 93 * m;
+      reg_write(ADDR_THR + m, 32'(model.threshold[m]));
+    end
+    set_track_gain(track_kp, track_ki);
+    check_thresholds("after writes");
+    for (int m = 15; m >= 0; m--) begin
+      model.threshold[m] = -32 + 24 * m;
+      reg_write(ADDR_THR + m, 32'(model.threshold[m]));
+    end
+    check_thresholds("restored");
   endtask
 
   // Decoder back-pressure every cycle, then a stall that fills the FIFO
@@ -1215,7 +1307,9 @@ module axm_tb;
     @(negedge clk_b);
     rst_core_n = 1;
 
-    // register access in the first cycle after the reset
+    // register access in the first cycle after the reset; a register outside
+    // the context window is served during the sweep
+    reg_check(ADDR_STATUS, 32'h0, STATUS_READY, "STATUS.READY during the sweep");
     set_track_gain(4, 9);
     reg_check(ADDR_TRACK_GAIN, 32'h0000_0904, 32'h0000_1F1F, "TRACK_GAIN after core reset");
     capture_check(21, word);

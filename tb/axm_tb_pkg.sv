@@ -64,6 +64,8 @@ package axm_tb_pkg;
     real frequency      = 0.0;      // cycles a symbol
     real phase          = 0.0;      // radians
     bit  noiseless      = 0;
+    bit  clean_known    = 0;        // noise on data symbols only
+    real ring_turn [3]  = '{0.0, 0.0, 0.0};   // degrees added to each ring
 
     function new(axm_random source);
       random = source;
@@ -115,7 +117,7 @@ package axm_tb_pkg;
       real sigma = noiseless ? 0.0 : outer_radius / ring_ratio(modulation, rings - 1)
                                      * $pow(10.0, -snr_db / 20.0) / $sqrt(2.0);
       int  ring, point, pick;
-      real radius, angle;
+      real radius, angle, noise;
 
       burst.terminal = terminal;
       burst.carrier = carrier;
@@ -145,9 +147,11 @@ package axm_tb_pkg;
           end
         endcase
         radius = inner * ring_ratio(modulation, ring);
-        angle = angle * 3.141592653589793 / 180.0 + phase + 6.283185307179586 * frequency * k;
-        burst.sym_i[k] = clamp12(radius * $cos(angle) + sigma * random.gaussian());
-        burst.sym_q[k] = clamp12(radius * $sin(angle) + sigma * random.gaussian());
+        angle = (angle + ring_turn[ring]) * 3.141592653589793 / 180.0 + phase
+                + 6.283185307179586 * frequency * k;
+        noise = (clean_known && burst.label[k] < 0) ? 0.0 : sigma;
+        burst.sym_i[k] = clamp12(radius * $cos(angle) + noise * random.gaussian());
+        burst.sym_q[k] = clamp12(radius * $sin(angle) + noise * random.gaussian());
       end
       return burst;
     endfunction
