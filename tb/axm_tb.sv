@@ -989,7 +989,7 @@ module axm_tb;
   task automatic estimator_corners(int terminals [$]);
     int modcods [6] = '{1, 6, 9, 11, 14, 15};
     for (int q = 0; q < 8; q++) begin
-      void'(push_channel_burst(terminals[modcods[q % 6]], q, 512, 0.4 + 0.785398 * q, 24.0, 0, 0));
+      void'(push_channel_burst(terminals[modcods[q % 6]], q, 768, 0.4 + 0.785398 * q, 17.0, 0, 0));
       drain();
       check_last_registers();
     end
