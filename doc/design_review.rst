@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Axminster-DEMOD burst demodulator: plan review
-=============================================
+==============================================
 
 1 Result
 ========

@@ -17,30 +17,30 @@ clk_b           in  1               plan B reference, 94.0 MHz
 dec_clk         in  1               decoder clock, 100 MHz
 reg_clk         in  1               register port clock, 25 MHz
 scan_clk        in  1               scan shift clock, 25 MHz
-rst_core_n      in  1   async       core reset, active low
-rst_dec_n       in  1   async       decoder-side reset, active low
-rst_reg_n       in  1   async       register port reset, active low
-ch_valid        in  1   core_clk    symbol valid
-ch_data         in  24  core_clk    symbol, I in 23:12, Q in 11:0
-ch_sob          in  1   core_clk    first symbol of a burst
-ch_eob          in  1   core_clk    last symbol of a burst
-ch_terminal     in  9   core_clk    terminal, sampled with ``ch_sob``
-ch_carrier      in  3   core_clk    carrier, sampled with ``ch_sob``
-dec_valid       out 1   dec_clk     LLR word valid
-dec_ready       in  1   dec_clk     decoder takes the word
-dec_llr         out 32  dec_clk     eight 4-bit LLRs
-dec_desc        out 16  dec_clk     burst descriptor
-reg_req         in  1   reg_clk     access request
-reg_we          in  1   reg_clk     write (1) or read (0)
-reg_addr        in  12  reg_clk     register address (32-bit registers)
-reg_wdata       in  32  reg_clk     write data
-reg_ack         out 1   reg_clk     access complete
-reg_rdata       out 32  reg_clk     read data, valid with ``reg_ack``
-reg_irq         out 1   reg_clk     interrupt, level
-scan_mode       in  1   static      test clocking and reset control
-scan_en         in  1   scan_clk    shift enable
-scan_in         in  8   scan_clk    chain inputs
-scan_out        out 8   scan_clk    chain outputs
+rst_core_n      in  1     async     core reset, active low
+rst_dec_n       in  1     async     decoder-side reset, active low
+rst_reg_n       in  1     async     register port reset, active low
+ch_valid        in  1     core_clk  symbol valid
+ch_data         in  24    core_clk  symbol, I in 23:12, Q in 11:0
+ch_sob          in  1     core_clk  first symbol of a burst
+ch_eob          in  1     core_clk  last symbol of a burst
+ch_terminal     in  9     core_clk  terminal, sampled with ``ch_sob``
+ch_carrier      in  3     core_clk  carrier, sampled with ``ch_sob``
+dec_valid       out 1     dec_clk   LLR word valid
+dec_ready       in  1     dec_clk   decoder takes the word
+dec_llr         out 32    dec_clk   eight 4-bit LLRs
+dec_desc        out 16    dec_clk   burst descriptor
+reg_req         in  1     reg_clk   access request
+reg_we          in  1     reg_clk   write (1) or read (0)
+reg_addr        in  12    reg_clk   register address (32-bit registers)
+reg_wdata       in  32    reg_clk   write data
+reg_ack         out 1     reg_clk   access complete
+reg_rdata       out 32    reg_clk   read data, valid with ``reg_ack``
+reg_irq         out 1     reg_clk   interrupt, level
+scan_mode       in  1     static    test clocking and reset control
+scan_en         in  1     scan_clk  shift enable
+scan_in         in  8     scan_clk  chain inputs
+scan_out        out 8     scan_clk  chain outputs
 =============== === ===== ========= ==========================================
 
 The channelizer port's transfers and framing are given in the block
