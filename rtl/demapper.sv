@@ -364,8 +364,8 @@ module demapper (
   end
 
   // Tracker order
-  assert property (@(posedge clk) data_symbol |=> !data_symbol);
-  assert property (@(posedge clk) tr_valid && tr_first |-> tr_index == 10'd0);
-  assert property (@(posedge clk) tr_valid && tr_last |-> {1'b0, tr_index} == tr_params.length - 11'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) data_symbol |=> !data_symbol);
+  assert property (@(posedge clk) disable iff (!rst_n) tr_valid && tr_first |-> tr_index == 10'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) tr_valid && tr_last |-> {1'b0, tr_index} == tr_params.length - 11'd1);
 
 endmodule
