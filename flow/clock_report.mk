@@ -8,7 +8,6 @@ CLOCK_MODES      := plan_a plan_b
 # and CLOCK_SPEF parasitics in place of extraction. CLOCK_ESTIMATE=1 lets an
 # unrouted layout through on placement estimates, which still fails.
 CLOCK_DEF        ?= $(BUILD)/final/$(TOP).def
-CLOCK_DB         ?=
 CLOCK_SPEF       ?=
 CLOCK_ESTIMATE   ?= 0
 
@@ -38,7 +37,11 @@ clock-report:
 # ---------------------------------------------------------------------------
 # It must fail on a skew limit that no tree meets, on a named parasitics file
 # that is missing, and on a layout with one register clock driver removed.
+# The placed database serves unless CLOCK_DB names another.
 CLOCK_FAILS_DIR := $(CLOCK_REPORT_DIR)/fails
+
+clock-report-fails: CLOCK_DB ?= $(PLACE)
+clock-report-fails: CLOCK_ESTIMATE = 1
 
 # $(call clock_must_fail,NAME,SETTINGS,LINE)
 define clock_must_fail
