@@ -26,6 +26,15 @@ PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1) $(2)
 # The simulator, for netlist and scan runs
 SIM := $(POPPY) sim
 
+# A testbench compiled and run at once: $(call SIM_RUN,TOP,ARGUMENTS).
+# Netlists add SIM_NETLIST_OPTIONS (cell timing checks and delays off) and
+# read cell models through $(call SIM_LIBRARY,FILES).
+SIM_THREADS         ?= 3
+SIM_RUN              = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+                       --timescale 1ns/1ps --top $(1) $(2)
+SIM_NETLIST_OPTIONS := -nospecify
+SIM_LIBRARY          = $(foreach file,$(1),-v $(file))
+
 # Equivalence of a netlist with the RTL reference:
 # $(call EQUIV,WORK,REFERENCE,NETLIST,STAGES,LIBS,CLOCKS)
 EQUIV = EQCHECK="$(EQCHECK)" THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
