@@ -13,6 +13,7 @@ STAMPS       := $(BUILD)/stamps
 LOGS         := $(BUILD)/logs
 
 include tools/tools.mk
+include tb/tb.mk
 
 .DEFAULT_GOAL := all
 

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# tb.mk : four-state, plan switch and scan shift simulations
+# ---------------------------------------------------------------------------
+SIMS_DIR        := build/sims
+SIM_CELL_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS       = $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELL_DIR)/sg13g2_udp.v \
+                   $(foreach macro,$(MACROS),$(SIM_SRAM_DIR)/$(macro).v) \
+                   $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_PACKAGES     = rtl/axm_pkg.sv rtl/axm_tables_pkg.sv rtl/constellation_pkg.sv
+
+# NETLIST on the command line picks the design of every run below, and
+# NETLIST=rtl picks the RTL. Without it each run takes its own default.
+ifeq ($(origin NETLIST),command line)
+FOUR_STATE_DESIGN   = $(NETLIST)
+PLAN_SWITCH_DESIGN  = $(NETLIST)
+SCAN_NETLIST        = $(NETLIST)
+else
+FOUR_STATE_DESIGN   = $(BUILD)/synth/$(TOP).v
+PLAN_SWITCH_DESIGN  = $(firstword $(wildcard $(BUILD)/final/$(TOP).v $(BUILD)/place/$(TOP).v) \
+                                  $(BUILD)/synth/$(TOP).v)
+SCAN_NETLIST        = $(BUILD)/final/$(TOP).v
+endif
+CHAINS             ?= $(BUILD)/final/scan_chains.tsv
+
+# Name of a design in log names: rtl, or the folder of the netlist
+sim_tag = $(if $(filter rtl,$(1)),rtl,$(notdir $(patsubst %/,%,$(dir $(1)))))
+
+# Sources and options of a design: $(call sim_design,DESIGN)
+sim_design = -DFUNCTIONAL -Itb $(call SIM_LIBRARY,$(SIM_MODELS)) \
+             $(if $(filter rtl,$(1)),$(RTL_FILES),-DGATE_LEVEL $(SIM_NETLIST_OPTIONS) $(SIM_PACKAGES) $(1))
+
+# A run passes on exit status 0 and its own PASS line, and prints its last
+# line and time: $(call sim_pass,LOG,NAME,COMMAND)
+define sim_pass
+	@mkdir -p $(SIMS_DIR)
+	@start=$$(date +%s); status=0; $(3) > $(1) 2>&1 || status=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 if [ $$status -eq 0 ] && grep -qx 'PASS $(2)' $(1); then \
+	     echo "PASS $(2) ($(notdir $(1)), $$seconds s)"; \
+	 else \
+	     tail -25 $(1); echo "Error: $(2) failed with status $$status, see $(1)"; exit 1; fi
+endef
+
+# A bad case passes only where the run fails with the reason given as an
+# extended pattern: $(call sim_catch,LOG,NAME,PATTERN,COMMAND)
+define sim_catch
+	@mkdir -p $(SIMS_DIR)
+	@start=$$(date +%s); status=0; $(4) > $(1) 2>&1 || status=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 if [ $$status -ne 0 ] && grep -Eq '^FAIL $(2): $(3)' $(1); then \
+	     echo "caught: $$(grep -E '^FAIL $(2):' $(1)) ($$seconds s)"; \
+	 else \
+	     tail -25 $(1); echo "Error: $(2) did not fail as expected (status $$status), see $(1)"; exit 1; fi
+endef
+
+define sim_need
+	@for file in $(1); do \
+	    if [ "$$file" != rtl ] && [ ! -f "$$file" ]; then echo "Error: $$file not found"; exit 1; fi; done
+endef
+
+# ---------------------------------------------------------------------------
+# Four-state run after reset
+# ---------------------------------------------------------------------------
+FOUR_STATE_RUN = $(call SIM_RUN,four_state_tb,$(call sim_design,$(FOUR_STATE_DESIGN)) tb/four_state_tb.sv)
+
+four-state:
+	$(call sim_need,$(FOUR_STATE_DESIGN))
+	$(call sim_pass,$(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN)).log,four_state,$(FOUR_STATE_RUN))
+
+four-state-rtl:
+	@$(MAKE) --no-print-directory four-state NETLIST=rtl
+
+# The decoder reset is never asserted, so dec_valid must be caught unknown.
+four-state-fails:
+	$(call sim_need,$(FOUR_STATE_DESIGN))
+	$(call sim_catch,$(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN))_no_dec_reset.log,four_state,dec_valid is x,$(FOUR_STATE_RUN) +skip_reset=dec)
+
+.PHONY: four-state four-state-rtl four-state-fails
