@@ -78,3 +78,28 @@ four-state-fails:
 	$(call sim_catch,$(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN))_no_dec_reset.log,four_state,dec_valid is x,$(FOUR_STATE_RUN) +skip_reset=dec)
 
 .PHONY: four-state four-state-rtl four-state-fails
+
+# ---------------------------------------------------------------------------
+# Plan switch
+# ---------------------------------------------------------------------------
+PLAN_SWITCH_FILES = model/axm_model_pkg.sv tb/axm_tb_pkg.sv tb/plan_switch_tb.sv
+PLAN_SWITCH_RUN   = $(call SIM_RUN,plan_switch_tb,$(call sim_design,$(PLAN_SWITCH_DESIGN)) $(PLAN_SWITCH_FILES))
+PLAN_SWITCH_LOG   = $(SIMS_DIR)/plan_switch_$(call sim_tag,$(PLAN_SWITCH_DESIGN))
+
+plan-switch:
+	$(call sim_need,$(PLAN_SWITCH_DESIGN))
+	$(call sim_pass,$(PLAN_SWITCH_LOG).log,plan_switch,$(PLAN_SWITCH_RUN))
+
+plan-switch-rtl:
+	@$(MAKE) --no-print-directory plan-switch NETLIST=rtl
+
+# A core_clk phase cut short, a host commit skipped and one made twice
+plan-switch-fails:
+	$(call sim_need,$(PLAN_SWITCH_DESIGN))
+	$(call sim_catch,$(PLAN_SWITCH_LOG)_glitch.log,plan_switch,core_clk (low|high) phase of,$(PLAN_SWITCH_RUN) +inject=glitch)
+	$(call sim_catch,$(PLAN_SWITCH_LOG)_skip.log,plan_switch,.*host fields of terminal,$(PLAN_SWITCH_RUN) +inject=skip_commit)
+	@grep -q 'CTX0 took .* write cycles' $(PLAN_SWITCH_LOG)_skip.log || \
+	    { echo "Error: the write count missed the skipped commit"; exit 1; }
+	$(call sim_catch,$(PLAN_SWITCH_LOG)_repeat.log,plan_switch,CTX0 took [0-9]+ write cycles,$(PLAN_SWITCH_RUN) +inject=repeat_commit)
+
+.PHONY: plan-switch plan-switch-rtl plan-switch-fails

@@ -1,0 +1,468 @@
+// =============================================================================
+// plan_switch_tb.sv : core_clk phases and context writes across plan switches
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module plan_switch_tb;
+
+  import axm_pkg::*;
+  import axm_model_pkg::*;
+  import axm_tb_pkg::*;
+
+  localparam int ADDR_PLAN         = 12'h001;
+  localparam int ADDR_STATUS       = 12'h003;
+  localparam int ADDR_BURSTS_IN    = 12'h008;
+  localparam int ADDR_BURSTS_OUT   = 12'h009;
+  localparam int ADDR_CTX_TERMINAL = 12'h040;
+  localparam int ADDR_CTX_COMMAND  = 12'h041;
+  localparam int ADDR_CTX_STAGE    = 12'h048;
+
+  // ===========================================================================
+  // Ports and design
+  // ===========================================================================
+
+  logic        clk_a = 0, clk_b = 0, dec_clk = 0, reg_clk = 0, scan_clk = 0;
+  logic        rst_core_n = 0, rst_dec_n = 0, rst_reg_n = 0;
+  logic        ch_valid = 0;
+  logic [23:0] ch_data = '0;
+  logic        ch_sob = 0, ch_eob = 0;
+  logic [8:0]  ch_terminal = '0;
+  logic [2:0]  ch_carrier = '0;
+  logic        dec_valid;
+  logic        dec_ready = 1;
+  logic [31:0] dec_llr;
+  logic [15:0] dec_desc;
+  logic        reg_req = 0, reg_we = 0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+  logic        scan_mode = 0, scan_en = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  axm_demod dut (
+    .clk_a, .clk_b, .dec_clk, .reg_clk, .scan_clk,
+    .rst_core_n, .rst_dec_n, .rst_reg_n,
+    .ch_valid, .ch_data, .ch_sob, .ch_eob, .ch_terminal, .ch_carrier,
+    .dec_valid, .dec_ready, .dec_llr, .dec_desc,
+    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_irq,
+    .scan_mode, .scan_en, .scan_in, .scan_out
+  );
+
+  // ===========================================================================
+  // Probes: plan mux output and the context SRAM pins
+  // ===========================================================================
+
+  wire       core_clk;
+  wire [3:0] ctx_clk, ctx_enable, ctx_write;
+
+`ifdef GATE_LEVEL
+  assign core_clk = dut.\u_clock_reset/u_plan_mux/u_or .X;
+  assign ctx_clk    = {dut.\u_context_ctrl/u_ctx3/u_macro .A_CLK, dut.\u_context_ctrl/u_ctx2/u_macro .A_CLK,
+                       dut.\u_context_ctrl/u_ctx1/u_macro .A_CLK, dut.\u_context_ctrl/u_ctx0/u_macro .A_CLK};
+  assign ctx_enable = {dut.\u_context_ctrl/u_ctx3/u_macro .A_MEN, dut.\u_context_ctrl/u_ctx2/u_macro .A_MEN,
+                       dut.\u_context_ctrl/u_ctx1/u_macro .A_MEN, dut.\u_context_ctrl/u_ctx0/u_macro .A_MEN};
+  assign ctx_write  = {dut.\u_context_ctrl/u_ctx3/u_macro .A_WEN, dut.\u_context_ctrl/u_ctx2/u_macro .A_WEN,
+                       dut.\u_context_ctrl/u_ctx1/u_macro .A_WEN, dut.\u_context_ctrl/u_ctx0/u_macro .A_WEN};
+`define CORE_CLK_NET dut.\u_clock_reset/u_plan_mux/u_or .X
+`else
+  assign core_clk = dut.u_clock_reset.u_plan_mux.u_or.X;
+  assign ctx_clk    = {dut.u_context_ctrl.u_ctx3.u_macro.A_CLK, dut.u_context_ctrl.u_ctx2.u_macro.A_CLK,
+                       dut.u_context_ctrl.u_ctx1.u_macro.A_CLK, dut.u_context_ctrl.u_ctx0.u_macro.A_CLK};
+  assign ctx_enable = {dut.u_context_ctrl.u_ctx3.u_macro.A_MEN, dut.u_context_ctrl.u_ctx2.u_macro.A_MEN,
+                       dut.u_context_ctrl.u_ctx1.u_macro.A_MEN, dut.u_context_ctrl.u_ctx0.u_macro.A_MEN};
+  assign ctx_write  = {dut.u_context_ctrl.u_ctx3.u_macro.A_WEN, dut.u_context_ctrl.u_ctx2.u_macro.A_WEN,
+                       dut.u_context_ctrl.u_ctx1.u_macro.A_WEN, dut.u_context_ctrl.u_ctx0.u_macro.A_WEN};
+`define CORE_CLK_NET dut.u_clock_reset.u_plan_mux.u_or.X
+`endif
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  localparam realtime PERIOD_A    = 8.5106;
+  localparam realtime PERIOD_B    = 10.6383;
+  localparam realtime PERIOD_DEC  = 10.0;
+  localparam realtime PERIOD_REG  = 40.0;
+  localparam realtime MIN_PHASE   = 4.255;
+
+  realtime offset_b = 0.0;
+  realtime shift_b = 0.0;
+
+  // clk_b takes a pending shift by stretching one low phase. Shifts are
+  // made only while core_clk runs on clk_a.
+  initial begin
+    void'($value$plusargs("offset_b=%f", offset_b));
+    fork
+      forever #(PERIOD_A / 2.0) clk_a = ~clk_a;
+      begin
+        #(offset_b);
+        forever begin
+          #(PERIOD_B / 2.0) clk_b = 1;
+          #(PERIOD_B / 2.0 + shift_b);
+          shift_b = 0.0;
+          clk_b = 0;
+        end
+      end
+      begin #1.3; forever #(PERIOD_DEC / 2.0) dec_clk = ~dec_clk; end
+      begin #2.9; forever #(PERIOD_REG / 2.0) reg_clk = ~reg_clk; end
+    join_none
+  end
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  int    errors = 0;
+  string first_error = "";
+  bit    plan_b = 0;
+
+  function automatic void fail(string message);
+    if (errors == 0) first_error = message;
+    errors++;
+    if (errors <= 20) $display("error @%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  `include "reg_tasks.svh"
+
+  // ===========================================================================
+  // core_clk phases
+  // ===========================================================================
+
+  bit      clock_armed = 0;
+  realtime last_edge = 0.0;
+  realtime last_rise = 0.0;
+  realtime last_period = 0.0;
+  realtime min_high = 1.0e9, min_low = 1.0e9, max_low = 0.0;
+  int      core_edges = 0;
+
+  always @(core_clk) begin
+    realtime phase;
+    phase = $realtime - last_edge;
+    if (clock_armed) begin
+      core_edges++;
+      if ($isunknown(core_clk)) fail($sformatf("core_clk is %b", core_clk));
+      else begin
+        // the phase that just ended is high if core_clk has now fallen
+        if (!core_clk) begin
+          if (phase < min_high) min_high = phase;
+          if (phase < MIN_PHASE - 0.0005)
+            fail($sformatf("core_clk high phase of %0.4f ns", phase));
+        end else begin
+          if (phase < min_low) min_low = phase;
+          if (phase > max_low) max_low = phase;
+          if (phase < MIN_PHASE - 0.0005)
+            fail($sformatf("core_clk low phase of %0.4f ns", phase));
+          last_period = $realtime - last_rise;
+          last_rise = $realtime;
+        end
+      end
+    end
+    last_edge = $realtime;
+  end
+
+  // ===========================================================================
+  // Context SRAM write cycles
+  // ===========================================================================
+
+  // The write enables are sampled on the falling edge before each rising
+  // edge, because in a netlist without delays the registers driving them
+  // change in the same time step as the SRAM clock.
+  bit ctx_armed = 0;
+  int ctx_writes [4] = '{0, 0, 0, 0};
+  bit ctx_pending [4];
+
+  for (genvar m = 0; m < 4; m++) begin : ctx_count
+    always @(negedge ctx_clk[m]) begin
+      ctx_pending[m] = ctx_enable[m] === 1'b1 && ctx_write[m] === 1'b1;
+      if (ctx_armed && $isunknown({ctx_enable[m], ctx_write[m]}))
+        fail($sformatf("CTX%0d enable %b, write %b", m, ctx_enable[m], ctx_write[m]));
+    end
+    always @(posedge ctx_clk[m]) begin
+      if (ctx_armed && ctx_pending[m]) ctx_writes[m]++;
+      ctx_pending[m] = 0;
+    end
+  end
+
+  // ===========================================================================
+  // Channelizer port and decoder
+  // ===========================================================================
+
+  typedef struct packed {
+    logic        valid;
+    logic        sob;
+    logic        eob;
+    logic [23:0] data;
+    logic [8:0]  terminal;
+    logic [2:0]  carrier;
+  } beat_t;
+
+  beat_t ch_queue [$];
+  int    bursts_sent = 0;
+  int    bursts_received = 0;
+
+  initial begin : channel_driver
+    beat_t beat;
+    forever begin
+      if (plan_b) @(negedge clk_b);
+      else        @(negedge clk_a);
+      beat = (ch_queue.size() != 0) ? ch_queue.pop_front() : beat_t'('0);
+      ch_valid    = beat.valid;
+      ch_sob      = beat.sob;
+      ch_eob      = beat.eob;
+      ch_data     = beat.data;
+      ch_terminal = beat.terminal;
+      ch_carrier  = beat.carrier;
+    end
+  end
+
+  always @(posedge dec_clk) begin
+    if (dec_valid === 1'b1 && dec_ready && dec_desc[14]) bursts_received++;
+  end
+
+  axm_random          random;
+  axm_burst_generator generator;
+
+  // ===========================================================================
+  // Context window
+  // ===========================================================================
+
+  int           terminals [5] = '{3, 100, 257, 400, 511};
+  logic [175:0] host_word [5];
+  int           burst_count [5];
+  int           commits = 0;
+  string        inject = "";
+
+  function automatic logic [175:0] random_host();
+    logic [175:0] word;
+    for (int w = 0; w < 6; w++) word[32 * w +: 32] = 32'(random.next());
+    word[175:173] = '0;
+    return word;
+  endfunction
+
+  task automatic commit(int index, string when);
+    logic [175:0] word = random_host();
+    logic [191:0] padded = {16'h0, word};
+    reg_write(ADDR_CTX_TERMINAL, terminals[index]);
+    for (int w = 0; w < 6; w++) reg_write(ADDR_CTX_STAGE + w, padded[32 * w +: 32]);
+    if (inject == "skip_commit" && when == "between") begin
+      $display("inject: commit of terminal %0d skipped", terminals[index]);
+      inject = "";
+    end else begin
+      reg_write(ADDR_CTX_COMMAND, 32'h1);
+      if (inject == "repeat_commit" && when == "between") begin
+        $display("inject: commit of terminal %0d repeated", terminals[index]);
+        reg_write(ADDR_CTX_COMMAND, 32'h1);
+        inject = "";
+      end
+    end
+    host_word[index] = word;
+    commits++;
+  endtask
+
+  task automatic check_context(int index, string when);
+    logic [255:0] word;
+    logic [31:0]  data;
+    reg_write(ADDR_CTX_TERMINAL, terminals[index]);
+    reg_write(ADDR_CTX_COMMAND, 32'h2);
+    for (int w = 0; w < 8; w++) begin
+      reg_read(ADDR_CTX_STAGE + w, data);
+      word[32 * w +: 32] = data;
+    end
+    if (word[175:0] !== host_word[index])
+      fail($sformatf("%s: host fields of terminal %0d read %h, written %h", when, terminals[index],
+                     word[175:0], host_word[index]));
+    if (word[CTX_COUNT_LSB +: 16] !== 16'(burst_count[index]))
+      fail($sformatf("%s: COUNT of terminal %0d reads %0d after %0d bursts", when,
+                     terminals[index], word[CTX_COUNT_LSB +: 16], burst_count[index]));
+  endtask
+
+  task automatic send_burst(int index, int length);
+    int modcod = int'(host_word[index][CTX_MODCOD_LSB +: 4]);
+    axm_burst burst;
+    beat_t beat;
+    generator.randomize_channel((modcod >> 2) & 3);
+    burst = generator.make(terminals[index], index, modcod, length);
+    for (int k = 0; k < length; k++) begin
+      beat = '0;
+      beat.valid = 1;
+      beat.sob = k == 0;
+      beat.eob = k == length - 1;
+      beat.data = {burst.sym_i[k][11:0], burst.sym_q[k][11:0]};
+      beat.terminal = 9'(terminals[index]);
+      beat.carrier = 3'(index);
+      ch_queue.push_back(beat);
+    end
+    for (int k = 0; k < 2 * length; k++) ch_queue.push_back('0);
+    burst_count[index]++;
+    bursts_sent++;
+  endtask
+
+  task automatic drain();
+    realtime start = $realtime;
+    while (ch_queue.size() != 0) #(PERIOD_REG);
+    while (bursts_received < bursts_sent) begin
+      #(PERIOD_REG);
+      if ($realtime - start > 400000.0) begin
+        fail($sformatf("%0d of %0d bursts reached the decoder", bursts_received, bursts_sent));
+        break;
+      end
+    end
+    poll_register(ADDR_STATUS, 32'h1, 32'h1, 200, "IDLE");
+  endtask
+
+  // ===========================================================================
+  // Plan switch
+  // ===========================================================================
+
+  task automatic switch_plan(bit to_b, int index);
+    logic [31:0] data;
+    realtime start;
+    drain();
+    reg_write(ADDR_PLAN, 32'(to_b));
+    start = $realtime;
+    if (index >= 0) commit(index, "during");
+    do begin
+      reg_read(ADDR_PLAN, data);
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("PLAN %08h: the switch to plan %s never completed", data, to_b ? "B" : "A"));
+        break;
+      end
+    end while (data[5:4] !== (to_b ? 2'b10 : 2'b01));
+    if (data[0] !== to_b) fail($sformatf("PLAN %08h after the switch", data));
+    plan_b = to_b;
+    #(20 * PERIOD_B);
+    if (last_period < (to_b ? PERIOD_B : PERIOD_A) - 0.002
+        || last_period > (to_b ? PERIOD_B : PERIOD_A) + 0.002)
+      fail($sformatf("core_clk period %0.4f ns on plan %s", last_period, to_b ? "B" : "A"));
+  endtask
+
+  // Four clk_b cycles span five of clk_a, so the rising edges of clk_b fall
+  // at four phases 2.128 ns apart within a clk_a cycle. The log gives the
+  // smallest delay from a clk_a rise to a clk_b rise, which sets all four.
+  realtime rise_a = 0.0;
+
+  always @(posedge clk_a) rise_a = $realtime;
+
+  task automatic measure_offset(output realtime offset);
+    offset = 1.0e9;
+    repeat (2) @(posedge clk_b);
+    repeat (4) begin
+      @(posedge clk_b);
+      if ($realtime - rise_a < offset) offset = $realtime - rise_a;
+    end
+  endtask
+
+  // Forced high for 1 ns in the middle of a low phase, for the bad case
+  task automatic glitch();
+    @(negedge core_clk);
+    #(1.5);
+    $display("inject: core_clk forced high for 1 ns");
+    force `CORE_CLK_NET = 1'b1;
+    #(1.0);
+    release `CORE_CLK_NET;
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  int switches = 6;
+  realtime shift_step = 0.35;
+  int seed = 1;
+  int expected [4];
+
+  initial begin : watchdog
+    #(10ms);
+    fail("watchdog: the run did not finish");
+    $display("FAIL plan_switch: %s", first_error);
+    $fatal(1);
+  end
+
+  initial begin : main
+    realtime offset;
+    logic [31:0] data;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("switches=%d", switches));
+    void'($value$plusargs("shift_b=%f", shift_step));
+    void'($value$plusargs("inject=%s", inject));
+    random = new(64'(seed));
+    generator = new(random);
+    foreach (host_word[i]) begin
+      host_word[i] = default_context(7);
+      burst_count[i] = 0;
+    end
+
+    #(20 * PERIOD_REG);
+    ctx_armed = 1;
+    @(negedge clk_a) rst_core_n = 1;
+    @(negedge dec_clk) rst_dec_n = 1;
+    @(negedge reg_clk) rst_reg_n = 1;
+    #(10 * PERIOD_A);
+    clock_armed = 1;
+    poll_register(ADDR_STATUS, 32'h2, 32'h2, 40, "READY after reset");
+    reg_read(12'h002, data);
+    foreach (host_word[i]) host_word[i] = default_context(int'(data[3:0]));
+    foreach (terminals[i]) check_context(i, "after the sweep");
+
+    for (int s = 0; s < switches; s++) begin
+      int first, second;
+      first = s % 5;
+      second = (s + 2) % 5;
+      measure_offset(offset);
+      $display("switch pair %0d: clk_b phase %0.3f ns", s, offset);
+
+      // before: plan A
+      commit(first, "before");
+      send_burst(first, 64 + 37 * s);
+      send_burst(second, 100);
+      switch_plan(1, s % 2 == 1 ? second : -1);
+      if (inject == "glitch") begin
+        glitch();
+        inject = "";
+      end
+
+      // between: plan B
+      commit(second, "between");
+      send_burst(second, 80 + 11 * s);
+      check_context(first, "on plan B");
+      switch_plan(0, s % 2 == 0 ? first : -1);
+
+      // after: plan A, then a new phase of clk_b for the next pair
+      commit((s + 4) % 5, "after");
+      send_burst(first, 64);
+      drain();
+      foreach (terminals[i]) check_context(i, $sformatf("after switch pair %0d", s));
+      shift_b = shift_step;
+    end
+
+    reg_read(ADDR_BURSTS_IN, data);
+    if (data !== 32'(bursts_sent)) fail($sformatf("BURSTS_IN %0d, %0d sent", data, bursts_sent));
+    reg_read(ADDR_BURSTS_OUT, data);
+    if (data !== 32'(bursts_sent)) fail($sformatf("BURSTS_OUT %0d, %0d sent", data, bursts_sent));
+
+    // Sweep, host commits on CTX0 to CTX2, write-backs on CTX2 and CTX3
+    expected = '{512 + commits, 512 + commits, 512 + commits + bursts_sent, 512 + bursts_sent};
+    for (int m = 0; m < 4; m++)
+      if (ctx_writes[m] != expected[m])
+        fail($sformatf("CTX%0d took %0d write cycles, %0d expected (%0d commits, %0d write-backs)",
+                       m, ctx_writes[m], expected[m], commits, bursts_sent));
+
+    $display("core_clk: %0d edges, shortest high %0.4f ns, shortest low %0.4f ns, longest low %0.4f ns",
+             core_edges, min_high, min_low, max_low);
+    $display("context: %0d commits, %0d bursts, write cycles CTX0..3 %0d %0d %0d %0d", commits,
+             bursts_sent, ctx_writes[0], ctx_writes[1], ctx_writes[2], ctx_writes[3]);
+    if (max_low > 12 * PERIOD_B)
+      fail($sformatf("core_clk stopped for %0.1f ns, more than 12 cycles of clk_b", max_low));
+    if (errors == 0) begin
+      $display("PASS plan_switch");
+      $finish;
+    end
+    $display("FAIL plan_switch: %s (%0d errors)", first_error, errors);
+    $fatal(1);
+  end
+
+endmodule
