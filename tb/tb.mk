@@ -103,3 +103,33 @@ plan-switch-fails:
 	$(call sim_catch,$(PLAN_SWITCH_LOG)_repeat.log,plan_switch,CTX0 took [0-9]+ write cycles,$(PLAN_SWITCH_RUN) +inject=repeat_commit)
 
 .PHONY: plan-switch plan-switch-rtl plan-switch-fails
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+SCAN_TAG     = $(call sim_tag,$(SCAN_NETLIST))
+SCAN_DIR     = $(SIMS_DIR)/scan_$(SCAN_TAG)
+SCAN_RUN     = $(call SIM_RUN,scan_shift_tb,-DFUNCTIONAL -I$(SCAN_DIR) $(SIM_NETLIST_OPTIONS) \
+               $(call SIM_LIBRARY,$(SIM_MODELS)) $(1) tb/scan_shift_tb.sv)
+
+scan-shift:
+	$(call sim_need,$(SCAN_NETLIST) $(CHAINS))
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py include $(CHAINS) $(SCAN_DIR)/scan_chains.svh
+	$(call sim_pass,$(SCAN_DIR)/scan_shift.log,scan_shift,$(call SCAN_RUN,$(SCAN_NETLIST)))
+	@grep -E '^(chain | +[0-9]+ )' $(SCAN_DIR)/scan_shift.log
+
+# A copy of the netlist whose longest chain skips one flop
+scan-shift-fails:
+	$(call sim_need,$(SCAN_NETLIST) $(CHAINS))
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py include $(CHAINS) $(SCAN_DIR)/scan_chains.svh
+	python3 scripts/scan_chains.py break $(SCAN_NETLIST) $(CHAINS) $(SCAN_DIR)/broken.v
+	$(call sim_catch,$(SCAN_DIR)/scan_shift_broken.log,scan_shift,chain [0-9]+ .* shows its input after,$(call SCAN_RUN,$(SCAN_DIR)/broken.v))
+
+# The bench and the bad case on eight short chains of the kit's scan cells
+scan-shift-case:
+	@$(MAKE) --no-print-directory scan-shift scan-shift-fails \
+	    NETLIST=tests/cases/scan_chains_case.v CHAINS=tests/cases/scan_chains_case.tsv
+
+.PHONY: scan-shift scan-shift-fails scan-shift-case
