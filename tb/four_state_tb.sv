@@ -6,6 +6,9 @@
 
 module four_state_tb;
 
+  import axm_model_pkg::*;
+  import axm_tb_pkg::*;
+
   localparam int ADDR_ID          = 12'h000;
   localparam int ADDR_PLAN        = 12'h001;
   localparam int ADDR_STATUS      = 12'h003;
@@ -82,6 +85,10 @@ module four_state_tb;
   int    outside_sent = 0;
   int    checked_dec = 0;
   int    checked_reg = 0;
+  int    bursts = 2;
+  int    bursts_sent = 0;
+  int    words = 0;
+  int    last_words = 0;
 
   function automatic void fail(string message);
     if (errors == 0) first_error = message;
@@ -99,7 +106,8 @@ module four_state_tb;
   // Output checks
   // ===========================================================================
 
-  // Sampled mid-cycle, where every registered output has settled
+  // Sampled mid-cycle, where every registered output has settled. A word
+  // moves at the next rising edge when dec_valid and dec_ready are both high.
   always @(negedge dec_clk) begin
     if (armed) begin
       checked_dec++;
@@ -107,9 +115,18 @@ module four_state_tb;
       else if (dec_valid) begin
         if (!known(dec_llr) || !known(dec_desc))
           fail($sformatf("dec_valid high with dec_llr %h, dec_desc %h", dec_llr, dec_desc));
-        fail("dec_valid high although no burst was sent");
+        if (bursts_sent == 0) fail("dec_valid high although no burst was sent");
+        if (dec_ready === 1'b1) begin
+          words++;
+          if (dec_desc[14] === 1'b1) last_words++;
+        end
       end
     end
+  end
+
+  // The decoder is ready at random, changing just after each rising edge
+  always @(posedge dec_clk) begin
+    if (armed) #1.0 dec_ready = $urandom % 2;
   end
 
   always @(negedge reg_clk) begin
@@ -148,10 +165,31 @@ module four_state_tb;
     ch_eob = 1'bx;
   endtask
 
-  task automatic decoder_idle(int cycles);
-    for (int i = 0; i < cycles; i++) begin
-      @(negedge dec_clk);
-      dec_ready = $urandom % 2;
+  task automatic send_bursts(int count);
+    axm_random          random = new(64'(seed));
+    axm_burst_generator generator = new(random);
+    axm_burst           burst;
+    for (int b = 0; b < count; b++) begin
+      generator.randomize_channel(0);
+      burst = generator.make(5 + 97 * b, b % 8, 0, 64 + 200 * b);
+      bursts_sent++;
+      for (int k = 0; k < burst.length; k++) begin
+        @(negedge clk_a);
+        ch_valid    = 1;
+        ch_sob      = k == 0;
+        ch_eob      = k == burst.length - 1;
+        ch_data     = {burst.sym_i[k][11:0], burst.sym_q[k][11:0]};
+        ch_terminal = burst.terminal[8:0];
+        ch_carrier  = burst.carrier[2:0];
+      end
+      @(negedge clk_a);
+      ch_valid    = 0;
+      ch_sob      = 1'bx;
+      ch_eob      = 1'bx;
+      ch_data     = 'x;
+      ch_terminal = 'x;
+      ch_carrier  = 'x;
+      repeat (2 * burst.length) @(negedge clk_a);
     end
   endtask
 
@@ -190,6 +228,7 @@ module four_state_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("skip_reset=%s", skip_reset));
+    void'($value$plusargs("bursts=%d", bursts));
     void'($urandom(seed));
     park_unknown = 1;
 
@@ -217,16 +256,23 @@ module four_state_tb;
     idle_end = $realtime + idle_cycles * PERIOD_A;
     fork
       channel_idle(idle_cycles);
-      decoder_idle(int'(idle_cycles * PERIOD_A / PERIOD_DEC));
       register_idle(idle_end);
     join
     #(8 * PERIOD_REG);
     check_read(ADDR_OUTSIDE, '1, 32'(outside_sent), "OUTSIDE_SYMBOLS");
     check_read(ADDR_BURSTS_IN, '1, 32'h0, "BURSTS_IN after idle traffic");
-    check_read(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS at the end");
+    check_read(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS after idle traffic");
 
-    $display("checked %0d dec_clk and %0d reg_clk cycles, %0d symbols outside bursts", checked_dec,
-             checked_reg, outside_sent);
+    // Bursts through every unit, whose words must be known wherever
+    // dec_valid is high; data inputs are unknown between them.
+    send_bursts(bursts);
+    poll_register(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, 200, "IDLE after the bursts");
+    if (last_words != bursts_sent)
+      fail($sformatf("%0d bursts sent, %0d closed at the decoder port", bursts_sent, last_words));
+    check_read(ADDR_BURSTS_IN, '1, 32'(bursts_sent), "BURSTS_IN after the bursts");
+
+    $display("checked %0d dec_clk and %0d reg_clk cycles, %0d symbols outside bursts, %0d bursts of %0d words",
+             checked_dec, checked_reg, outside_sent, bursts_sent, words);
     if (errors == 0) begin
       $display("PASS four_state");
       $finish;

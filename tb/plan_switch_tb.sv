@@ -12,6 +12,7 @@ module plan_switch_tb;
 
   localparam int ADDR_PLAN         = 12'h001;
   localparam int ADDR_STATUS       = 12'h003;
+  localparam int ADDR_TRACK_GAIN   = 12'h006;
   localparam int ADDR_BURSTS_IN    = 12'h008;
   localparam int ADDR_BURSTS_OUT   = 12'h009;
   localparam int ADDR_CTX_TERMINAL = 12'h040;
@@ -175,7 +176,23 @@ module plan_switch_tb;
   int ctx_writes [4] = '{0, 0, 0, 0};
   bit ctx_pending [4];
 
+  realtime ctx_last_edge [4] = '{0.0, 0.0, 0.0, 0.0};
+  realtime ctx_min_phase = 1.0e9;
+
   for (genvar m = 0; m < 4; m++) begin : ctx_count
+    // the same phase rule at each macro's clock pin, below the clock tree
+    always @(ctx_clk[m]) begin
+      realtime phase;
+      phase = $realtime - ctx_last_edge[m];
+      if (clock_armed) begin
+        if ($isunknown(ctx_clk[m])) fail($sformatf("CTX%0d clock is %b", m, ctx_clk[m]));
+        else if (phase < MIN_PHASE - 0.0005)
+          fail($sformatf("CTX%0d clock %s phase of %0.4f ns", m, ctx_clk[m] ? "low" : "high", phase));
+        if (phase < ctx_min_phase) ctx_min_phase = phase;
+      end
+      ctx_last_edge[m] = $realtime;
+    end
+
     always @(negedge ctx_clk[m]) begin
       ctx_pending[m] = ctx_enable[m] === 1'b1 && ctx_write[m] === 1'b1;
       if (ctx_armed && $isunknown({ctx_enable[m], ctx_write[m]}))
@@ -408,6 +425,9 @@ module plan_switch_tb;
     foreach (host_word[i]) host_word[i] = default_context(int'(data[3:0]));
     foreach (terminals[i]) check_context(i, "after the sweep");
 
+    // A core register away from its reset value, which no switch may clear
+    reg_write(ADDR_TRACK_GAIN, 32'h0000_0605);
+
     for (int s = 0; s < switches; s++) begin
       int first, second;
       first = s % 5;
@@ -436,6 +456,8 @@ module plan_switch_tb;
       send_burst(first, 64);
       drain();
       foreach (terminals[i]) check_context(i, $sformatf("after switch pair %0d", s));
+      reg_read(ADDR_TRACK_GAIN, data);
+      if (data[12:0] !== 13'h0605) fail($sformatf("TRACK_GAIN %08h after switch pair %0d", data, s));
       shift_b = shift_step;
     end
 
@@ -453,6 +475,7 @@ module plan_switch_tb;
 
     $display("core_clk: %0d edges, shortest high %0.4f ns, shortest low %0.4f ns, longest low %0.4f ns",
              core_edges, min_high, min_low, max_low);
+    $display("CTX clock pins: shortest phase %0.4f ns", ctx_min_phase);
     $display("context: %0d commits, %0d bursts, write cycles CTX0..3 %0d %0d %0d %0d", commits,
              bursts_sent, ctx_writes[0], ctx_writes[1], ctx_writes[2], ctx_writes[3]);
     if (max_low > 12 * PERIOD_B)

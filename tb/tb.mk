@@ -63,7 +63,8 @@ endef
 # ---------------------------------------------------------------------------
 # Four-state run after reset
 # ---------------------------------------------------------------------------
-FOUR_STATE_RUN = $(call SIM_RUN,four_state_tb,$(call sim_design,$(FOUR_STATE_DESIGN)) tb/four_state_tb.sv)
+FOUR_STATE_RUN = $(call SIM_RUN,four_state_tb,$(call sim_design,$(FOUR_STATE_DESIGN)) model/axm_model_pkg.sv \
+                 tb/axm_tb_pkg.sv tb/four_state_tb.sv)
 
 four-state:
 	$(call sim_need,$(FOUR_STATE_DESIGN))
