@@ -13,6 +13,12 @@ foreach lef $::env(MACRO_LEFS) {
 
 read_verilog $::env(NETLIST)
 link_design $top
+
+# Scan flops go in ahead of the outline, so that their area sizes the core,
+# and ahead of the grid.
+source [file join [file dirname [info script]] scan.tcl]
+scan_swap
+
 read_sdc $::env(MAIN_SDC)
 
 set block [ord::get_db_block]

@@ -30,6 +30,10 @@ foreach port $static_inputs {
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# Scan chains by location, then a buffer tree on scan_en with the rest
+source [file join [file dirname [info script]] scan.tcl]
+scan_stitch $stage_dir/scan_chains.tsv
+
 estimate_parasitics -placement
 repair_design
 
