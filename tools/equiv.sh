@@ -15,7 +15,31 @@ rm -rf "$work/inputs" "$work/report.json"
 mkdir -p "$work/inputs"
 cp "$reference" "$work/inputs/reference.v"
 cp "$reference.boxes" "$work/inputs/reference.v.boxes"
+# Ports that the layout adds or rewires (EQUIV_REMOVE_PORTS) leave the copy of
+# the netlist as plain wires, and inputs that hold the design in functional
+# mode (EQUIV_CONSTANTS, NAME=VALUE) are fixed for the proof.
 cp "$netlist" "$work/inputs/netlist.v"
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    python3 - "$work/inputs/netlist.v" "$port" <<'PY'
+import re, sys
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+head, sep, body = text.partition(");")
+head = re.sub(r",\s*\b%s\b" % re.escape(port), "", head, count=1)
+body, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", body, count=1, flags=re.M)
+if count != 1:
+    sys.exit("equiv.sh: no output %s in %s" % (port, path))
+open(path, "w").write(head + sep + body)
+PY
+done
+constants=""
+for pair in ${EQUIV_CONSTANTS:-}; do
+    constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
+done
+constants_line=""
+if [ -n "$constants" ]; then
+    constants_line="constants: {$constants}"
+fi
 cp -r "$stages" "$work/inputs/stages"
 
 quote() { printf "'%s', " "$@" | sed 's/, $//'; }
@@ -43,6 +67,7 @@ control_rule: off
 hints: ['inputs/stages']
 threads: ${THREADS:-8}
 budget_wall_s: 1200
+$constants_line
 report_json: report.json
 log_file: eqcheck.log
 JOB
