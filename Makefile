@@ -14,6 +14,7 @@ LOGS         := $(BUILD)/logs
 
 include tools/tools.mk
 include tb/tb.mk
+include flow/clock_report.mk
 
 .DEFAULT_GOAL := all
 
@@ -40,6 +41,10 @@ export SC_LEF          := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 export SLOW_LIB        := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
 export MACRO_LEFS      := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
 export MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+export FAST_LIB        := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+export MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
+export SC_GDS          := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+export MACRO_GDS       := $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
 export THREADS
 
 # ---------------------------------------------------------------------------
@@ -87,7 +92,7 @@ synth: $(NETLIST)
 # Layout stages
 # ---------------------------------------------------------------------------
 BLOCK_DIR    := flow/$(TOP)
-FLOW_COMMON  := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/macros.tcl $(BLOCK_DIR)/setup.tcl
+FLOW_COMMON  := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/macros.tcl flow/lib/scan.tcl $(BLOCK_DIR)/setup.tcl
 FLOW_ENV      = BLOCK=$(TOP) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST) MAIN_SDC=$(MAIN_SDC)
 
 # A stage fails on any constraint that matches nothing.
@@ -118,10 +123,80 @@ $(PLACE): $(FLOORPLAN) $(STAMPS)/place.sha
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE)
 
+CTS          := $(BUILD)/cts/cts.odb
+
+$(STAMPS)/cts.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/trunk.tcl $(CONSTRAINTS),)
+
+$(CTS): $(PLACE) $(STAMPS)/cts.sha
+	$(call FLOW_ENV,cts) STAGE_INPUT=$(PLACE) $(call PNR,$(LOGS)/cts.log,flow/lib/cts.tcl) > /dev/null
+	$(call check_log,$(LOGS)/cts.log)
+
+SHIFT_HOLD   := $(BUILD)/shift_hold/hold_shift.odb
+
+$(STAMPS)/shift_hold.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/hold_mode.tcl $(CONSTRAINTS),)
+
+$(SHIFT_HOLD): $(CTS) $(STAMPS)/shift_hold.sha
+	$(call FLOW_ENV,shift_hold) STAGE_INPUT=$(CTS) MODE=shift $(call PNR,$(LOGS)/shift_hold.log,flow/lib/hold_mode.tcl) > /dev/null
+	$(call check_log,$(LOGS)/shift_hold.log)
+
+GROUTE       := $(BUILD)/groute/groute.odb
+ROUTE        := $(BUILD)/droute/route.odb
+
+$(STAMPS)/groute.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/groute.tcl $(CONSTRAINTS),)
+
+$(GROUTE): $(SHIFT_HOLD) $(STAMPS)/groute.sha
+	$(call FLOW_ENV,groute) STAGE_INPUT=$(SHIFT_HOLD) $(call PNR,$(LOGS)/groute.log,flow/lib/groute.tcl) > /dev/null
+	$(call check_log,$(LOGS)/groute.log)
+
+$(STAMPS)/droute.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/droute.tcl,)
+
+$(ROUTE): $(GROUTE) $(STAMPS)/droute.sha
+	$(call FLOW_ENV,droute) STAGE_INPUT=$(GROUTE) $(call PNR,$(LOGS)/droute.log,flow/lib/droute.tcl) > /dev/null
+
+FINAL        := $(BUILD)/final/$(TOP).odb
+FINAL_DEF    := $(BUILD)/final/$(TOP).def
+FINAL_GDS    := $(BUILD)/final/$(TOP).gds
+
+$(STAMPS)/final.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/final.tcl $(SC_GDS) $(MACRO_GDS),)
+
+$(FINAL): $(ROUTE) $(STAMPS)/final.sha
+	$(call FLOW_ENV,final) STAGE_INPUT=$(ROUTE) $(call PNR,$(LOGS)/final.log,flow/lib/final.tcl) > /dev/null
+
+$(FINAL_DEF) $(FINAL_GDS): $(FINAL)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+HANDOFF      := $(BUILD)/handoff
+VIEW_CORNERS := slow fast
+VIEW_MODES   := plan_a plan_b
+
+# Each view in a session of its own, one corner and one mode loaded
+handoff: $(FINAL)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call FLOW_ENV,handoff) STAGE_INPUT=$(FINAL) MODE=$$mode FLOW_CORNERS=$$corner \
+	        $(call PNR,$(LOGS)/views_$${mode}_$$corner.log,flow/lib/views.tcl) > /dev/null || exit 1; \
+	done; done
+	cp $(FINAL_GDS) $(FINAL_DEF) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(HANDOFF)/
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/
+	@ls $(HANDOFF)
+
+.PHONY: handoff
+
 floorplan: $(FLOORPLAN)
 place: $(PLACE)
+cts: $(CTS)
+groute: $(GROUTE)
+droute: $(ROUTE)
+final: $(FINAL)
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts groute droute final
 
 # ---------------------------------------------------------------------------
 # Timing after placement
@@ -169,8 +244,11 @@ check-floorplan-fails:
 
 EQUIV_DIR    := $(BUILD)/equivalence
 
+# The placed netlist has scan chains: compared in functional mode, with the
+# chains' outputs left out.
 equivalence: $(PLACE_NETLIST) $(NETLIST)
-	$(call EQUIV,$(EQUIV_DIR),$(SYNTH_DIR)/reference.v,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIB) $(MACRO_SLOW_LIBS),$(CLOCKS)) \
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
+	$(call EQUIV,$(EQUIV_DIR),$(SYNTH_DIR)/reference_scan.v,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIB) $(MACRO_SLOW_LIBS),$(CLOCKS)) \
 	    > $(LOGS)/equivalence.log 2>&1 || { tail -5 $(LOGS)/equivalence.log; exit 1; }
 	@tail -1 $(LOGS)/equivalence.log
 
@@ -235,3 +313,10 @@ $(PICTURE): $(PLACE_DEF) scripts/layout_picture.tcl
 picture: $(PICTURE)
 
 .PHONY: picture
+
+# Any router script with the flow's settings, for looking into a stage
+inspect:
+	@mkdir -p $(LOGS)
+	$(call FLOW_ENV,inspect) $(call PNR,$(LOGS)/inspect.log,$(SCRIPT))
+
+.PHONY: inspect

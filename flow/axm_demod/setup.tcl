@@ -48,6 +48,24 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_flop_map       {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+
+# Domains by the test mux at their root; the plan mux's own flops run on
+# clk_a and clk_b and stay out of the chains.
+set scan_domain_roots   {core *u_core_test_mux* dec *u_dec_test_mux* reg *u_reg_test_mux*}
+set scan_chains         {core {0 1 2 3 4 5} dec {6} reg {7}}
+
+# Synchronizer stages stay plain, so that no chain starts or ends on one.
+set scan_exclude        {{u_[a-z0-9_]*(sync|catch)[a-z0-9_]*\\?/stage_[12]([^a-z0-9_]|$)}}
+set scan_column_width   20.0
+
+# ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 set ring_width          5.0
@@ -74,8 +92,75 @@ set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
                          sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 # ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+set core_root_cell      u_clock_reset/u_core_test_mux/u_mux
+set dec_root_cell       u_clock_reset/u_dec_test_mux/u_mux
+set reg_root_cell       u_clock_reset/u_reg_test_mux/u_mux
+set plan_mux_pattern    {u_plan_mux}
+set clock_column_cells  {u_clock_reset/u_plan_mux/u_gate_a u_clock_reset/u_plan_mux/u_gate_b
+                         u_clock_reset/u_plan_mux/u_or u_clock_reset/u_core_test_mux/u_mux
+                         u_clock_reset/u_dec_test_mux/u_mux u_clock_reset/u_reg_test_mux/u_mux}
+set clock_column_offset 6.0
+set clock_column_pins   {clk_a clk_b}
+
+set core_trunk          0
+
+# core_clk trunk: node, parent, position as a share of the core width (the
+# first node stands at the plan mux). Taps at 1/16, 3/16 ... 15/16.
+set trunk_buffer        sg13g2_buf_16
+set trunk_nodes {
+    west    root    -1
+    spine1  west    0.167
+    spine2  spine1  0.333
+    centre  spine2  0.5
+    west1   centre  0.375
+    east1   centre  0.625
+    west2   west1   0.25
+    east2   east1   0.75
+    west3   west2   0.125
+    west4   west2   0.375
+    east3   east2   0.625
+    east4   east2   0.875
+    tap0    west3   0.0625
+    tap1    west3   0.1875
+    tap2    west4   0.3125
+    tap3    west4   0.4375
+    tap4    east3   0.5625
+    tap5    east3   0.6875
+    tap6    east4   0.8125
+    tap7    east4   0.9375
+}
+
+set buffered_clock_ports {scan_clk}
+set port_clock_buffer   sg13g2_buf_8
+
+# Leaf clusters of eight at most, for the library's fanout limit; sink slew
+# aims under the 150 ps limit at the typical corner, read here at the slow one.
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size    8
+set cts_max_sink_slew   0.22
+set cts_max_skew        0.30
+
+# ---------------------------------------------------------------------------
+# Repair after the tree
+# ---------------------------------------------------------------------------
+set setup_margin        0.10
+set hold_margin         0.05
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 set signal_layer_bottom Metal2
 set signal_layer_top    Metal5
 set layer_adjustment    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin  0.05
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# The SRAM layouts leave their bit-cell kit cells empty.
+set gds_allow_empty     {RM_IHPSG13_\dP_BITKIT_16x2_.*}

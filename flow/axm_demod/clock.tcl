@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# clock.tcl : axm_demod core_clk trunk and clock roots
+# ---------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# Clock muxes at the west pins
+# ---------------------------------------------------------------------------
+# The plan mux and the test muxes stand in a column
+# just inside the core beside the clock pins, so that both plan branches and
+# the core clock start at the west edge. Placement left them where their loads
+# pulled them.
+set pin_y 0
+set pin_count 0
+foreach port $clock_column_pins {
+    set box [[$block findBTerm $port] getBBox]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pin_count
+}
+set pin_y [expr {$pin_y / $pin_count}]
+set column_x [expr {[$core xMin] + round($clock_column_offset * $dbu)}]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set slot 0
+foreach pattern $clock_column_cells {
+    foreach cell [get_cells $pattern] {
+        set inst [$block findInst [get_full_name $cell]]
+        set y [expr {$pin_y + (($slot % 2) ? 1 : -1) * (($slot + 1) / 2) * $row_height_dbu}]
+        $inst setLocation $column_x $y
+        $inst setPlacementStatus PLACED
+        incr slot
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Roots
+# ---------------------------------------------------------------------------
+proc output_net {pattern} {
+    set insts [get_cells $pattern]
+    if {[llength $insts] != 1} {
+        error "clock root $pattern matches [llength $insts] cells"
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $insts]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock root $pattern drives no net"
+}
+
+set core_root [output_net $core_root_cell]
+set dec_root  [output_net $dec_root_cell]
+set reg_root  [output_net $reg_root_cell]
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# The planned trunk with eight taps is kept as a setting. With the trees
+# under its taps built one by one, the gated branches could not be balanced
+# against the rest (see the specification, clocks), so the tree is built
+# from the root unless core_trunk is set.
+set trunk_cells {}
+if {$core_trunk} {
+    source [file join [file dirname [info script]] trunk.tcl]
+}
+
+# ---------------------------------------------------------------------------
+# Scan clock buffer
+# ---------------------------------------------------------------------------
+# scan_clk reaches the test muxes through one buffer at its pin. The trees
+# of clk_a and clk_b start at their pins, so that the tree builder can set
+# the plan mux branches against the rest of core_clk.
+# The buffer's name gets a number appended, hence the patterns.
+set port_clock_cells {}
+foreach port $buffered_clock_ports {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell $port_clock_buffer -net [$net getName] \
+        -buffer_name clock_port_$port -net_name ${port}_buffered
+    lappend port_clock_cells clock_port_${port}*
+}
+
