@@ -437,7 +437,7 @@ module plan_switch_tb;
 
       // before: plan A
       commit(first, "before");
-      send_burst(first, 64 + 37 * s);
+      send_burst(first, 64 + 37 * s % 900);
       send_burst(second, 100);
       switch_plan(1, s % 2 == 1 ? second : -1);
       if (inject == "glitch") begin
@@ -447,7 +447,7 @@ module plan_switch_tb;
 
       // between: plan B
       commit(second, "between");
-      send_burst(second, 80 + 11 * s);
+      send_burst(second, 80 + 11 * s % 900);
       check_context(first, "on plan B");
       switch_plan(0, s % 2 == 0 ? first : -1);
 
