@@ -63,20 +63,28 @@ endef
 # ---------------------------------------------------------------------------
 # Four-state run after reset
 # ---------------------------------------------------------------------------
-FOUR_STATE_RUN = $(call SIM_RUN,four_state_tb,$(call sim_design,$(FOUR_STATE_DESIGN)) model/axm_model_pkg.sv \
+four_state_run = $(call SIM_RUN,four_state_tb,$(call sim_design,$(1)) model/axm_model_pkg.sv \
                  tb/axm_tb_pkg.sv tb/four_state_tb.sv)
+FOUR_STATE_LOG = $(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN))
 
 four-state:
 	$(call sim_need,$(FOUR_STATE_DESIGN))
-	$(call sim_pass,$(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN)).log,four_state,$(FOUR_STATE_RUN))
+	$(call sim_pass,$(FOUR_STATE_LOG).log,four_state,$(call four_state_run,$(FOUR_STATE_DESIGN)))
 
 four-state-rtl:
 	@$(MAKE) --no-print-directory four-state NETLIST=rtl
 
-# The decoder reset is never asserted, so dec_valid must be caught unknown.
+# dec_valid must be caught unknown where the decoder reset is never asserted
+# and, on a netlist, where its register has lost its reset.
 four-state-fails:
 	$(call sim_need,$(FOUR_STATE_DESIGN))
-	$(call sim_catch,$(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN))_no_dec_reset.log,four_state,dec_valid is x,$(FOUR_STATE_RUN) +skip_reset=dec)
+	$(call sim_catch,$(FOUR_STATE_LOG)_no_dec_reset.log,four_state,dec_valid is x,$(call four_state_run,$(FOUR_STATE_DESIGN)) +skip_reset=dec)
+ifeq ($(FOUR_STATE_DESIGN),rtl)
+	@echo "dec_valid register mutant: netlists only"
+else
+	python3 scripts/netlist_mutant.py dec-valid-no-reset $(FOUR_STATE_DESIGN) $(FOUR_STATE_LOG)_mutant.v
+	$(call sim_catch,$(FOUR_STATE_LOG)_mutant.log,four_state,dec_valid is x,$(call four_state_run,$(FOUR_STATE_LOG)_mutant.v))
+endif
 
 .PHONY: four-state four-state-rtl four-state-fails
 
@@ -84,7 +92,8 @@ four-state-fails:
 # Plan switch
 # ---------------------------------------------------------------------------
 PLAN_SWITCH_FILES = model/axm_model_pkg.sv tb/axm_tb_pkg.sv tb/plan_switch_tb.sv
-PLAN_SWITCH_RUN   = $(call SIM_RUN,plan_switch_tb,$(call sim_design,$(PLAN_SWITCH_DESIGN)) $(PLAN_SWITCH_FILES))
+plan_switch_run   = $(call SIM_RUN,plan_switch_tb,$(call sim_design,$(1)) $(PLAN_SWITCH_FILES))
+PLAN_SWITCH_RUN   = $(call plan_switch_run,$(PLAN_SWITCH_DESIGN))
 PLAN_SWITCH_LOG   = $(SIMS_DIR)/plan_switch_$(call sim_tag,$(PLAN_SWITCH_DESIGN))
 
 plan-switch:
@@ -94,7 +103,8 @@ plan-switch:
 plan-switch-rtl:
 	@$(MAKE) --no-print-directory plan-switch NETLIST=rtl
 
-# A core_clk phase cut short, a host commit skipped and one made twice
+# A core_clk phase cut short, a host commit skipped and one made twice, and
+# on a netlist the plan mux with plain AND cells for its latch gates
 plan-switch-fails:
 	$(call sim_need,$(PLAN_SWITCH_DESIGN))
 	$(call sim_catch,$(PLAN_SWITCH_LOG)_glitch.log,plan_switch,core_clk (low|high) phase of,$(PLAN_SWITCH_RUN) +inject=glitch)
@@ -102,6 +112,12 @@ plan-switch-fails:
 	@grep -q 'CTX0 took .* write cycles' $(PLAN_SWITCH_LOG)_skip.log || \
 	    { echo "Error: the write count missed the skipped commit"; exit 1; }
 	$(call sim_catch,$(PLAN_SWITCH_LOG)_repeat.log,plan_switch,CTX0 took [0-9]+ write cycles,$(PLAN_SWITCH_RUN) +inject=repeat_commit)
+ifeq ($(PLAN_SWITCH_DESIGN),rtl)
+	@echo "plan mux gate mutant: netlists only"
+else
+	python3 scripts/netlist_mutant.py plan-mux-and-gates $(PLAN_SWITCH_DESIGN) $(PLAN_SWITCH_LOG)_mutant.v
+	$(call sim_catch,$(PLAN_SWITCH_LOG)_mutant.log,plan_switch,core_clk (low|high) phase of,$(call plan_switch_run,$(PLAN_SWITCH_LOG)_mutant.v))
+endif
 
 .PHONY: plan-switch plan-switch-rtl plan-switch-fails
 
