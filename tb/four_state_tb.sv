@@ -271,6 +271,9 @@ module four_state_tb;
       fail($sformatf("%0d bursts sent, %0d closed at the decoder port", bursts_sent, last_words));
     check_read(ADDR_BURSTS_IN, '1, 32'(bursts_sent), "BURSTS_IN after the bursts");
 
+    // scan_out follows the last flop of each chain, which may hold data
+    // without a reset, so it is reported and not checked.
+    $display("scan_out after the run: %b", scan_out);
     $display("checked %0d dec_clk and %0d reg_clk cycles, %0d symbols outside bursts, %0d bursts of %0d words",
              checked_dec, checked_reg, outside_sent, bursts_sent, words);
     if (errors == 0) begin

@@ -1,5 +1,5 @@
 // =============================================================================
-// scan_chains_case.v : eight short scan chains of kit cells, for the scan bench
+// scan_chains_case.v : eight short scan chains of kit cells
 // =============================================================================
 
 module axm_demod (
