@@ -9,6 +9,7 @@ SIM_MODELS       = $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELL_DIR)/sg13g2_udp.v
                    $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_PACKAGES     = rtl/axm_pkg.sv rtl/axm_tables_pkg.sv rtl/constellation_pkg.sv
+SEED            ?= 1
 
 # NETLIST on the command line picks the design of every run below, and
 # NETLIST=rtl picks the RTL. Without it each run takes its own default.
@@ -64,7 +65,7 @@ endef
 # Four-state run after reset
 # ---------------------------------------------------------------------------
 four_state_run = $(call SIM_RUN,four_state_tb,$(call sim_design,$(1)) model/axm_model_pkg.sv \
-                 tb/axm_tb_pkg.sv tb/four_state_tb.sv)
+                 tb/axm_tb_pkg.sv tb/four_state_tb.sv +seed=$(SEED))
 FOUR_STATE_LOG = $(SIMS_DIR)/four_state_$(call sim_tag,$(FOUR_STATE_DESIGN))
 
 four-state:
@@ -92,7 +93,7 @@ endif
 # Plan switch
 # ---------------------------------------------------------------------------
 PLAN_SWITCH_FILES = model/axm_model_pkg.sv tb/axm_tb_pkg.sv tb/plan_switch_tb.sv
-plan_switch_run   = $(call SIM_RUN,plan_switch_tb,$(call sim_design,$(1)) $(PLAN_SWITCH_FILES))
+plan_switch_run   = $(call SIM_RUN,plan_switch_tb,$(call sim_design,$(1)) $(PLAN_SWITCH_FILES) +seed=$(SEED))
 PLAN_SWITCH_RUN   = $(call plan_switch_run,$(PLAN_SWITCH_DESIGN))
 PLAN_SWITCH_LOG   = $(SIMS_DIR)/plan_switch_$(call sim_tag,$(PLAN_SWITCH_DESIGN))
 
@@ -127,7 +128,7 @@ endif
 SCAN_TAG     = $(call sim_tag,$(SCAN_NETLIST))
 SCAN_DIR     = $(SIMS_DIR)/scan_$(SCAN_TAG)
 SCAN_RUN     = $(call SIM_RUN,scan_shift_tb,-DFUNCTIONAL -I$(SCAN_DIR) $(SIM_NETLIST_OPTIONS) \
-               $(call SIM_LIBRARY,$(SIM_MODELS)) $(1) tb/scan_shift_tb.sv)
+               $(call SIM_LIBRARY,$(SIM_MODELS)) $(1) tb/scan_shift_tb.sv +seed=$(SEED))
 
 scan-shift:
 	$(call sim_need,$(SCAN_NETLIST) $(CHAINS))
