@@ -137,13 +137,18 @@ scan-shift:
 	$(call sim_pass,$(SCAN_DIR)/scan_shift.log,scan_shift,$(call SCAN_RUN,$(SCAN_NETLIST)))
 	@grep -E '^(chain | +[0-9]+ )' $(SCAN_DIR)/scan_shift.log
 
-# A copy of the netlist whose longest chain skips one flop
+# A copy of the netlist whose longest chain skips one flop; that chain alone
+# must fail, one edge short.
 scan-shift-fails:
 	$(call sim_need,$(SCAN_NETLIST) $(CHAINS))
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py include $(CHAINS) $(SCAN_DIR)/scan_chains.svh
-	python3 scripts/scan_chains.py break $(SCAN_NETLIST) $(CHAINS) $(SCAN_DIR)/broken.v
+	python3 scripts/scan_chains.py break $(SCAN_NETLIST) $(CHAINS) $(SCAN_DIR)/broken.v | tee $(SCAN_DIR)/broken.txt
 	$(call sim_catch,$(SCAN_DIR)/scan_shift_broken.log,scan_shift,chain [0-9]+ .* shows its input after,$(call SCAN_RUN,$(SCAN_DIR)/broken.v))
+	@chain=$$(sed -n 's/.*: chain \([0-9]*\) position .*/\1/p' $(SCAN_DIR)/broken.txt); \
+	 rows=$$(grep -E '^ +[0-9]+ .*FAIL$$' $(SCAN_DIR)/scan_shift_broken.log); \
+	 echo "$$rows" | awk -v chain=$$chain 'NR == 1 && $$1 == chain && $$4 == $$3 - 1 { ok = 1 } END { exit !(ok && NR == 1) }' || \
+	     { echo "Error: expected chain $$chain alone to fail one edge short:"; echo "$$rows"; exit 1; }
 
 # The bench and the bad case on eight short chains of the kit's scan cells
 scan-shift-case:
