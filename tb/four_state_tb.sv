@@ -271,6 +271,22 @@ module four_state_tb;
       fail($sformatf("%0d bursts sent, %0d closed at the decoder port", bursts_sent, last_words));
     check_read(ADDR_BURSTS_IN, '1, 32'(bursts_sent), "BURSTS_IN after the bursts");
 
+    // Each domain reset alone, with the others running
+    @(negedge dec_clk) rst_dec_n = 0;
+    #(8 * PERIOD_DEC);
+    @(negedge dec_clk) rst_dec_n = 1;
+    check_read(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS after the decoder reset");
+    @(negedge reg_clk) rst_reg_n = 0;
+    #(4 * PERIOD_REG);
+    @(negedge reg_clk) rst_reg_n = 1;
+    check_read(ADDR_ID, '1, 32'h4158_4D31, "ID after the register reset");
+    @(negedge clk_a) rst_core_n = 0;
+    #(8 * PERIOD_REG);
+    @(negedge clk_a) rst_core_n = 1;
+    poll_register(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, 40, "READY and IDLE after the core reset");
+    check_read(ADDR_BURSTS_IN, '1, 32'h0, "BURSTS_IN after the core reset");
+    channel_idle(500);
+
     // scan_out follows the last flop of each chain, which may hold data
     // without a reset, so it is reported and not checked.
     $display("scan_out after the run: %b", scan_out);
