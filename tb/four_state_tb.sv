@@ -219,8 +219,9 @@ module four_state_tb;
   initial begin : watchdog
     #(2ms);
     fail("watchdog: the run did not finish");
+    $error("watchdog");
     $display("FAIL four_state: %s", first_error);
-    $fatal(1);
+    $finish;
   end
 
   initial begin : main
@@ -296,8 +297,9 @@ module four_state_tb;
       $display("PASS four_state");
       $finish;
     end
+    $error("%0d errors", errors);
     $display("FAIL four_state: %s (%0d errors)", first_error, errors);
-    $fatal(1);
+    $finish;
   end
 
 endmodule

@@ -395,8 +395,9 @@ module plan_switch_tb;
   initial begin : watchdog
     #(10ms);
     fail("watchdog: the run did not finish");
+    $error("watchdog");
     $display("FAIL plan_switch: %s", first_error);
-    $fatal(1);
+    $finish;
   end
 
   initial begin : main
@@ -484,8 +485,9 @@ module plan_switch_tb;
       $display("PASS plan_switch");
       $finish;
     end
+    $error("%0d errors", errors);
     $display("FAIL plan_switch: %s (%0d errors)", first_error, errors);
-    $fatal(1);
+    $finish;
   end
 
 endmodule

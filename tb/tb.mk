@@ -32,13 +32,13 @@ sim_tag = $(if $(filter rtl,$(1)),rtl,$(notdir $(patsubst %/,%,$(dir $(1)))))
 sim_design = -DFUNCTIONAL -Itb $(call SIM_LIBRARY,$(SIM_MODELS)) \
              $(if $(filter rtl,$(1)),$(RTL_FILES),-DGATE_LEVEL $(SIM_NETLIST_OPTIONS) $(SIM_PACKAGES) $(1))
 
-# A run passes on exit status 0 and its own PASS line, and prints its last
-# line and time: $(call sim_pass,LOG,NAME,COMMAND)
+# A run passes on exit status 0 and its own PASS line as the last line of
+# the log, and prints that line and its time: $(call sim_pass,LOG,NAME,COMMAND)
 define sim_pass
 	@mkdir -p $(SIMS_DIR)
 	@start=$$(date +%s); status=0; $(3) > $(1) 2>&1 || status=$$?; \
 	 seconds=$$(( $$(date +%s) - start )); \
-	 if [ $$status -eq 0 ] && grep -qx 'PASS $(2)' $(1); then \
+	 if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = 'PASS $(2)' ]; then \
 	     echo "PASS $(2) ($(notdir $(1)), $$seconds s)"; \
 	 else \
 	     tail -25 $(1); echo "Error: $(2) failed with status $$status, see $(1)"; exit 1; fi
@@ -50,8 +50,8 @@ define sim_catch
 	@mkdir -p $(SIMS_DIR)
 	@start=$$(date +%s); status=0; $(4) > $(1) 2>&1 || status=$$?; \
 	 seconds=$$(( $$(date +%s) - start )); \
-	 if [ $$status -ne 0 ] && grep -Eq '^FAIL $(2): $(3)' $(1); then \
-	     echo "caught: $$(grep -E '^FAIL $(2):' $(1)) ($$seconds s)"; \
+	 if [ $$status -ne 0 ] && tail -n 1 $(1) | grep -Eq '^FAIL $(2): $(3)'; then \
+	     echo "caught: $$(tail -n 1 $(1)) ($$seconds s)"; \
 	 else \
 	     tail -25 $(1); echo "Error: $(2) did not fail as expected (status $$status), see $(1)"; exit 1; fi
 endef
