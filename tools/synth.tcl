@@ -67,8 +67,3 @@ report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_estimate > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
-
-# Reference for netlists with scan chains: the chains' outputs are left out,
-# since the RTL holds them low and the layout stitches them.
-remove_ports scan_out
-write_reference $out_dir/reference_scan.v
