@@ -83,6 +83,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(MAIN_SDC) SYNTH_RTL="$(RTL_FILES)" \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log > /dev/null
+	$(call SYNTH_SCAN_REFERENCE,$(SYNTH_DIR)/reference_scan.v,scan_out) > $(LOGS)/synth_reference.log 2>&1
 	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log)
 	@$(call SYNTH_SDC_CHECK,$(LOGS)/synth.log)
 
@@ -135,7 +136,7 @@ $(CTS): $(PLACE) $(STAMPS)/cts.sha
 SHIFT_HOLD   := $(BUILD)/shift_hold/hold_shift.odb
 
 $(STAMPS)/shift_hold.sha: FORCE
-	$(call content_stamp,$(FLOW_COMMON) flow/lib/hold_mode.tcl $(CONSTRAINTS),)
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/hold_mode.tcl $(BLOCK_DIR)/shift_clock.tcl $(CONSTRAINTS),)
 
 $(SHIFT_HOLD): $(CTS) $(STAMPS)/shift_hold.sha
 	$(call FLOW_ENV,shift_hold) STAGE_INPUT=$(CTS) MODE=shift $(call PNR,$(LOGS)/shift_hold.log,flow/lib/hold_mode.tcl) > /dev/null
@@ -166,6 +167,7 @@ $(STAMPS)/final.sha: FORCE
 
 $(FINAL): $(ROUTE) $(STAMPS)/final.sha
 	$(call FLOW_ENV,final) STAGE_INPUT=$(ROUTE) $(call PNR,$(LOGS)/final.log,flow/lib/final.tcl) > /dev/null
+	cp $(BUILD)/place/scan_chains.tsv $(BUILD)/final/scan_chains.tsv
 
 $(FINAL_DEF) $(FINAL_GDS): $(FINAL)
 
@@ -237,7 +239,7 @@ check-floorplan-fails:
 	    $(call PNR,$(LOGS)/check_floorplan_bad.log,scripts/check_floorplan.tcl) > /dev/null; then \
 	    echo "Error: the floorplan check passed a bad floorplan"; exit 1; fi
 	@for item in 'north row is R0' 'has a keep-out' 'is fixed' 'every pin on its edge' \
-	             'clk_a and clk_b adjacent' 'signal pins on Metal5'; do \
+	             'clk_a and clk_b adjacent' 'signal pins on Metal5' 'chain 0 runs from'; do \
 	    grep -q "^FAIL .*$$item" $(LOGS)/check_floorplan_bad.log || \
 	        { echo "Error: the floorplan check missed: $$item"; exit 1; }; done
 	@echo "floorplan check fails on tests/cases/floorplan_bad.def as it should"
@@ -262,6 +264,31 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: check-floorplan check-floorplan-fails equivalence early signoff-function tool-versions
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The sign-off command on the routed block in every mode, then the project's
+# own checks of what it does not measure. Every step runs; the last line
+# counts the failures.
+SIGNOFF_CORES ?= 12
+PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-rtl four-state-fails \
+                  plan-switch plan-switch-rtl plan-switch-fails clock-report clock-report-fails
+
+signoff: $(FINAL) handoff
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record 2>&1 | tee $(LOGS)/signoff.log; \
+	tail -1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || failed=$$((failed + 1)); \
+	for step in $(PROJECT_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-4s  %s\n' $$verdict $$step; \
+	done; \
+	echo "sign-off: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -302,12 +329,12 @@ clean:
 
 .PHONY: all clean
 
-# Layout picture of the placed design, for the README and run records
-PICTURE      := $(BUILD)/picture/place.png
+# Layout picture of the routed design, for the README and run records
+PICTURE      := $(BUILD)/picture/final.png
 
-$(PICTURE): $(PLACE_DEF) scripts/layout_picture.tcl
+$(PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
-	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
 picture: $(PICTURE)

@@ -10,8 +10,8 @@ work began, by working concrete cases through it. Each fault that could be
 shown with a failing case is listed below with its severity, the fix that the
 specification now carries (or the reason for none) and the test or run that
 covers it. Rows R1 to R11 come from the first review of the plan, rows C1 to
-C6 from a second review, and rows D1 to D4 were found while the specification
-was written and tested.
+C6 from a second review, rows D1 to D4 were found while the specification
+was written and tested, and rows L1 and L2 were found in the first layout.
 
 2 Faults
 ========
@@ -95,4 +95,14 @@ D4   A 32APSK burst with a carrier    medium   Open. The bench keeps offsets   l
      collapse and the LLRs are wrong,          they are summed, or to take
      although the frequency estimate           radii and ring phases from
      reaches 1/64 of the symbol rate           differential pilot products
+L1   The planned core_clk trunk with  high     core_clk is one balanced tree   clock report on the routed
+     eight taps and a tree under each          from its test mux, clock gates  block, both plans
+     tap cannot balance the 133 gated          inside it; the plan mux and
+     branches: skew 1.28 ns and                test muxes stand at the west
+     insertion 3.53 ns after the               pins (specification, clock
+     tree, against 0.6 and 3.0 ns              distribution)
+L2   In shift every domain runs on    medium   Open; see the sign-off record   sign-off, shift mode
+     scan_clk, and the port registers          of the first layout
+     of core_clk, dec_clk and reg_clk
+     lie up to 2 ns apart
 ==== ================================ ======== =============================== ==========================

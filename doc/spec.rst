@@ -649,13 +649,14 @@ address or resource are given in the block's interface document
 13 Floorplan
 ============
 
+13.1 Outline and macros
+-----------------------
+
 The block is a 4:1 strip. Its channelizer port is on the north long edge, its
 decoder port on the south long edge, and its clocks, register port and scan
 ports on the west edge. The ten SRAMs stand in two rows along the long edges
 with their pin edges facing the logic band between them. Signals are routed
-on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and
-TopMetal1 vertical straps, which are the block's supply pins; TopMetal2
-belongs to the chip.
+on Metal1 to Metal5.
 
 The macro rows are listed from west to east.
 
@@ -668,3 +669,69 @@ south  MX           decoder pins (160 um), OB0, OB1, CTX2, CTX3, logic
 
 The outline is fixed at RTL freeze from the measured cell area, so that cells
 and macros cover 52% of the core.
+
+13.2 Clock distribution
+-----------------------
+
+The plan mux, its two branch gates and the three test muxes stand in one
+column just inside the west edge, beside the clk_a and clk_b pins, so that
+both plan branches are short and equal and every tree starts at the west
+edge. core_clk, dec_clk and reg_clk each get one balanced tree from their
+test mux, built with the register clock gates inside it, so that the gated
+branches are balanced against the ungated registers. scan_clk reaches the
+three test muxes through one buffer at its pin.
+
+The limits on every clock, in plan A and in plan B, at the slow corner with
+extracted wires, are listed below.
+
+============================================== ==========
+Quantity                                       Limit (ns)
+============================================== ==========
+Insertion delay from the block's clock pin     3.0
+Skew between registers of one clock            0.6
+Insertion at the port registers, plan A less   0.2
+plan B (core_clk)
+============================================== ==========
+
+13.3 Power grid
+---------------
+
+The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, which are the block's supply pins. The Metal5 straps cross the SRAMs'
+Metal4 supply pins. TopMetal2 belongs to the chip and carries nothing of the
+block. The grid is given below.
+
+========= ============ ========= ========== ======================
+Layer     Direction    Width     Pitch      Offset
+                       (um)      (um)       (um)
+========= ============ ========= ========== ======================
+Metal1    rails        0.44      3.78       every row
+Metal5    horizontal   2.2       37.8       37.8 from the core
+TopMetal1 vertical     5.0       75.6       37.8 from the core
+Ring      Metal5, TM1  5.0       spacing 2  4.0 outside the core
+========= ============ ========= ========== ======================
+
+The chip feeds the block from horizontal TopMetal2 straps 15 um wide, one
+every 100 um for each net: VDD at y = 50 + 100k um and VSS at
+y = 100 + 100k um from the die's lower edge. The block's static drop is
+taken from feed points where a TopMetal1 strap of the block crosses a
+TopMetal2 strap of the same net, and must stay within 3% of the supply on
+each rail at the workload's activity. The chip's own drop above these points
+comes on top and is the chip's share of the drop budget.
+
+13.4 Scan
+---------
+
+Every register of the three functional domains is a scan flip-flop, except
+the synchronizer stages and the plan mux's own registers, which run on clk_a
+and clk_b. The registers are stitched into eight chains by location after
+placement, none crossing a domain, and ``scan_en`` reaches them through a
+buffer tree. Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``.
+
+======== ========= ============================================
+Chains   Domain    Registers
+======== ========= ============================================
+0 to 5   core_clk  one sixth each, in horizontal bands
+6        dec_clk   all
+7        reg_clk   all
+======== ========= ============================================

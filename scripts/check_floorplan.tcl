@@ -176,23 +176,88 @@ item [expr {$top_metal2 == 0}] "nothing drawn on TopMetal2 ($top_metal2 shapes)"
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-# A chain is stitched when its scan_in port reaches a scan flip-flop.
-set chains 0
-for {set index 0} {$index < 8} {incr index} {
-    set bterm [$block findBTerm "scan_in\[$index\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            incr chains
-            break
+# Each chain is traced from its scan_in port through scan inputs, and
+# through buffers that hold repair put in, to its scan_out port. Every flop
+# of a chain must sit in the chain's domain, found from its clock root.
+source [file join [file dirname [info script]] .. flow lib scan.tcl]
+
+# Loads of a net, seen through buffers and the inverter pairs of repair
+proc loads_through_buffers {net} {
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate|inv)_} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } else {
+                lappend loads $iterm
+            }
+        }
+        foreach bterm [$current getBTerms] {
+            lappend loads $bterm
         }
     }
+    return $loads
 }
-set scan_required [expr {$stage ni {floorplan place}}]
-if {$chains > 0 || $scan_required} {
-    item [expr {$chains == 8}] "8 scan chains stitched ($chains found)"
-} else {
-    puts "NOTE  scan chains not stitched yet (not required at $stage)"
+
+set chains 0
+set expected [dict create]
+foreach {domain indices} $scan_chains {
+    foreach index $indices {
+        dict set expected $index $domain
+    }
+}
+set scan_required [expr {$stage ni {floorplan}}]
+dict for {index domain} $expected {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        item 0 "chain $index: scan_in\[$index\] is connected"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set foreign 0
+    set ending ""
+    set seen [dict create]
+    while {$ending eq ""} {
+        set next ""
+        foreach load [loads_through_buffers $net] {
+            if {[string match *dbBTerm* $load]} {
+                if {[$load getName] eq "scan_out\[$index\]"} {
+                    set ending "scan_out"
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                set next [$load getInst]
+            }
+        }
+        if {$ending ne ""} break
+        if {$next eq "" || [dict exists $seen [$next getName]]} {
+            set ending "broken"
+            break
+        }
+        dict set seen [$next getName] 1
+        incr length
+        if {[root_domain [clock_root [$next findITerm CLK]]] ne $domain} {
+            incr foreign
+        }
+        set net [[$next findITerm Q] getNet]
+    }
+    if {$length == 0 && !$scan_required} {
+        puts "NOTE  chain $index not stitched yet (not required at $stage)"
+        continue
+    }
+    incr chains
+    item [expr {$ending eq "scan_out" && $length > 0}] \
+        "chain $index runs from scan_in\[$index\] to scan_out\[$index\] ($length flops, $ending)"
+    item [expr {$foreign == 0}] "chain $index keeps to $domain ($foreign flops of another domain)"
 }
 
 puts "$passed passed, $failed failed"

@@ -31,6 +31,11 @@ sdc  = ["constraints/plan_b.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# The kit's main rules; its extra rules are left to the release run, as the
+# command allows for blocks of over 10,000 cells.
+[decks]
+extra_rules = false
+
 # Scan flops, chains and their ports come with the layout; functional mode
 # holds the scan enable low.
 [[inserted]]
@@ -103,7 +108,7 @@ reason = "output FIFO Gray pointers and the flush handshake between core_clk and
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_output_buffer.u_desc_fifo.entry*"]
+from   = ["u_output_buffer.u_desc_fifo.g_entry[*].entry_q"]
 reason = "descriptor words, read only behind the synchronized write pointer"
 
 # Port drivers and loads
@@ -133,3 +138,9 @@ input_ns = [0.0, 8.0]
 name      = ["dec_valid", "dec_llr*", "dec_desc*", "reg_ack", "reg_rdata*", "reg_irq", "scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 8.0]
+
+# Coverage
+[[coverage.exclude]]
+module = "reg_port"
+text   = ["default: begin"]
+reason = "the access sequencer's state register only ever loads its five named codes, so the default arm of its case is unreachable"

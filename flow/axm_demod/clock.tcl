@@ -67,17 +67,35 @@ if {$core_trunk} {
 }
 
 # ---------------------------------------------------------------------------
-# Scan clock buffer
+# Port clock buffers and the plan branches
 # ---------------------------------------------------------------------------
-# scan_clk reaches the test muxes through one buffer at its pin. The trees
-# of clk_a and clk_b start at their pins, so that the tree builder can set
-# the plan mux branches against the rest of core_clk.
+# clk_a, clk_b and scan_clk each pass one matched buffer in the column, and
+# the nets from the pins through the plan mux to the test muxes are held, so
+# that neither plan branch gets buffers of its own. The two plans then reach
+# core_clk through the same cells, and the tree starts at the test mux.
 # The buffer's name gets a number appended, hence the patterns.
 set port_clock_cells {}
 foreach port $buffered_clock_ports {
     set net [[$block findBTerm $port] getNet]
+    unset_dont_touch [get_nets [$net getName]]
     insert_buffer -buffer_cell $port_clock_buffer -net [$net getName] \
         -buffer_name clock_port_$port -net_name ${port}_buffered
     lappend port_clock_cells clock_port_${port}*
+
+    set inst [$block findInst [get_full_name [get_cells clock_port_${port}*]]]
+    set y [expr {$pin_y + (($slot % 2) ? 1 : -1) * (($slot + 1) / 2) * $row_height_dbu}]
+    $inst setLocation $column_x $y
+    $inst setPlacementStatus PLACED
+    incr slot
 }
 
+set held_pins {}
+foreach port $buffered_clock_ports {
+    lappend held_pins [get_ports $port] [get_pins clock_port_${port}*/X]
+}
+foreach pin $held_clock_pins {
+    lappend held_pins [get_pins $pin]
+}
+foreach pin $held_pins {
+    set_dont_touch [get_nets -of_objects $pin]
+}

@@ -88,6 +88,7 @@ set strap_tm1_offset    37.8
 set place_density       0.60
 set port_buffer         sg13g2_buf_2
 set static_inputs       {scan_mode scan_en}
+set clock_only_inputs   {scan_clk}
 set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
                          sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
@@ -132,8 +133,15 @@ set trunk_nodes {
     tap7    east4   0.9375
 }
 
-set buffered_clock_ports {scan_clk}
+set buffered_clock_ports {clk_a clk_b scan_clk}
+set held_clock_pins     {u_clock_reset/u_plan_mux/u_gate_a/GCLK u_clock_reset/u_plan_mux/u_gate_b/GCLK
+                         u_clock_reset/u_plan_mux/u_or/X}
 set port_clock_buffer   sg13g2_buf_8
+
+# Delay cells that level the dec_clk and reg_clk trees with core_clk in shift
+set shift_delay_cell    sg13g2_dlygate4sd3_1
+set shift_balance_tolerance 0.15
+set shift_balance_cells 24
 
 # Leaf clusters of eight at most, for the library's fanout limit; sink slew
 # aims under the 150 ps limit at the typical corner, read here at the slow one.

@@ -11,9 +11,17 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 
+# The mode's own clock structure, where the block has one
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan.tcl]
+if {[file exists $block_dir/${mode}_clock.tcl]} {
+    source $block_dir/${mode}_clock.tcl
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Shift paths run from one register's output straight into the next one's
 # scan input, across the tree's skew, so they need their own hold repair.
-estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

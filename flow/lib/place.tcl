@@ -18,6 +18,10 @@ foreach {layer adjustment} $layer_adjustment {
 # ---------------------------------------------------------------------------
 # Every switching port gets a buffer. buffer_ports passes over inputs that
 # are under case analysis in some mode, so those get theirs by hand.
+# Clock inputs of other modes are left to the clock tree stage.
+foreach port $clock_only_inputs {
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
 buffer_ports -inputs -outputs
 foreach port $static_inputs {
     set net [get_nets -of_objects [get_ports $port]]
