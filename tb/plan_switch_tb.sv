@@ -392,8 +392,10 @@ module plan_switch_tb;
   int seed = 1;
   int expected [4];
 
+  // A switch pair with its bursts and checks takes about 100 us.
   initial begin : watchdog
-    #(10ms);
+    #1;
+    #(1ms + switches * 250us);
     fail("watchdog: the run did not finish");
     $error("watchdog");
     $display("FAIL plan_switch: %s", first_error);
