@@ -23,10 +23,9 @@ PLAN_SWITCH_DESIGN  = $(firstword $(wildcard $(BUILD)/final/$(TOP).v $(BUILD)/pl
                                   $(BUILD)/synth/$(TOP).v)
 SCAN_NETLIST        = $(BUILD)/final/$(TOP).v
 endif
-# The chains are stitched at placement, and the table written there holds
-# for the routed netlist too until the layout writes its own.
-CHAINS             ?= $(firstword $(wildcard $(BUILD)/final/scan_chains.tsv) \
-                                  $(wildcard $(BUILD)/place/scan_chains.tsv) $(BUILD)/final/scan_chains.tsv)
+# The table must come from the same layout run as the netlist: a table of
+# another placement fails the check of flop positions.
+CHAINS             ?= $(BUILD)/final/scan_chains.tsv
 
 # Name of a design in log names: rtl, or the folder of the netlist
 sim_tag = $(if $(filter rtl,$(1)),rtl,$(notdir $(patsubst %/,%,$(dir $(1)))))
