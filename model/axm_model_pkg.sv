@@ -664,11 +664,13 @@ package axm_model_pkg;
     int         bursts_complete;
     int         bursts_started;
     int         drop_short;
+    int         drop_no_space;
     int         abort_restart;
     int         abort_long;
     int         outside;
     int         outside_long_trigger;
     bit         open_burst;
+    bit         dropping;
     bit         after_long;
     int         count;
     axm_burst   current;
@@ -681,13 +683,25 @@ package axm_model_pkg;
       bursts_complete = 0;
       bursts_started = 0;
       drop_short = 0;
+      drop_no_space = 0;
       abort_restart = 0;
       abort_long = 0;
       outside = 0;
       outside_long_trigger = 0;
       open_burst = 0;
+      dropping = 0;
       after_long = 0;
       count = 0;
+    endfunction
+
+    // The open burst found no buffer space or parameter set at its start
+    // flag, so its symbols up to the end flag are ignored and counted nowhere
+    function void drop_open();
+      if (!open_burst) return;
+      open_burst = 0;
+      dropping = 1;
+      bursts_started--;
+      drop_no_space++;
     endfunction
 
     // One accepted symbol; returns the burst when its end flag completes it
@@ -696,12 +710,17 @@ package axm_model_pkg;
       if (sob) begin
         if (open_burst) abort_restart++;
         open_burst = 1;
+        dropping = 0;
         after_long = 0;
         count = 0;
         bursts_started++;
         current = new(MAX_LENGTH);
         current.terminal = terminal;
         current.carrier = carrier;
+      end
+      if (dropping) begin
+        if (eob) dropping = 0;
+        return null;
       end
       if (!open_burst) begin
         outside++;

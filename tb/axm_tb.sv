@@ -804,6 +804,13 @@ module axm_tb;
     reg_check(12'h0FF, 32'h0, '1, "unused address");
   endtask
 
+  task automatic set_snr_filter(int alpha, int hysteresis);
+    reg_write(ADDR_SNR_FILTER, 32'((hysteresis << 16) | alpha));
+    model.alpha = alpha;
+    model.hysteresis = hysteresis;
+    reg_check(ADDR_SNR_FILTER, 32'((hysteresis << 16) | alpha), 32'hFFFF_000F, "SNR_FILTER");
+  endtask
+
   task automatic set_track_gain(int kp, int ki);
     reg_write(ADDR_TRACK_GAIN, 32'((ki << 8) | kp));
     track_kp = kp;
@@ -864,7 +871,7 @@ module axm_tb;
                      32'(framing.bursts_complete + aborted), "BURSTS_IN");
     reg_check(ADDR_BURSTS_OUT, 32'(framing.bursts_complete), '1, "BURSTS_OUT");
     reg_check(ADDR_BURSTS_OUT, 32'(framing.bursts_complete), '1, "BURSTS_OUT read again");
-    reg_check(ADDR_DROP_NO_SPACE, 32'h0, '1, "DROP_NO_SPACE");
+    reg_check(ADDR_DROP_NO_SPACE, 32'(framing.drop_no_space), '1, "DROP_NO_SPACE");
     reg_check(ADDR_DROP_SHORT, 32'(framing.drop_short), '1, "DROP_SHORT");
     reg_check(ADDR_ABORT_RESTART, 32'(framing.abort_restart), '1, "ABORT_RESTART");
     reg_check(ADDR_ABORT_LONG, 32'(framing.abort_long), '1, "ABORT_LONG");
@@ -950,9 +957,11 @@ module axm_tb;
     $display("FIGURE cycles_per_ksym %0d", $rtoi(cycles * 1000.0 / symbols + 0.5));
   endtask
 
-  // 64-symbol bursts at the mean rate, none dropped
+  // 64-symbol bursts at the mean rate, none dropped, with a faster SNR
+  // filter and a wider hysteresis than the defaults
   task automatic test_short_bursts();
     int terminals [$];
+    set_snr_filter(1, 20);
     for (int t = 0; t < 12; t++) terminals.push_back(40 + 7 * t);
     for (int t = 0; t < 12; t += 3) set_modcod(terminals[t], 4 * (t / 3) + 1);
     for (int i = 0; i < 90; i++)
@@ -1120,7 +1129,7 @@ module axm_tb;
   // Decoder back-pressure every cycle, then a stall that fills the FIFO
   task automatic test_backpressure();
     int terminals [$] = '{12, 13, 14, 15};
-    logic [31:0] status;
+    logic [31:0] status, dropped;
     set_modcod(12, 15);
     set_modcod(13, 11);
     set_modcod(14, 7);
@@ -1139,6 +1148,22 @@ module axm_tb;
     reg_read(ADDR_STATUS, status);
     if (status[17] !== 1'b1 || status[18] !== 1'b0 || status[0] !== 1'b0)
       fail($sformatf("STATUS %08h during the stall: back end busy, FIFO not empty expected", status));
+
+    // bursts that find under 1,024 free buffer entries at their start flag;
+    // the counter is read before the end flag so that the scoreboard and
+    // the context model leave a dropped burst out
+    for (int i = 0; i < 4; i++) begin
+      void'(push_burst(12, 2 + i, 1024, 200));
+      while (ch_queue.size() > 1200) #(period_a);
+      reg_read(ADDR_DROP_NO_SPACE, dropped);
+      if (dropped == framing.drop_no_space + 1) framing.drop_open();
+      else if (dropped != framing.drop_no_space)
+        fail($sformatf("DROP_NO_SPACE %0d after %0d drops", dropped, framing.drop_no_space));
+      if (ch_queue.size() < 300) fail("bench: DROP_NO_SPACE read after the end flag");
+      wait_channel_empty();
+    end
+    if (framing.drop_no_space == 0) fail("no burst dropped with the buffer full");
+    $display("backpressure: %0d bursts dropped for buffer space", framing.drop_no_space);
     ready_mode = 1;
     ready_percent = 30;
     wait_core_cycles(2000);
@@ -1149,7 +1174,7 @@ module axm_tb;
   // Host tap updates racing the terminal's bursts
   task automatic test_tap_race();
     int terminals [$] = '{77};
-    logic [175:0] old_host, new_host;
+    logic [175:0] old_host, new_host, loud_host;
     int commits = 0;
     set_modcod(77, 10);
     old_host = host_now(77);
@@ -1177,6 +1202,17 @@ module axm_tb;
     finish_checks(terminals);
     $display("tap race: %0d commits, %0d bursts matched a later tap version", commits,
              candidate_switches);
+
+    // A centre tap of gain 2.8 at -45 degrees on QPSK turned by +45 degrees
+    // drives the equalizer into the corners of its square, and derotation
+    // then carries the corners past full scale on the axes.
+    loud_host = host_now(78);
+    loud_host[24 * ((n_taps - 1) / 2) +: 12] = 12'sd2047;
+    loud_host[24 * ((n_taps - 1) / 2) + 12 +: 12] = -12'sd2047;
+    commit_host(78, loud_host);
+    void'(push_channel_burst(78, 2, 512, 0.785398, 30.0, 0, 100, 1300.0));
+    terminals.push_back(78);
+    finish_checks(terminals);
   endtask
 
   // Host captures and commits meeting the datapath's write-backs
@@ -1322,8 +1358,58 @@ module axm_tb;
     for (int a = ADDR_BURSTS_IN; a <= ADDR_FLUSHED; a++)
       reg_check(a, 32'h0, '1, $sformatf("counter 0x%03h after core reset", a));
     reg_check(ADDR_REQ_POP, 32'h0, 32'h8000_0000, "REQ_POP after core reset");
+    reset_sweeps();
     for (int i = 0; i < 4; i++) void'(push_burst(terminals[i % 3], i, 512 + 128 * i, 600));
     finish_checks(terminals);
+  endtask
+
+  // Core resets released into the output FIFO's flush handshake of the one
+  // before, then register writes met by a core reset at every step of the
+  // forwarded access. A write acknowledged more than four reg_clk cycles
+  // after the reset must stand, and one acknowledged before it is cleared.
+  task automatic reset_sweeps();
+    logic [31:0] value, data;
+    realtime     t_reset, t_request, t_ack;
+    for (int gap = 20; gap <= 200; gap += 10) begin
+      @(negedge clk_b);
+      rst_core_n = 0;
+      core_state_reset();
+      #(4 * period_b);
+      rst_core_n = 1;
+      #(gap);
+    end
+
+    for (int offset = 0; offset <= 400; offset += 25) begin
+      value = 32'(((offset / 25 % 16) << 8) | (offset / 25 + 1));
+      fork
+        reg_write(ADDR_TRACK_GAIN, value);
+        begin
+          @(posedge reg_req);
+          #(offset);
+          @(negedge clk_b);
+          rst_core_n = 0;
+          t_reset = $realtime;
+          core_state_reset();
+          #(4 * period_b);
+          rst_core_n = 1;
+        end
+      join
+      t_request = last_request_time;
+      t_ack = last_ack_time;
+      reg_read(ADDR_TRACK_GAIN, data);
+      if (t_reset < t_ack - 4.5 * period_reg) begin
+        if (data !== value)
+          fail($sformatf("TRACK_GAIN %08h after a core reset %0.1f ns into its write of %08h",
+                         data, t_reset - t_request, value));
+      end else if (t_reset > t_ack) begin
+        if (data !== 32'h0000_0803)
+          fail($sformatf("TRACK_GAIN %08h after a core reset that followed its write", data));
+      end else if (data !== value && data !== 32'h0000_0803) begin
+        fail($sformatf("TRACK_GAIN %08h, neither the write %08h nor the reset value", data, value));
+      end
+    end
+    set_track_gain(3, 8);
+    poll_status(STATUS_READY, 20, "READY after the reset sweeps");
   endtask
 
   task automatic test_reset_dec();
@@ -1360,6 +1446,22 @@ module axm_tb;
     check_last_registers();
     check_contexts(terminals);
     pop_all();
+
+    // short resets, each released into the flush handshake of the one before
+    for (int gap = 20; gap <= 200; gap += 10) begin
+      @(negedge dec_clk);
+      rst_dec_n = 0;
+      #(3 * period_dec);
+      rst_dec_n = 1;
+      #(gap);
+    end
+    delivered_before = delivered;
+    for (int i = 0; i < 3; i++) void'(push_burst(terminals[i], i, 300, 300));
+    drain();
+    if (delivered != delivered_before + 3)
+      fail($sformatf("%0d of 3 bursts delivered after the decoder reset sweep",
+                     delivered - delivered_before));
+    check_contexts(terminals);
   endtask
 
   task automatic test_reset_reg();
