@@ -243,10 +243,11 @@ module axm_tb;
   endfunction
 
   // Burst with a chosen phase and SNR; a sparse burst keeps one data symbol
-  // in four at full size, which makes the blind estimate's X negative
+  // in four at full size, which makes the blind estimate's X negative, and
+  // a known divider scales the unique word and pilots down
   function automatic axm_burst push_channel_burst(int terminal, int carrier, int length, real phase,
                                                   real snr_db, bit sparse, int gap,
-                                                  real radius = 0.0);
+                                                  real radius = 0.0, int known_divider = 1);
     int modcod = int'(history[terminal].host_bits[$][CTX_MODCOD_LSB +: 4]);
     axm_burst burst;
     generator.randomize_channel((modcod >> 2) & 3);
@@ -260,6 +261,11 @@ module axm_tb;
           burst.sym_i[k] = burst.sym_i[k] / 16;
           burst.sym_q[k] = burst.sym_q[k] / 16;
         end
+    for (int k = 0; k < length; k++)
+      if (burst.label[k] < 0) begin
+        burst.sym_i[k] = burst.sym_i[k] / known_divider;
+        burst.sym_q[k] = burst.sym_q[k] / known_divider;
+      end
     push_symbols(burst, 0, length, 1, 1);
     push_idle(gap);
     return burst;
@@ -1030,6 +1036,14 @@ module axm_tb;
     end
     generator.clean_known = 0;
     generator.ring_turn = '{0.0, 0.0, 0.0};
+
+    // unique word and pilots at an eighth of the data's level, so that the
+    // radii come out small and the demapper's scaled symbols saturate
+    for (int i = 0; i < 2; i++) begin
+      void'(push_channel_burst(terminals[i ? 15 : 0], i, 400, 0.2, 20.0, 0, 0, 1200.0, 8));
+      drain();
+      check_last_registers();
+    end
     finish_checks(terminals);
   endtask
 
