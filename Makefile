@@ -158,6 +158,21 @@ $(STAMPS)/droute.sha: FORCE
 $(ROUTE): $(GROUTE) $(STAMPS)/droute.sha
 	$(call FLOW_ENV,droute) STAGE_INPUT=$(GROUTE) $(call PNR,$(LOGS)/droute.log,flow/lib/droute.tcl) > /dev/null
 
+# Repair on the routed block, shift first for its hold, then plan A
+ECO_SHIFT    := $(BUILD)/eco/eco_shift.odb
+ECO          := $(BUILD)/eco/eco_plan_a.odb
+
+$(STAMPS)/eco.sha: FORCE
+	$(call content_stamp,$(FLOW_COMMON) flow/lib/eco.tcl $(CONSTRAINTS),)
+
+$(ECO_SHIFT): $(ROUTE) $(STAMPS)/eco.sha
+	$(call FLOW_ENV,eco) STAGE_INPUT=$(ROUTE) MODE=shift $(call PNR,$(LOGS)/eco_shift.log,flow/lib/eco.tcl) > /dev/null
+	$(call check_log,$(LOGS)/eco_shift.log)
+
+$(ECO): $(ECO_SHIFT)
+	$(call FLOW_ENV,eco) STAGE_INPUT=$(ECO_SHIFT) MODE=plan_a $(call PNR,$(LOGS)/eco_plan_a.log,flow/lib/eco.tcl) > /dev/null
+	$(call check_log,$(LOGS)/eco_plan_a.log)
+
 FINAL        := $(BUILD)/final/$(TOP).odb
 FINAL_DEF    := $(BUILD)/final/$(TOP).def
 FINAL_GDS    := $(BUILD)/final/$(TOP).gds
@@ -165,8 +180,8 @@ FINAL_GDS    := $(BUILD)/final/$(TOP).gds
 $(STAMPS)/final.sha: FORCE
 	$(call content_stamp,$(FLOW_COMMON) flow/lib/final.tcl $(SC_GDS) $(MACRO_GDS),)
 
-$(FINAL): $(ROUTE) $(STAMPS)/final.sha
-	$(call FLOW_ENV,final) STAGE_INPUT=$(ROUTE) $(call PNR,$(LOGS)/final.log,flow/lib/final.tcl) > /dev/null
+$(FINAL): $(ECO) $(STAMPS)/final.sha
+	$(call FLOW_ENV,final) STAGE_INPUT=$(ECO) $(call PNR,$(LOGS)/final.log,flow/lib/final.tcl) > /dev/null
 	cp $(BUILD)/place/scan_chains.tsv $(BUILD)/final/scan_chains.tsv
 
 $(FINAL_DEF) $(FINAL_GDS): $(FINAL)
@@ -196,9 +211,10 @@ place: $(PLACE)
 cts: $(CTS)
 groute: $(GROUTE)
 droute: $(ROUTE)
+eco: $(ECO)
 final: $(FINAL)
 
-.PHONY: synth floorplan place cts groute droute final
+.PHONY: synth floorplan place cts groute droute eco final
 
 # ---------------------------------------------------------------------------
 # Timing after placement
@@ -294,7 +310,22 @@ signoff: $(FINAL) handoff
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Each step runs even if an earlier one failed; the last line counts them.
-CI_STEPS := tools-present signoff-function synth floorplan place timing-place equivalence early check-floorplan check-floorplan-fails
+CI_STEPS := tools-present signoff-function synth floorplan place timing-place equivalence early check-floorplan \
+            check-floorplan-fails ci-four-state ci-plan-switch ci-scan-shift clock-report-fails
+
+# The project's simulations on the synthesized and placed netlists, each
+# with the bad case that it must catch
+ci-four-state: $(NETLIST)
+	$(MAKE) --no-print-directory four-state four-state-rtl four-state-fails
+
+ci-plan-switch: $(PLACE_NETLIST)
+	$(MAKE) --no-print-directory plan-switch-rtl
+	$(MAKE) --no-print-directory plan-switch plan-switch-fails NETLIST=$(PLACE_NETLIST)
+
+ci-scan-shift: $(PLACE_NETLIST)
+	$(MAKE) --no-print-directory scan-shift scan-shift-fails NETLIST=$(PLACE_NETLIST) CHAINS=$(BUILD)/place/scan_chains.tsv
+
+.PHONY: ci-four-state ci-plan-switch ci-scan-shift
 
 ci:
 	@mkdir -p $(LOGS)

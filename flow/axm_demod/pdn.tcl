@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width \
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal5 straps across the band lie over rails of their own net. They stand in
+# Metal5 straps across the band lie between rails. They stand in
 # a grid of their own, because in the core grid pdngen asks every rail to
 # reach Metal5 and fails on the rails between the straps (PDN-0179).
 define_pdn_grid -name band -voltage_domains CORE

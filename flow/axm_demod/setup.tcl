@@ -20,7 +20,7 @@ set aspect_ratio        4.0
 
 # Outline frozen at RTL freeze as {width height} of the core, from the
 # figures that the floorplan prints; empty while the RTL still moves.
-set frozen_core         {}
+set frozen_core         {4290.24 1073.52}
 set core_margin         20.0
 set site                CoreSite
 set row_height          3.78
@@ -58,8 +58,8 @@ set scan_out_port       scan_out
 
 # Domains by the test mux at their root; the plan mux's own flops run on
 # clk_a and clk_b and stay out of the chains.
-set scan_domain_roots   {core *u_core_test_mux* dec *u_dec_test_mux* reg *u_reg_test_mux*}
-set scan_chains         {core {0 1 2 3 4 5} dec {6} reg {7}}
+set scan_domain_roots   {core_clk *u_core_test_mux* dec_clk *u_dec_test_mux* reg_clk *u_reg_test_mux*}
+set scan_chains         {core_clk {0 1 2 3 4 5} dec_clk {6} reg_clk {7}}
 
 # Synchronizer stages stay plain, so that no chain starts or ends on one.
 set scan_exclude        {{u_[a-z0-9_]*(sync|catch)[a-z0-9_]*\\?/stage_[12]([^a-z0-9_]|$)}}
@@ -72,12 +72,12 @@ set ring_width          5.0
 set ring_spacing        2.0
 set ring_offset         4.0
 set rail_width          0.44
-# Metal5 straps lie right over a Metal1 rail of their own net (VSS on even
-# rows, VDD five rows up), so that the rails' via stacks to TopMetal1 merge
-# with them instead of shorting to a strap of the other net.
+# Metal5 straps lie midway between two rails, clear of the rails' via stacks
+# to TopMetal1, so that their own via arrays keep the TopVia1 spacing to the
+# stacks' cuts. One strap every ten rows.
 set strap_m5_width      2.2
 set strap_m5_pitch      [expr {10 * $row_height}]
-set strap_m5_offset     [expr {10 * $row_height}]
+set strap_m5_offset     [expr {10.5 * $row_height}]
 set strap_tm1_width     5.0
 set strap_tm1_pitch     75.6
 set strap_tm1_offset    37.8
@@ -87,7 +87,7 @@ set strap_tm1_offset    37.8
 # ---------------------------------------------------------------------------
 set place_density       0.60
 set port_buffer         sg13g2_buf_2
-set static_inputs       {scan_mode scan_en}
+set static_inputs       {scan_mode scan_en scan_in[*]}
 set clock_only_inputs   {scan_clk}
 set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
                          sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
@@ -166,6 +166,12 @@ set route_setup_margin  0.05
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Repair on the routed block
+# ---------------------------------------------------------------------------
+set eco_setup_margin    0.05
+set eco_hold_margin     0.03
 
 # ---------------------------------------------------------------------------
 # Views

@@ -23,10 +23,13 @@ foreach port $clock_only_inputs {
     set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
 buffer_ports -inputs -outputs
-foreach port $static_inputs {
-    set net [get_nets -of_objects [get_ports $port]]
-    insert_buffer -buffer_cell $port_buffer -net $net \
-        -buffer_name input_$port -net_name ${port}_buffered
+foreach pattern $static_inputs {
+    foreach port [get_ports $pattern] {
+        set name [regsub -all {[^A-Za-z0-9_]+} [get_full_name $port] _]
+        set net [get_nets -of_objects $port]
+        insert_buffer -buffer_cell $port_buffer -net $net \
+            -buffer_name input_$name -net_name ${name}_buffered
+    }
 }
 
 # ---------------------------------------------------------------------------
