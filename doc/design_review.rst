@@ -101,8 +101,10 @@ L1   The planned core_clk trunk with  high     core_clk is one balanced tree   c
      branches: skew 1.28 ns and                test muxes stand at the west
      insertion 3.53 ns after the               pins (specification, clock
      tree, against 0.6 and 3.0 ns              distribution)
-L2   In shift every domain runs on    medium   Open; see the sign-off record   sign-off, shift mode
-     scan_clk, and the port registers          of the first layout
-     of core_clk, dec_clk and reg_clk
-     lie up to 2 ns apart
+L2   In shift every domain runs on    medium   Delay cells on the scan_clk     sign-off, shift mode;
+     scan_clk, and the registers of            inputs of the dec_clk and       clock report
+     dec_clk and reg_clk lie 1.5 to 2          reg_clk test muxes level their
+     ns ahead of core_clk: output              trees with core_clk in shift
+     ports and the host's writes into          only (specification, clock
+     the core miss hold by up to 1 ns          distribution)
 ==== ================================ ======== =============================== ==========================

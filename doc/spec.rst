@@ -667,8 +667,25 @@ north  R0           CTX0, CTX1, BB0, BB1, channelizer pins (120 um), BB2, BB3
 south  MX           decoder pins (160 um), OB0, OB1, CTX2, CTX3, logic
 ====== ============ =========================================================
 
-The outline is fixed at RTL freeze from the measured cell area, so that cells
-and macros cover 52% of the core.
+The outline was fixed at RTL freeze from the measured area of the
+synthesized cells with their scan flops and the ten SRAMs, so that cells and
+macros cover 52% of the core. The core height is the square root of a
+quarter of the core area, rounded to whole rows of 3.78 um, and the width
+is the core area over that height, rounded to whole sites of 0.48 um. The
+margin that holds the power ring is 42 sites at each side and 6 rows at the
+top and bottom. The figures are listed below.
+
+======================================== ===================
+Quantity                                 Value
+======================================== ===================
+Cells, with scan flops                   1,174,258 um2
+SRAMs (ten)                              1,220,589 um2
+Core, 284 rows by 8,938 sites            4,290.24 x 1,073.52 um
+Core area                                4,605,658 um2
+Utilization at the floorplan             52.0%
+Die                                      4,330.56 x 1,118.88 um
+Die area                                 4,845,377 um2
+======================================== ===================
 
 13.2 Clock distribution
 -----------------------
@@ -676,10 +693,14 @@ and macros cover 52% of the core.
 The plan mux, its two branch gates and the three test muxes stand in one
 column just inside the west edge, beside the clk_a and clk_b pins, so that
 both plan branches are short and equal and every tree starts at the west
-edge. core_clk, dec_clk and reg_clk each get one balanced tree from their
-test mux, built with the register clock gates inside it, so that the gated
-branches are balanced against the ungated registers. scan_clk reaches the
-three test muxes through one buffer at its pin.
+edge. clk_a, clk_b and scan_clk each pass one matched buffer there, and no
+other cell stands between the pins and the test muxes, so that both plans
+reach core_clk through the same delay. core_clk, dec_clk and reg_clk each get
+one balanced tree from their test mux, built with the register clock gates
+inside it, so that the gated branches are balanced against the ungated
+registers. In shift every tree runs on scan_clk, and delay cells on the
+scan_clk inputs of the dec_clk and reg_clk test muxes bring those shallow
+trees level with core_clk. The functional clocks do not pass them.
 
 The limits on every clock, in plan A and in plan B, at the slow corner with
 extracted wires, are listed below.
