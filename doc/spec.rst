@@ -719,7 +719,8 @@ plan B (core_clk)
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps, which are the block's supply pins. The Metal5 straps cross the SRAMs'
-Metal4 supply pins. TopMetal2 belongs to the chip and carries nothing of the
+Metal4 supply pins. They lie midway between two rails, so that their via
+arrays to TopMetal1 keep clear of the rails' via stacks. TopMetal2 belongs to the chip and carries nothing of the
 block. The grid is given below.
 
 ========= ============ ========= ========== ======================
@@ -727,7 +728,7 @@ Layer     Direction    Width     Pitch      Offset
                        (um)      (um)       (um)
 ========= ============ ========= ========== ======================
 Metal1    rails        0.44      3.78       every row
-Metal5    horizontal   2.2       37.8       37.8 from the core
+Metal5    horizontal   2.2       37.8       39.69 from the core
 TopMetal1 vertical     5.0       75.6       37.8 from the core
 Ring      Metal5, TM1  5.0       spacing 2  4.0 outside the core
 ========= ============ ========= ========== ======================
