@@ -274,7 +274,7 @@ early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) 2>&1 | tee $(LOGS)/early.log
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants 2>&1 | tee $(LOGS)/signoff_function.log
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants 2>&1 | tee $(LOGS)/signoff_function.log
 
 tool-versions:
 	@$(TOOL_VERSIONS)
