@@ -15,20 +15,27 @@ rm -rf "$work/inputs" "$work/report.json"
 mkdir -p "$work/inputs"
 cp "$reference" "$work/inputs/reference.v"
 cp "$reference.boxes" "$work/inputs/reference.v.boxes"
-# Ports that the layout adds or rewires (EQUIV_REMOVE_PORTS) leave the copy of
-# the netlist as plain wires, and inputs that hold the design in functional
-# mode (EQUIV_CONSTANTS, NAME=VALUE) are fixed for the proof.
+# Outputs that the layout rewires (EQUIV_TIE_PORTS) are tied low in a copy
+# of the netlist, as the RTL ties them, and their new drivers keep a wire of
+# their own; inputs that hold the design in functional mode
+# (EQUIV_CONSTANTS, NAME=VALUE) are fixed for the proof.
 cp "$netlist" "$work/inputs/netlist.v"
-for port in ${EQUIV_REMOVE_PORTS:-}; do
+for port in ${EQUIV_TIE_PORTS:-}; do
     python3 - "$work/inputs/netlist.v" "$port" <<'PY'
 import re, sys
 path, port = sys.argv[1], sys.argv[2]
 text = open(path).read()
 head, sep, body = text.partition(");")
-head = re.sub(r",\s*\b%s\b" % re.escape(port), "", head, count=1)
-body, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", body, count=1, flags=re.M)
-if count != 1:
+body = re.sub(r"(?<![\\\w.])%s\b" % re.escape(port), port + "_chain", body)
+declaration = re.compile(r"^(\s*)output(\s+\[(\d+):(\d+)\])?\s+%s_chain\s*;" % re.escape(port), re.M)
+match = declaration.search(body)
+if not match:
     sys.exit("equiv.sh: no output %s in %s" % (port, path))
+indent, bus, high, low = match.groups()
+width = abs(int(high) - int(low)) + 1 if bus else 1
+tied = "%soutput%s %s;\n%swire%s %s_chain;\n%sassign %s = %d'b0;" % (
+    indent, bus or "", port, indent, bus or "", port, indent, port, width)
+body = body[:match.start()] + tied + body[match.end():]
 open(path, "w").write(head + sep + body)
 PY
 done

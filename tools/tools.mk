@@ -14,11 +14,6 @@ TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 SIGNOFF_SDC_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
 SYNTH           := $(GATESYN) tools/synth.tcl
 
-# Reference for netlists with scan chains, without the chains' outputs, which
-# the RTL holds low and the layout stitches: $(call SYNTH_SCAN_REFERENCE,OUT,PORTS)
-SYNTH_SCAN_REFERENCE = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
-                       $(foreach port,$(2),--remove-port $(port)) -o $(1) $(RTL_FILES)
-
 # Cells, area and slack of a synthesis log: $(call SYNTH_SUMMARY,LOG)
 SYNTH_SUMMARY = grep -h 'FLOW-040' $(1)
 
