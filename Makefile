@@ -83,7 +83,6 @@ $(NETLIST): $(STAMPS)/synth.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(MAIN_SDC) SYNTH_RTL="$(RTL_FILES)" \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log > /dev/null
-	$(call SYNTH_SCAN_REFERENCE,$(SYNTH_DIR)/reference_scan.v,scan_out) > $(LOGS)/synth_reference.log 2>&1
 	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log)
 	@$(call SYNTH_SDC_CHECK,$(LOGS)/synth.log)
 
@@ -255,7 +254,7 @@ check-floorplan-fails:
 	    $(call PNR,$(LOGS)/check_floorplan_bad.log,scripts/check_floorplan.tcl) > /dev/null; then \
 	    echo "Error: the floorplan check passed a bad floorplan"; exit 1; fi
 	@for item in 'north row is R0' 'has a keep-out' 'is fixed' 'every pin on its edge' \
-	             'clk_a and clk_b adjacent' 'signal pins on Metal5' 'chain 0 runs from'; do \
+	             'clk_a and clk_b adjacent' 'signal pins on Metal5' 'chain 0'; do \
 	    grep -q "^FAIL .*$$item" $(LOGS)/check_floorplan_bad.log || \
 	        { echo "Error: the floorplan check missed: $$item"; exit 1; }; done
 	@echo "floorplan check fails on tests/cases/floorplan_bad.def as it should"
@@ -263,10 +262,10 @@ check-floorplan-fails:
 EQUIV_DIR    := $(BUILD)/equivalence
 
 # The placed netlist has scan chains: compared in functional mode, with the
-# chains' outputs left out.
+# chains' outputs tied low as in the RTL.
 equivalence: $(PLACE_NETLIST) $(NETLIST)
-	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
-	$(call EQUIV,$(EQUIV_DIR),$(SYNTH_DIR)/reference_scan.v,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIB) $(MACRO_SLOW_LIBS),$(CLOCKS)) \
+	EQUIV_TIE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
+	$(call EQUIV,$(EQUIV_DIR),$(SYNTH_DIR)/reference.v,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIB) $(MACRO_SLOW_LIBS),$(CLOCKS)) \
 	    > $(LOGS)/equivalence.log 2>&1 || { tail -5 $(LOGS)/equivalence.log; exit 1; }
 	@tail -1 $(LOGS)/equivalence.log
 

@@ -44,5 +44,13 @@ if {$chosen eq ""} {
 
 set name [get_full_name $chosen]
 puts "Removed [get_property $chosen ref_name] $name"
-odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+# Held nets, such as the scan clock's, must let go of the cell first.
+set inst [[ord::get_db_block] findInst $name]
+foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+    }
+}
+$inst setDoNotTouch 0
+odb::dbInst_destroy $inst
 write_db $::env(CLOCK_DAMAGED)
