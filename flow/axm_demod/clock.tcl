@@ -20,16 +20,35 @@ foreach port $clock_column_pins {
     incr pin_count
 }
 set pin_y [expr {$pin_y / $pin_count}]
-set column_x [expr {[$core xMin] + round($clock_column_offset * $dbu)}]
+set column_x [expr {[$core xMin] + round($clock_column_offset / $site_width) * round($site_width * $dbu)}]
 set row_height_dbu [expr {round($row_height * $dbu)}]
-set slot 0
+
+# Rows of the column, nearest the pins first, alternating above and below
+set column_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $column_x || [$box xMax] < $column_x + round(10 * $dbu)} {
+        continue
+    }
+    set origin [lindex [$row getOrigin] 1]
+    lappend column_rows [list [expr {abs($origin + $row_height_dbu / 2 - $pin_y)}] $origin [$row getOrient]]
+}
+set column_rows [lsort -integer -index 0 $column_rows]
+
+# The cells are fixed in place: the tree builder and the repairs would
+# otherwise draw the muxes towards their loads.
+proc place_in_column {inst} {
+    global column_rows column_x
+    set row [lindex $column_rows 0]
+    set column_rows [lrange $column_rows 1 end]
+    $inst setOrient [lindex $row 2]
+    $inst setLocation $column_x [lindex $row 1]
+    $inst setPlacementStatus FIRM
+}
+
 foreach pattern $clock_column_cells {
     foreach cell [get_cells $pattern] {
-        set inst [$block findInst [get_full_name $cell]]
-        set y [expr {$pin_y + (($slot % 2) ? 1 : -1) * (($slot + 1) / 2) * $row_height_dbu}]
-        $inst setLocation $column_x $y
-        $inst setPlacementStatus PLACED
-        incr slot
+        place_in_column [$block findInst [get_full_name $cell]]
     }
 }
 
@@ -82,11 +101,7 @@ foreach port $buffered_clock_ports {
         -buffer_name clock_port_$port -net_name ${port}_buffered
     lappend port_clock_cells clock_port_${port}*
 
-    set inst [$block findInst [get_full_name [get_cells clock_port_${port}*]]]
-    set y [expr {$pin_y + (($slot % 2) ? 1 : -1) * (($slot + 1) / 2) * $row_height_dbu}]
-    $inst setLocation $column_x $y
-    $inst setPlacementStatus PLACED
-    incr slot
+    place_in_column [$block findInst [get_full_name [get_cells clock_port_${port}*]]]
 }
 
 set held_pins {}
