@@ -4,16 +4,25 @@ Run table
 
 Each run that decided something is listed below, newest last, with the stage
 it reached. Timing is at the slow corner with 5% OCV and the uncertainties of
-each mode, on ideal clocks until the clock tree is built. Overflow is from the
-trial global route of the placed design.
+each mode, on ideal clocks until the clock tree is built. Hold is the worst
+of all modes at the fast corner once the tree is built. Overflow is the
+count of global-route cells over capacity, from the trial global route of
+the placed design and, for routed runs, from the flow's global route. DRC is
+the router's count after detailed routing, or the sign-off command's where a
+sign-off run is named. Figures of routed runs come from the flow's own
+extraction unless a sign-off run is named.
 
-============ ======= ====== ========= ========= ========== ======== ===== ============= =====================
-Run          Commit  Stage  WNS plan  TNS plan  Hold WNS   Overflow DRC   Area (um2,    Record
-                            A (ns)    A (ns)    (ns)                      cells+macros)
-============ ======= ====== ========= ========= ========== ======== ===== ============= =====================
-synth-first  (tree)  synth  --        --        --         --       --    2,455,980     first_synthesis.rst
-synth-ntaps5 0f9e984 synth  --        --        --         --       --    2,381,022     first_synthesis.rst
-place-1      0f9e984 place  +0.692    0.000     -0.779     35       --    2,337,869     first_placement.rst
-place-2      775ba72 place  +1.085    0.000     -0.780     13       --    2,236,203     clock_gates.rst
-bench-ci     46c6634 bench  --        --        --         --       --    --            bench_and_mutants.rst
-============ ======= ====== ========= ========= ========== ======== ===== ============= =====================
+============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
+Run          Commit  Stage WNS plan TNS plan Hold WNS Overflow DRC    Area (um2,    Record
+                           A (ns)   A (ns)   (ns)                     cells+macros)
+============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
+synth-first  (tree)  synth --       --       --       --       --     2,455,980     first_synthesis.rst
+synth-ntaps5 0f9e984 synth --       --       --       --       --     2,381,022     first_synthesis.rst
+place-1      0f9e984 place +0.692   0.000    -0.779   35       --     2,337,869     first_placement.rst
+place-2      775ba72 place +1.085   0.000    -0.780   13       --     2,236,203     clock_gates.rst
+bench-ci     46c6634 bench --       --       --       --       --     --            bench_and_mutants.rst
+cts-trunk    901f6e1 cts   --       --       --       --       --     --            clock_trees.rst
+route-1      901f6e1 route +1.190   0.000    -0.445   22       0      2,500,616     clock_trees.rst
+route-2      445860f route +0.764   0.000    +0.022   22       22,500 2,516,659     clock_trees.rst
+route-3      19c96ee route +0.833   0.000    +0.056   22       0      2,538,854     first_signoff.rst
+============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
