@@ -93,13 +93,24 @@ resumes or PLAN is written again.
 ================
 
 The block's supply pins are its TopMetal1 straps, on which the chip's
-TopMetal2 grid lands; the block draws nothing on TopMetal2. The static IR-drop
-limit of 3% per rail is shared between the chip's grid and the block's; the
-block's share is set when its drop is measured at the next milestone.
+TopMetal2 grid lands; the block draws nothing on TopMetal2. The block's
+static drop is taken from feed points under TopMetal2 straps 15 um wide, one
+every 100 um for each net (specification, power grid). A chip grid that
+lands otherwise moves the block's drop, and the 3% per rail is shared
+between the chip's grid and the block's.
 
 Scan has eight chains, six in core_clk and one each in dec_clk and reg_clk,
-with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge. The chains are
-stitched in layout, at the next milestone; until then ``scan_out`` is tied
-low. The plan mux's own flip-flops on clk_a and clk_b are not scanned.
-``scan_en`` also drives the test pins of the 133 clock gates on core_clk, and
-must be held low in functional operation.
+with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge, stitched in
+layout. The chip must hold ``scan_in`` low outside shift, since the
+functional modes' constraints take it as constant. ``scan_out`` shows the
+last register of each chain in functional operation, and four of those have
+no reset, so ``scan_out`` is unknown until the first shift. The plan mux's
+own flip-flops on clk_a and clk_b and the synchronizer stages are not
+scanned. ``scan_en`` also drives the test pins of the 133 clock gates on
+core_clk, and must be held low in functional operation.
+
+The hand-off views (``make handoff``) are the GDS, the routed DEF and
+netlist, the SPEF, the LEF abstract, a Liberty view for each of plan A and
+plan B at the slow and fast corners, and the mode constraints. The
+constraints source the sign-off command's SDC helper for the port budgets,
+so that helper must be at hand where they are read.
