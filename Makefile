@@ -287,8 +287,14 @@ tool-versions:
 # own checks of what it does not measure. Every step runs; the last line
 # counts the failures.
 SIGNOFF_CORES ?= 12
-PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-rtl four-state-fails \
+PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-state-rtl four-state-fails \
                   plan-switch plan-switch-rtl plan-switch-fails clock-report clock-report-fails
+
+# The four-state run on the routed netlist too
+four-state-routed: $(FINAL)
+	$(MAKE) --no-print-directory four-state NETLIST=$(BUILD)/final/$(TOP).v
+
+.PHONY: four-state-routed
 
 signoff: $(FINAL) handoff
 	@mkdir -p $(LOGS)
