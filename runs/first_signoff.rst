@@ -28,6 +28,18 @@ passed. Their lines from the command's report are listed below.
     PASS  antenna      1 of 1 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  electrical   28 of 28 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       27 of 27 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  slack        57 of 57 items passed
+    PASS  corners      15 of 15 items passed
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are
+            its capacitance times 1.12 and 0.88
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        6 of 6 items passed
+            note: activity comes from a run without cell delays, so glitch
+            power is left out
 
 The crossings check passed (11 of 11) on the layout of commit 445860f, whose
 netlist differs from this one only by the repair of the routed block; on
@@ -92,14 +104,12 @@ flow was mended before the next layout:
 =============
 
 The run had not finished the following checks when this record was
-written, so they stand unjudged on this layout: slack and clocks as checks
-(the timing reports of section 2 are the run's own, but their verdict had
-not been given), crossings, power and static IR drop at the chip's feed
-points, DRC and LVS, gate-level simulation of the synthesized and routed
-netlists, the register-by-register check against the RTL, the macro, routing
-and Liberty checks, and the record of figures. A second run of DRC and LVS
-alone was started beside it and had not reached the decks either. None of
-these is claimed here.
+written, so they stand unjudged on this layout: crossings, static IR drop at
+the chip's feed points, DRC and LVS, the register-by-register check against
+the RTL, the macro, routing, netlist and Liberty checks, coverage and
+mutants as part of this run, the goals and the record of figures. A second
+run of DRC and LVS alone was started beside it and had not reached the decks
+either. None of these is claimed here.
 
 The flow after commit 19c96ee fixes the plan mux and test muxes in their
 column, which lowers core_clk's insertion to 2.66 ns on the flow's
