@@ -9,13 +9,9 @@ The plan guides the units along the data flow with soft regions. Inclusive
 regions were written by query for the registers of nine units, as wide
 stretches of the band from the west edge (for example the register port in
 the first quarter, the estimator in the east 60%). The placer refused them:
-
-::
-
-    [INFO GPL-9040] Regions that hold cells are closed to all others, whatever
-    their type: cells of no region, buffers of ports and clock trees among them,
-    need rows outside.
-    [ERROR GPL-0303] Region top-level has no free row area for its instances.
+it reported that regions holding cells are closed to all other cells,
+whatever their type, and that the rest of the design then had no free rows.
+The log lines are kept in ``tools/logs/unit_regions.txt``.
 
 The placer takes every region as a fence. Synthesis keeps the names of the
 registers only (11,000 of the 61,000 cells), so a fence would hold a unit's
