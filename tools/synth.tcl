@@ -42,6 +42,12 @@ set_dont_use [setting DONT_USE]
 # Sources and design rules
 # ---------------------------------------------------------------------------
 set_flatten_separator /
+
+# Unit names on every cell, so that placement can find a unit by the path of
+# its cells. Logic is still optimised across the borders before the cells are
+# grouped, and the netlist is written flat with the paths in the names.
+set_keep_hierarchy -all -across
+
 read_slang -top $top {*}[setting SYNTH_RTL]
 
 # Registers keep their names and polarity, and constant or equal ones
@@ -60,7 +66,7 @@ synthesize -effort high -stages $out_dir/stages
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
