@@ -127,3 +127,97 @@ set_io_pin_constraint -pin_names $west_pins -group -order
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance 30 -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Unit regions
+# ---------------------------------------------------------------------------
+# Each unit gets its share of the rows in data-flow order from the east edge,
+# sized at the band's utilization, and its region is the middle of that share
+# at the region utilization. The rest of each share stays free for cells of
+# no unit, because the placer keeps every other cell out of a region.
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_spans [list [$box xMin] [$box xMax] [expr {[$box yMax] - [$box yMin]}]]
+}
+
+# Row area in um2 between x_west and x_east (dbu)
+proc row_area {x_west x_east} {
+    global row_spans dbu
+    set area 0.0
+    foreach span $row_spans {
+        lassign $span left right height
+        set overlap [expr {min($right, $x_east) - max($left, $x_west)}]
+        if {$overlap > 0} {
+            set area [expr {$area + double($overlap) * $height}]
+        }
+    }
+    return [expr {$area / $dbu / $dbu}]
+}
+
+# The x (dbu) west of x_east that encloses area um2 of rows
+proc west_edge {x_east area} {
+    global core_x_min
+    set low $core_x_min
+    set high $x_east
+    while {$high - $low > 1} {
+        set middle [expr {($low + $high) / 2}]
+        if {[row_area $middle $x_east] > $area} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    return $high
+}
+
+set core_x_min [$core xMin]
+set core_x_max [$core xMax]
+set site_dbu   [expr {round($site_width * $dbu)}]
+
+foreach unit $region_units {
+    set unit_area($unit) 0.0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set unit [lindex [split [string map {\\ ""} [$inst getName]] /] 0]
+    if {![$master isBlock] && [info exists unit_area($unit)]} {
+        lappend unit_insts($unit) $inst
+        set unit_area($unit) [expr {$unit_area($unit) + \
+            double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+
+set total_area 0.0
+foreach unit $region_units {
+    if {![info exists unit_insts($unit)]} {
+        error "floorplan.tcl: no cells of $unit"
+    }
+    set total_area [expr {$total_area + $unit_area($unit)}]
+}
+set band_utilization [expr {$total_area / [row_area $core_x_min $core_x_max]}]
+if {$band_utilization >= $region_utilization} {
+    error "floorplan.tcl: region utilization $region_utilization is below the band's [format %.3f $band_utilization]"
+}
+puts [format "Regions: units %.0f um2, band utilization %.1f%%, regions at %.0f%%" \
+    $total_area [expr {100 * $band_utilization}] [expr {100 * $region_utilization}]]
+
+set share_east $core_x_max
+foreach unit $region_units {
+    set share_area  [expr {$unit_area($unit) / $band_utilization}]
+    set region_area [expr {$unit_area($unit) / $region_utilization}]
+    set border      [expr {($share_area - $region_area) / 2}]
+    set region_east [west_edge $share_east $border]
+    set region_west [west_edge $share_east [expr {$border + $region_area}]]
+    set region_east [expr {$core_x_min + ($region_east - $core_x_min) / $site_dbu * $site_dbu}]
+    set region_west [expr {$core_x_min + ($region_west - $core_x_min) / $site_dbu * $site_dbu}]
+    set share_east  [west_edge $share_east $share_area]
+
+    set region [odb::dbRegion_create $block $unit]
+    odb::dbBox_create $region $region_west [$core yMin] $region_east [$core yMax]
+    foreach inst $unit_insts($unit) {
+        $region addInst $inst
+    }
+    puts [format "Region %-16s %6d cells %8.0f um2  x %7.1f to %7.1f um" $unit \
+        [llength $unit_insts($unit)] $unit_area($unit) [microns $region_west] [microns $region_east]]
+}

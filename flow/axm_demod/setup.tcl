@@ -47,6 +47,14 @@ set track_pitch_y       0.42
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
 
+# Unit regions for global placement, east to west along the data flow. The
+# burst writer and burst buffer have none and follow the channelizer pins and
+# their SRAMs. The utilization must stay a few points above the band's, so
+# that rows remain for cells of no region.
+set region_units        {u_estimator u_equalizer u_rate_ctrl u_csr u_context_ctrl u_phase_tracker u_demapper
+                         u_output_buffer u_reg_port u_clock_reset}
+set region_utilization  0.38
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

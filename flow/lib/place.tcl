@@ -35,7 +35,24 @@ foreach pattern $static_inputs {
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# Unit regions of the floorplan steer a first placement by wire length alone.
+# The placer takes a region as a fence, and the buffers that timing-driven
+# placement adds belong to no region, so the regions go before the timing-
+# driven pass, which then starts from the units' places.
+set block [ord::get_db_block]
+set regions [$block getRegions]
+if {[llength $regions] > 0} {
+    global_placement -density $place_density
+    foreach region $regions {
+        foreach inst [$region getRegionInsts] {
+            $region removeInst $inst
+        }
+        odb::dbRegion_destroy $region
+    }
+    global_placement -timing_driven -incremental -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 
 # Scan chains by location, then a buffer tree on scan_en with the rest
 source [file join [file dirname [info script]] scan.tcl]
