@@ -55,6 +55,9 @@ set region_units        {u_estimator u_equalizer u_rate_ctrl u_csr u_context_ctr
                          u_output_buffer u_reg_port u_clock_reset}
 set region_utilization  0.38
 
+# Density weight at the start of the timing-driven pass after the regions
+set region_release_penalty 1e-4
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -38,7 +38,10 @@ foreach pattern $static_inputs {
 # Unit regions of the floorplan steer a first placement by wire length alone.
 # The placer takes a region as a fence, and the buffers that timing-driven
 # placement adds belong to no region, so the regions go before the timing-
-# driven pass, which then starts from the units' places.
+# driven pass. That pass starts from the units' places with a low density
+# weight, so that wire length first pulls cells over the region borders. At
+# the usual weight the borders stay, for about 10% more wire and three times
+# the route overflow.
 set block [ord::get_db_block]
 set regions [$block getRegions]
 if {[llength $regions] > 0} {
@@ -49,7 +52,8 @@ if {[llength $regions] > 0} {
         }
         odb::dbRegion_destroy $region
     }
-    global_placement -timing_driven -incremental -density $place_density
+    global_placement -timing_driven -incremental -density $place_density \
+        -init_density_penalty $region_release_penalty
 } else {
     global_placement -timing_driven -density $place_density
 }
