@@ -178,14 +178,29 @@ set site_dbu   [expr {round($site_width * $dbu)}]
 foreach unit $region_units {
     set unit_area($unit) 0.0
 }
+set cell_count  0
+set named_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set unit [lindex [split [string map {\\ ""} [$inst getName]] /] 0]
+    set path [split [string map {\\ ""} [$inst getName]] /]
+    set unit [lindex $path 0]
+    if {![$master isBlock]} {
+        incr cell_count
+        if {[llength $path] > 1 && [string match u_* $unit]} {
+            incr named_count
+        }
+    }
     if {![$master isBlock] && [info exists unit_area($unit)]} {
         lappend unit_insts($unit) $inst
         set unit_area($unit) [expr {$unit_area($unit) + \
             double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
+}
+
+# A flat netlist names only its registers by unit, and regions would then
+# tear every unit's registers from its gates.
+if {[llength $region_units] > 0 && $named_count < 0.9 * $cell_count} {
+    error "floorplan.tcl: only $named_count of $cell_count cells carry a unit name"
 }
 
 set total_area 0.0
