@@ -194,7 +194,9 @@ The placed netlist with regions is equivalent to the RTL. The floorplan check
 passed 37 items on the floorplan and 53 on the placement, and the clock
 report passed every item on the routed block. The four-state run on the
 synthesized netlist and the plan switch and scan shift runs on the placed
-netlist passed, and each caught its bad case.
+netlist passed, and each caught its bad case. The early sign-off run on the
+placement passed its constraint checks with the same figures as the flat run
+(72,941 timed endpoints, 692 under exceptions).
 
 3.5 Not checked
 ---------------
