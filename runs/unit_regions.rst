@@ -103,7 +103,8 @@ Two forms failed before this one:
   nets (HPWL 9,505,084 um against 3,585,852 um).
 * The timing-driven pass at its usual density weight after the regions. The
   units stayed as packed by the first pass, with 9% more wire and a trial
-  route overflow of 67. Seven other orders and utilizations gave 51 to 156.
+  route overflow of 67. Fifteen other orders, utilizations and densities
+  gave 51 to 1,263.
 
 The timing-driven pass now starts at a density weight of 1e-4, so that wire
 length first pulls cells across the region borders before the density
@@ -167,7 +168,7 @@ tracker east of it, and the context and rate controllers and the CSR near
 x = 1,800 to 2,200 um. The burst writer sits under the channelizer pins and
 the estimator holds the east end. The equalizer keeps a long east tail,
 because synthesis groups the read side of the estimator's parameter FIFO
-into it, and the rest of it lies west of the tracker, not under the burst
+into it (2,522 nets join the two), and the rest of it lies west of the tracker, not under the burst
 buffer. The picture of the placed design is ``place_a83719f.png``.
 
 3.4 Routed block
@@ -203,6 +204,6 @@ placement passed its constraint checks with the same figures as the flat run
 
 No sign-off run, IR drop, DRC or LVS was made on the routed block with
 regions, and plan B and shift were timed at placement only. The routed
-figures come from one draw of the placer each. Every cell
-outside the registers has a new name, so any script or testbench that names
-a gate of the flat netlist must follow.
+figures come from one draw of the placer each. Every cell outside the
+registers has a new name, so any script or testbench that names a gate of
+the flat netlist must follow.
