@@ -757,3 +757,32 @@ Chains   Domain    Registers
 6        dec_clk   all
 7        reg_clk   all
 ======== ========= ============================================
+
+13.5 Unit placement
+-------------------
+
+The units lie along the data flow, from the channelizer pins in the east
+half of the band to the decoder and register ports at the west end. Each
+unit's cells carry the unit's name after synthesis, and the floorplan gives
+every unit a region of the band in the order below, sized from the unit's
+cell area. The regions steer the first placement and are then released, so
+that buffers, clock trees and repair may place cells anywhere. The burst
+writer and the burst buffer have no region and follow the channelizer pins
+and their SRAMs.
+
+The regions are listed from east to west.
+
+==== ================ ===============================================
+No.  Unit             Place in the band
+==== ================ ===============================================
+1    estimator        east end, beside BB2 and BB3
+2    equalizer        west of the estimator
+3    rate_ctrl        near CTX1 and CTX2
+4    csr              near CTX1 and CTX2
+5    context_ctrl     between its four SRAMs
+6    phase_tracker    west of the context controller
+7    demapper         over OB0 and OB1
+8    output_buffer    over OB0 and OB1, read side at the west end
+9    reg_port         west end
+10   clock_reset      west edge, with the clock column
+==== ================ ===============================================
