@@ -51,7 +51,7 @@
     {"port": "clk_b", "period_ns": 10.6383, "target_ns": 10.6383},
     {"port": "dec_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

@@ -89,6 +89,7 @@ module axm_tb;
   real period_b   = 10.6383;
   real period_dec = 10.0;
   real period_reg = 40.0;
+  real period_scan = 40.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_a));
@@ -500,7 +501,7 @@ module axm_tb;
   // Decoder port: ready, monitor and scoreboard
   // ===========================================================================
 
-  int ready_mode = 0;        // 0 always, 1 random, 2 stalled, 3 toggling
+  int ready_mode = 0;        // 0 always, 1 random, 2 stalled, 3 toggling, 4 scan capture
   int ready_percent = 60;
 
   initial begin : ready_driver
@@ -510,6 +511,7 @@ module axm_tb;
         1:       dec_ready = line_random.chance(ready_percent);
         2:       dec_ready = 0;
         3:       dec_ready = ~dec_ready;
+        4:       ;
         default: dec_ready = 1;
       endcase
     end
@@ -702,26 +704,47 @@ module axm_tb;
   logic [15:0] held_desc;
   bit          dec_reset_seen = 0;
 
-  always @(posedge dec_clk) begin
-    if (monitor_on) begin
-      if (!rst_dec_n) begin
-        if (dec_valid !== 1'b0) fail("dec_valid high while rst_dec_n is asserted");
-        held = 0;
-      end else begin
-        if (dec_valid === 1'bx || (dec_valid === 1'b1 && ($isunknown(dec_llr) || $isunknown(dec_desc))))
-          fail("unknown value at the decoder port");
-        if (held && !(dec_valid === 1'b1 && dec_llr === held_llr && dec_desc === held_desc))
-          fail($sformatf("decoder port did not hold %08h/%04h while not ready", held_llr, held_desc));
-        held = 0;
-        if (dec_valid === 1'b1) begin
-          if (dec_ready) receive_word(dec_llr, dec_desc);
-          else begin
-            held = 1;
-            held_llr = dec_llr;
-            held_desc = dec_desc;
-          end
+  // The port is sampled on the clock of its domain: dec_clk, or scan_clk
+  // while scan_mode selects it
+  function automatic void sample_port();
+    if (!rst_dec_n) begin
+      if (dec_valid !== 1'b0) fail("dec_valid high while rst_dec_n is asserted");
+      held = 0;
+    end else begin
+      if (dec_valid === 1'bx || (dec_valid === 1'b1 && ($isunknown(dec_llr) || $isunknown(dec_desc))))
+        fail("unknown value at the decoder port");
+      if (held && !(dec_valid === 1'b1 && dec_llr === held_llr && dec_desc === held_desc))
+        fail($sformatf("decoder port did not hold %08h/%04h while not ready", held_llr, held_desc));
+      held = 0;
+      if (dec_valid === 1'b1) begin
+        if (dec_ready) receive_word(dec_llr, dec_desc);
+        else begin
+          held = 1;
+          held_llr = dec_llr;
+          held_desc = dec_desc;
         end
       end
+    end
+  endfunction
+
+  always @(posedge dec_clk) begin
+    if (monitor_on && !scan_mode) sample_port();
+  end
+
+  // In scan mode the port registers take scan_clk, so the port may change
+  // only just after a rising edge of it
+  logic [48:0] port_after_edge;
+  bit          port_recorded = 0;
+
+  always @(posedge scan_clk) begin
+    if (monitor_on && scan_mode) begin
+      if (port_recorded && {dec_valid, dec_llr, dec_desc} !== port_after_edge)
+        fail($sformatf("decoder port changed from %0b/%08h/%04h between rising edges of scan_clk",
+                       port_after_edge[48], port_after_edge[47:16], port_after_edge[15:0]));
+      sample_port();
+      #(1.0);
+      port_after_edge = {dec_valid, dec_llr, dec_desc};
+      port_recorded = 1;
     end
   end
 
@@ -1140,6 +1163,40 @@ module axm_tb;
     check_thresholds("restored");
   endtask
 
+  // Scan capture: scan_mode is raised while every clock is low, then
+  // scan_clk runs with scan_en low, so that all three domains run their own
+  // logic on it, and the decoder takes words on random cycles
+  task automatic wait_clocks_low();
+    do #(0.1); while (clk_a || clk_b || dec_clk || reg_clk || scan_clk);
+  endtask
+
+  task automatic scan_capture(int cycles, int percent);
+    int mode = ready_mode;
+    int taken = 0;
+    if (dec_valid !== 1'b1) fail("bench: no word waiting at the decoder port for the scan capture");
+    ready_mode = 4;
+    wait_clocks_low();
+    dec_ready = 0;
+    scan_mode = 1;
+    for (int c = 0; c < cycles; c++) begin
+      #(period_scan / 2.0);
+      if (dec_valid === 1'b1 && dec_ready) taken++;
+      scan_clk = 1;
+      #(1.0);
+      dec_ready = line_random.chance(percent);
+      #(period_scan / 2.0 - 1.0);
+      scan_clk = 0;
+    end
+    #(period_scan / 4.0);
+    dec_ready = 0;
+    port_recorded = 0;
+    wait_clocks_low();
+    scan_mode = 0;
+    ready_mode = mode;
+    if (taken == 0) fail("no word taken at the decoder port in scan capture");
+    $display("scan capture: %0d words in %0d cycles of scan_clk", taken, cycles);
+  endtask
+
   // Decoder back-pressure every cycle, then a stall that fills the FIFO
   task automatic test_backpressure();
     int terminals [$] = '{12, 13, 14, 15};
@@ -1178,6 +1235,7 @@ module axm_tb;
     end
     if (framing.drop_no_space == 0) fail("no burst dropped with the buffer full");
     $display("backpressure: %0d bursts dropped for buffer space", framing.drop_no_space);
+    scan_capture(64, 70);
     ready_mode = 1;
     ready_percent = 30;
     wait_core_cycles(2000);
