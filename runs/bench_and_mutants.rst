@@ -40,9 +40,120 @@ every use, and a table-build handshake whose parameters never change in a
 build. One survivor, the scan clock inverted at the decoder test mux, shows
 only in scan mode, which no run enters.
 
-3 Not checked
+3 Survivors on 1c1538a
+======================
+
+The mutant check on commit 1c1538a caught 27 of 30 over all modules and 17
+of 20 in control logic. Each of the six survivors was applied by hand to a
+copy of the RTL, and the twelve runs were repeated in the simulator of the
+bench check. The outcomes are listed below.
+
+======= ======================================== ============================
+Mutant  Change                                   Outcome
+======= ======================================== ============================
+11      ring1_count bit 2 inverted at the        equivalent (3.1)
+        accumulator's capture register
+25      divider count held once started          equivalent (3.2)
+30      scan_clk inverted at the decoder test    caught, backpressure run
+        mux
+92      operand mode register without reset      equivalent (3.3)
+105     built_q reloaded during a table build    equivalent (3.4)
+111     shift register of vectoring unit A       equivalent (3.5)
+        loaded every cycle
+======= ======================================== ============================
+
+Mutant 30 changes nothing unless scan_mode is high. The backpressure run now
+ends its stall with a scan capture. With every clock low, scan_mode is
+raised, then 64 cycles of scan_clk at 40 ns are given with scan_en low and
+dec_ready random at 70%. The three domains run their functional logic on
+scan_clk, and the decoder port is sampled on its rising edges by the same
+scoreboard as on dec_clk. The port must not change between rising edges.
+The run then returns to dec_clk and drains as before. Applied by hand, the
+mutant fails the run at its first transfer::
+
+  BENCH FAIL @246791.3 ns decoder port changed from 1/99799997/9e0c between rising edges of scan_clk
+  BENCH FAIL @246791.3 ns decoder port did not hold 99799997/9e0c while not ready
+
+Since a run now toggles scan_clk, design.json states its period as 40 ns.
+
+The sign-off command's design, bench and mutant checks were then run on
+commit b70efd7 with four jobs. Its figures are compared with those of
+1c1538a below. The bench time is the sum of the twelve runs' CPU time. The
+machine was busier during the second run. Run alternately on the same load,
+the twelve runs of the two bench builds took 19.4 s and 19.7 s.
+
+============================= ================ ================ ==========
+Figure                        1c1538a          b70efd7          Bar
+============================= ================ ================ ==========
+Bench runs passing            12 of 12         12 of 12         all
+Simulation time, all runs     17.9 s           21.7 s           40 s
+Mutants caught, all modules   27 of 30 (90%)   28 of 30 (93%)   85%
+Mutants caught, control       17 of 20 (85%)   17 of 20 (85%)   70%
+============================= ================ ================ ==========
+
+The same draw came back, and the five survivors other than mutant 30
+survived again. Mutant 30 was caught by the backpressure run.
+
+3.1 Capture register of the ring 1 count
+----------------------------------------
+
+As the check applies it, the inverted output also feeds the register's own
+hold path, so the stored bit toggles on every edge after a capture and a
+reader sees the true count after an odd number of toggles. The only reader
+is the divisor register of the radius stage, which loads 56 edges after the
+capture (capture_done five edges later, then the fixed 51-cycle schedule of
+the angle stage), after 55 toggles. Both registers are clocked by core_clk
+without a gate, and the next capture comes at least 64 edges later, so the
+divisor is always the true count. The hand copy confirms both readings. With
+the toggling hold path every run passes, and with the inversion held
+constant six runs fail on LAST_RADII and on LLR words.
+
+3.2 Divider count
+-----------------
+
+The quotient is read exactly 14 edges after each start of the divider, at
+RING0_READY, RING1_READY and RING2_READY. With the count held at 13, the
+divider goes on shifting from that edge onwards, but the reading register
+samples the quotient before the shift, and the next start reloads every
+register of the divider. No input can change the distance between a start
+and its read.
+
+3.3 Operand mode without reset
+------------------------------
+
+While core_rst_n is asserted the angle stage is idle, so the register loads
+MODE_NONE on every edge, and the reset synchronizer holds core_rst_n for at
+least two core_clk edges. In scan mode the reset pin reaches the domain
+directly, and a stale mode can then reach product_mode_q. That changes only
+sum_q, which every computation loads (MODE_LOAD at cycle 0) before it is
+read.
+
+3.4 Table build handshake
+-------------------------
+
+In the mutant built_q follows eq_params while a build is in progress, which
+matters only if the parameters change during a build. The equalizer keeps
+the newest burst's parameters until its second symbol has left, and the
+table of a burst is built before its first symbol, because the equalizer
+starts a burst BUILD_LEAD cycles after taking its parameters. The next
+burst's parameters therefore never appear during a build. A core reset
+clears both registers.
+
+3.5 Shift of vectoring unit A
+-----------------------------
+
+The shift register is read at the align cycle after each start, which loads
+it in both versions, and at cycle 48, where it gives the ring 2 shift. From
+cycle 17 to the next start the unit's inputs are the ring 2 sums, which hold
+from the accumulator's capture until the next burst's capture at least 64
+cycles later. At cycle 48 the register therefore holds the same ring 2 shift
+in both versions.
+
+4 Not checked
 =============
 
-The build of the bench takes about ten minutes in the simulator's C++
-compile, once for the bench and once for the mutants. Coverage and gate-level
-simulation were not run.
+The build of the bench takes ten to twenty minutes in the simulator's C++
+compile, once for the bench and once for the mutants. Coverage was not run.
+The scan capture has run on the RTL only. Gate-level simulation of the
+netlists, where scan_en low makes every scan flop take its functional
+input, was not repeated.
