@@ -92,7 +92,9 @@ Mutants caught, control       17 of 20 (85%)   17 of 20 (85%)   70%
 ============================= ================ ================ ==========
 
 The same draw came back, and the five survivors other than mutant 30
-survived again. Mutant 30 was caught by the backpressure run.
+survived again. Mutant 30 was caught by the backpressure run. Each of the
+five passes all twelve runs when applied by hand, and the arguments below
+show why no input can make an output differ.
 
 3.1 Capture register of the ring 1 count
 ----------------------------------------
