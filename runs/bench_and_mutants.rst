@@ -81,7 +81,7 @@ commit b70efd7 with four jobs. Its figures are compared with those of
 1c1538a below. The bench time is the sum of the twelve runs' CPU time. The
 machine was busier during the second run. Run alternately on the same load,
 the twelve runs of the two bench builds took 19.4 s and 19.7 s, and a later
-design and bench run on the record's own commit gave 18.7 s.
+design and bench run on commit e83ed5a gave 18.7 s.
 
 ============================= ================ ================ ==========
 Figure                        1c1538a          b70efd7          Bar
