@@ -77,14 +77,14 @@ mutant fails the run at its first transfer::
 Since a run now toggles scan_clk, design.json states its period as 40 ns.
 
 The sign-off command's design, bench and mutant checks were then run on
-commit b70efd7 with four jobs. Its figures are compared with those of
+commit 9dff458 with four jobs. Its figures are compared with those of
 1c1538a below. The bench time is the sum of the twelve runs' CPU time. The
 machine was busier during the second run. Run alternately on the same load,
 the twelve runs of the two bench builds took 19.4 s and 19.7 s, and a later
-design and bench run on commit e83ed5a gave 18.7 s.
+design and bench run on commit cd80623 gave 18.7 s.
 
 ============================= ================ ================ ==========
-Figure                        1c1538a          b70efd7          Bar
+Figure                        1c1538a          9dff458          Bar
 ============================= ================ ================ ==========
 Bench runs passing            12 of 12         12 of 12         all
 Simulation time, all runs     17.9 s           21.7 s           40 s

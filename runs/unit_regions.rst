@@ -18,10 +18,10 @@ registers only (11,000 of the 61,000 cells), so a fence would hold a unit's
 registers apart from its gates, and fences that leave room for the rest
 could not follow the data flow.
 
-2 Outcome
-=========
+2 Outcome of the first trial
+============================
 
-No regions are written. The timing-driven placer arranges the units along
+No regions were written then. The timing-driven placer arranges the units along
 the data flow on its own, as the placement of commit 19c96ee shows (register
 positions, 10th to 90th percentile, and median, in um from the die's west
 edge).
@@ -43,8 +43,8 @@ u_estimator       1,908 to 3,818     3,314
 
 The channelizer pins stand at about x = 2,700 um, over the burst writer and
 the estimator, and the decoder and register ports at the west end, as the
-plan asks. The item stays open against the plan, with the placer's fences as
-its cause.
+plan asks. The item stayed open against the plan, with the placer's fences
+as its cause, until the trial below.
 
 3 Trial with unit hierarchy
 ===========================
@@ -169,7 +169,7 @@ x = 1,800 to 2,200 um. The burst writer sits under the channelizer pins and
 the estimator holds the east end. The equalizer keeps a long east tail,
 because synthesis groups the read side of the estimator's parameter FIFO
 into it (2,522 nets join the two), and the rest of it lies west of the tracker, not under the burst
-buffer. The picture of the placed design is ``place_a83719f.png``.
+buffer. The picture of the placed design is ``place_28ac98c.png``.
 
 3.4 Routed block
 ----------------
@@ -207,3 +207,11 @@ regions, and plan B and shift were timed at placement only. The routed
 figures come from one draw of the placer each. Every cell outside the
 registers has a new name, so any script or testbench that names a gate of
 the flat netlist must follow.
+
+4 Outcome
+=========
+
+The flow takes the unit names and the regions from commit c5307f3 on, with
+the regions released after the first placement as in section 3.2, and the
+specification's floorplan section lists their order. The routed block of
+that commit is the one signed off in the run record ``full_signoff.rst``.
