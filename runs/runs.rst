@@ -25,4 +25,7 @@ cts-trunk    901f6e1 cts   --       --       --       --       --     --        
 route-1      901f6e1 route +1.190   0.000    -0.445   22       0      2,500,616     clock_trees.rst
 route-2      445860f route +0.764   0.000    +0.022   22       22,500 2,516,659     clock_trees.rst
 route-3      19c96ee route +0.833   0.000    +0.056   22       0      2,538,854     first_signoff.rst
+route-4      1c1538a route +0.780   0.000    +0.060   26       0      2,510,412     full_signoff.rst
+route-5      c5307f3 route +0.630   0.000    +0.050   18       0      2,505,887     unit_regions.rst
+bench-scan   9dff458 bench --       --       --       --       --     --            bench_and_mutants.rst
 ============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
