@@ -13,8 +13,12 @@ edge. The order of the signal pins on each edge is given in the pin-order
 table (Axminster-DEMOD pin order), which is generated from the placed design.
 
 The hand-off views are the GDS, the LEF abstract, Liberty views for each
-corner, the routed netlist, SPEF and the SDC of each mode. They come from the
-routed database and are not built at this milestone.
+mode and corner, the routed netlist, SPEF and the SDC of each mode. They are
+written from the routed database by ``make handoff``, each Liberty view in a
+session of its own, so that the fast view carries only the fast corner's
+delays. Every cell of the netlist is named by its unit's path
+(``u_demapper/...``), and only the top-level glue between units carries a
+plain name.
 
 2 Clocks and resets
 ===================
