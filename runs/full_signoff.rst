@@ -31,7 +31,6 @@ below. Checks not listed had not reported.
 
     signoff-A (1c1538a)
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         no locked folder beside the checkout, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed
     PASS  size         2 of 2 items passed
@@ -52,21 +51,69 @@ below. Checks not listed had not reported.
     PASS  clocks       27 of 27 items passed
     PASS  sdc          33 of 33 items passed
     PASS  gatesim      24 of 24 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  power        6 of 6 items passed
+            note: activity comes from a run without cell delays, so glitch
+            power is left out
 
     signoff-B (c5307f3)
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
     PASS  design       14 of 14 items passed
     PASS  size         2 of 2 items passed
     PASS  structure    6 of 6 items passed
     PASS  placement    3 of 3 items passed
     PASS  antenna      1 of 1 items passed
     PASS  equiv        6 of 6 items passed
+            note: compared only with scan_en = 0
     PASS  grid         7 of 7 items passed
     PASS  bench        19 of 19 items passed
     PASS  parasitics   3 of 3 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       27 of 27 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  slack        57 of 57 items passed
+    PASS  corners      15 of 15 items passed
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are
+            its capacitance times 1.12 and 0.88
 
-The lock check was compared in CI on commit 2ee140e, where it passed.
+Run signoff-A was started from a checkout with no locked folder beside it,
+so its lock check had nothing to compare; signoff-B's and CI's on commit
+2ee140e compared the project's copy and passed.
 
-3 Project checks on the layout with regions
+A run of the gate-level check alone on commit b641e2c, whose bench adds the
+scan capture to the backpressure run, passed on both netlists of the layout
+of c5307f3 (24 of 24 items).
+
+3 Timing by mode and corner
+===========================
+
+The worst slack of each mode and corner in signoff-B, read from the
+command's setup and hold reports with its own extraction and 5% OCV, is
+listed below (ns), with signoff-A's for the flat layout.
+
+======= ================ ========= ======== ========= ========
+Mode    Corner           Setup B   Hold B   Setup A   Hold A
+======= ================ ========= ======== ========= ========
+plan_a  slow_1p08V_125C  +0.149    +0.144   +0.211    +0.172
+plan_a  typ_1p20V_25C    +3.368    +0.082   +3.565    +0.106
+plan_a  fast_1p32V_m40C  +3.800    +0.032   +3.961    +0.051
+plan_b  slow_1p08V_125C  +2.227    +0.144   +2.288    +0.172
+plan_b  typ_1p20V_25C    +3.408    +0.082   +3.609    +0.106
+plan_b  fast_1p32V_m40C  +4.052    +0.032   +4.208    +0.051
+shift   slow_1p08V_125C  +6.566    +0.144   +6.610    +0.173
+shift   typ_1p20V_25C    +6.861    +0.082   +6.884    +0.106
+shift   fast_1p32V_m40C  +7.023    +0.032   +7.037    +0.051
+======= ================ ========= ======== ========= ========
+
+The layout with regions is 0.06 ns slower in plan A at the slow corner and
+has 0.02 ns less hold margin at the fast corner; both stay positive.
+
+4 Project checks on the layout with regions
 ===========================================
 
 The project's own checks were run on the routed block of commit c5307f3
@@ -74,7 +121,7 @@ ahead of the sign-off run's end, and all passed: scan shift through the
 eight chains, the four-state run on the synthesized and routed netlists,
 and the plan switch test on the RTL and the routed netlist. The clock
 report, from the flow's extraction at the slow corner, gave the figures
-below (ns).
+below (ns); insertion is the later of the two plans.
 
 ========= ====== ========= ===========================
 Clock     Skew   Insertion Port registers, A less B
