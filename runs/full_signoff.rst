@@ -24,11 +24,9 @@ hours, and DRC, LVS and IR drop start only after it.
 2 Results
 =========
 
-Run signoff-A finished in 4.5 hours with SIGNOFF PASS, and the project's
-checks after it all passed. Run signoff-B had not finished when this record
-was written; the checks that it had reported are listed, and those not
-listed had not reported. The lines of both runs are listed below, with the
-seconds from the start of each run.
+Both runs finished with SIGNOFF PASS in about 4.5 hours, and the project's
+checks after each all passed. The lines of both runs are listed below,
+signoff-A's with the seconds from its start.
 
 ::
 
@@ -112,13 +110,33 @@ seconds from the start of each run.
     PASS  corners      15 of 15 items passed
             note: IHP_rcx_patterns.rules is nominal only: max and min RC are
             its capacitance times 1.12 and 0.88
+    PASS  power        6 of 6 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS axm_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    (the eleven project checks: all PASS)
+    sign-off: 0 failed
 
 Run signoff-A was started from a checkout with no locked folder beside it,
 so its lock check had nothing to compare; signoff-B's and CI's on commit
 2ee140e compared the project's copy and passed.
 
-The main figures of signoff-A are listed below. The sign-off command wrote
-them to ``runs/signoff.csv`` with ``--record``.
+The main figures of signoff-A are listed below; signoff-B's, for the layout
+with regions, follow the table. The sign-off command wrote signoff-B's to
+``runs/signoff.csv`` with ``--record``.
 
 ======================== ===================================================
 Figure                   signoff-A
@@ -136,6 +154,12 @@ Routing                  0 opens, 0 shorts, 0 rule violations of 73,785 nets
 Wire length              4.458 m
 Cells after synthesis    61,061
 ======================== ===================================================
+
+Run signoff-B found DRC clean on the main rules, LVS clean (244,970
+instances, 73,399 nets), IR drop of 0.061% on VDD (0.733 mV) and 0.041% on
+VSS (0.488 mV), 53.64 mW on the workload, 10,502 of 10,998 registers' next
+states proved against the RTL with no difference in the random runs, 4.411 m
+of wire and 61,921 cells after synthesis.
 
 A run of the gate-level check alone on commit b641e2c, whose bench adds the
 scan capture to the backpressure run, passed on both netlists of the layout
@@ -188,9 +212,9 @@ reg_clk   0.005  0.783     0.000
 
 DRC ran the kit's main rules; its extra rules are left to the release run,
 and metal density was not checked. The register check holds 527 of the
-demapper's distance registers by random runs only. Run signoff-A had no
+demapper's distance registers by random runs only in signoff-A. Run signoff-A had no
 locked folder beside its checkout, so its lock check compared nothing;
-signoff-B's did. On the layout with regions, DRC, LVS, IR drop, routing,
-crossings, macros, the register check, coverage and mutants had not
-reported from signoff-B when this was written, and are not claimed for that
-layout.
+signoff-B's did. The register check of signoff-B holds 496 registers by
+random runs only. The mutant check in both runs used the bench before the
+scan capture was added (27 of 30); CI on commit 2ee140e ran it with the
+scan capture (28 of 30).
