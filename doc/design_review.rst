@@ -12,6 +12,12 @@ specification now carries (or the reason for none) and the test or run that
 covers it. Rows R1 to R11 come from the first review of the plan, rows C1 to
 C6 from a second review, rows D1 to D4 were found while the specification
 was written and tested, and rows L1 and L2 were found in the first layout.
+Rows E1 to E6 come from a review of the estimator change that closed D4,
+held before its RTL was written. Its reviewer got only the requirements and
+the changed estimation sections with the definitions they use, and worked
+bursts of 64 to 1,024 symbols of every modulation through an integer model
+of them, noiseless and at the bench's SNRs. A seventh case, two bursts
+overwriting each other in a two-bank buffer, was already closed by row C1.
 
 2 Faults
 ========
@@ -88,13 +94,13 @@ D2   A core reset acknowledged at the medium   The core serves a request only  b
 D3   The plan mux's clk_a and clk_b   low      Those flip-flops are left out   scan shift script
      flip-flops cannot shift on                of the eight chains
      scan_clk
-D4   A 32APSK burst with a carrier    medium   Open. The bench keeps offsets   listed in the README as an
-     offset of 0.002 cycles a symbol           below 1e-4 cycles a symbol. The open weakness
-     rotates its pilots by two turns;          fix is to correct the pilots by
-     the pilot sums cancel, the radii          a coarse UW frequency before
-     collapse and the LLRs are wrong,          they are summed, or to take
-     although the frequency estimate           radii and ring phases from
-     reaches 1/64 of the symbol rate           differential pilot products
+D4   A 32APSK burst with a carrier    medium   Radii from lag-32 and lag-8     bench run frequency_offsets;
+     offset of 0.002 cycles a symbol           pilot products of each ring,    estimator unit bench
+     rotates its pilots by two turns;          ring phases from cross-ring
+     the pilot sums cancel, the radii          products corrected by the
+     collapse and the LLRs are wrong,          frequency (spec 4.1, 4.3)
+     although the frequency estimate
+     reaches 1/64 of the symbol rate
 L1   The planned core_clk trunk with  high     core_clk is one balanced tree   clock report on the routed
      eight taps and a tree under each          from its test mux, clock gates  block, both plans
      tap cannot balance the 133 gated          inside it; the plan mux and
@@ -107,4 +113,30 @@ L2   In shift every domain runs on    medium   Delay cells on the scan_clk     s
      ns ahead of core_clk: output              trees with core_clk in shift
      ports and the host's writes into          only (specification, clock
      the core miss hold by up to 1 ns          distribution)
+E1   A burst at -0.002 cycles a       high     ``f20`` defined as the signed   bench run frequency_offsets
+     symbol: the angle of D read as            angle shifted, with signed      (negative offsets); estimator
+     0 to 65,535 gives f20 = 30,671            products (spec 4.2)             unit bench
+     (+0.029) for -2,097, and ring
+     phases off by 90 and 135 degrees
+E2   A 32APSK burst at 0.002 cycles a high     UW kept in eight partial sums,  bench run frequency_offsets
+     symbol and 25 to 32 dB reads              turned back by ``f20`` at       (model check of the SNR and
+     ``snr_da`` of 22 to 24 dB; at             finalization (spec 4.1, 4.2)    LLR scale against the channel)
+     0.0078 every burst reads 12.6 dB
+     and ``llr_shift`` moves by 3,
+     since the UW sum loses coherence
+E3   QPSK at 12 dB, L = 64, offset    medium   Specified offset limited to     bench run frequency_offsets
+     0.015: the angle of D wraps in            0.012 cycles a symbol, three    (offsets to +-0.012 at the
+     24% of bursts, f20 is off by              quarters of the unambiguous     lowest SNRs)
+     1/32 and the burst is lost                range (spec 4.2)
+E4   Back-to-back 64-symbol 32APSK    medium   Finalization as a pipeline of   bench run modulations
+     bursts: seven vectorings on one           stages of at most 64 cycles,    (back-to-back bursts);
+     serial unit take 112 cycles, so           each with its own copy of its   estimator unit bench (burst
+     the second burst's estimates              inputs (spec 4)                 ending on a pilot)
+     come 160 cycles after its end
+E5   A radius can never exceed 2,896, low      Clamp removed, radius of 12     model check of the radii
+     so the clamp at 8,191 never acts          bits (spec 4.3)
+     and its mutant cannot be caught
+E6   Section 2.3 sends the reader to  low      Reference corrected             document only
+     section 4.4 for the rebuild,
+     which is in section 5.5
 ==== ================================ ======== =============================== ==========================

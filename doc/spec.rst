@@ -101,7 +101,7 @@ A MODCOD is a 4-bit code. Bits 3:2 select the modulation (0 QPSK, 1 8PSK,
 MODCOD 0 is the most robust and 15 the most efficient. The points of each
 modulation lie on ``R`` rings, numbered from the inside. The nominal angles
 below are those of the transmitted constellation; the demapper rebuilds radii
-and ring phase offsets from each burst's estimates (section 4.4).
+and ring phase offsets from each burst's estimates (section 5.5).
 
 ========== === ===== ============================ ====================
 Modulation R   Ring  Points (nominal angle, deg)  Nominal radius ratio
@@ -185,42 +185,113 @@ exact on unsigned integers.
 The estimator accumulates on the fly as each accepted symbol arrives, and its
 estimates are final at most 120 cycles after the burst's last symbol. It
 accepts a new burst's accumulators every 64 cycles, which is the shortest
-burst, so back-to-back bursts never share accumulators.
+burst, so back-to-back bursts never share accumulators. Finalization is a
+pipeline of stages of at most 64 cycles each, and each stage holds its own
+copy of the values that it reads, so two bursts can be in finalization at
+once.
 
 4.1 Accumulation
 ----------------
 
 The accumulators and their inputs are listed below. ``(I, Q)`` is the symbol,
-``sI`` and ``sQ`` the signs (+1 or -1) of the UW point's I and Q.
+``sI`` and ``sQ`` the signs (+1 or -1) of the UW point's I and Q, and
+``zP_j = (I + Q, Q - I)`` is pilot ``j`` turned by -45 degrees, so that the
+45-degree pilot of ring ``i`` lies on the real axis at ``sqrt(2) rho_i``.
+``r_j = PILOT_RING[j mod 4]`` is the ring of pilot ``j``.
 
-============ ============================================ ======================
+Every pilot term is the product of one pilot with the conjugate of an
+earlier one, so a carrier offset only turns the term by a fixed angle for
+each lag, and the terms of one accumulator add coherently at any offset in
+the estimator's range.
+
+============ ============================================ ==============================
 Accumulator  Per symbol                                   Symbols
-============ ============================================ ======================
-P            ``zU = (I sI + Q sQ, Q sI - I sQ)``          UW
+============ ============================================ ==============================
+P_b          ``zU = (I sI + Q sQ, Q sI - I sQ)``          UW, ``k = 2b`` and ``2b + 1``
+                                                          for ``b = 0 .. 7``
 T            ``I^2 + Q^2``                                UW
-S_i, n_i     ``zP = (I + Q, Q - I)``, count 1             pilots of ring ``i``
 D            ``zP_j * conj(zP_(j-4))``                    pilots with ``j >= 4``
+E_i, m_i     ``zP_j * conj(zP_(j-4))``, count 1           pilots with ``j >= 4`` and
+                                                          ``r_j = i``, ``i = 0, 1``
+G, m_2       ``zP_j * conj(zP_(j-1))``, count 1           32APSK pilots with
+                                                          ``j mod 4 = 3``
+C_1          ``zP_j * conj(zP_(j-1))``                    16APSK and 32APSK pilots
+                                                          with ``r_j = 1``
+C_2          ``(zP_(j-1) + zP_j) * conj(zP_(j-3))``       32APSK pilots with
+                                                          ``j mod 4 = 3``
 M2           ``p = (I^2 + Q^2) >> 8``                     data
 M4           ``p^2``                                      data
-============ ============================================ ======================
+============ ============================================ ==============================
+
+The UW is summed in eight partial sums of two symbols, which finalization
+turns back by the estimated frequency before it adds them (section 4.2).
+``D`` sums the lag-32 products of every ring and ``E_0`` and ``E_1`` those of
+rings 0 and 1 alone. ``G`` pairs the two ring-2 pilots of a group of four,
+8 symbols apart. ``C_1`` pairs each ring-1 pilot with the ring-0 pilot 8
+symbols before it, and ``C_2`` each complete ring-2 pair with its group's
+ring-0 pilot, 16 and 24 symbols before it. A ring-2 pilot whose group ends
+with the burst, before its pair is complete, adds to ``D`` only. Every
+burst of 64 or more symbols has ``m_i >= 1`` for each of its rings.
+
+The widths below hold every sum of a 1,024-symbol burst of full-scale
+symbols. Complex accumulators have the width given for each part.
+
+=========================== ==================
+Accumulator                 Width (bits)
+=========================== ==================
+P_b                         15, signed
+T                           28
+D, E_0, E_1, G, C_1         32, signed
+C_2                         31, signed
+M2, M4                      25, 40
+=========================== ==================
 
 4.2 Frequency and phase
 -----------------------
 
-The frequency is ``f20 = angle(vec(D)) >>> 1``, in 20-bit units a symbol, with
-a range of a 64th of the symbol rate. The UW phase ``u = angle(vec(P))`` is the
-phase at ``k = 7.5``, so the NCO starts at
+The frequency is ``f20 = sx(angle(vec(D))) >>> 1``, in 20-bit units a symbol,
+where ``sx`` reads a 16-bit angle as a signed value from -32,768 to 32,767.
+``f20`` is signed, from -16,384 to 16,383, and every product with it below is
+a signed product. The estimate is unambiguous up to a 64th of the symbol rate
+either side of zero. Near that edge noise can carry the angle of ``D`` across
+the half turn, which puts ``f20`` off by a 32nd of the symbol rate and loses
+the burst. The specified carrier offset is therefore at most 0.012 cycles a
+symbol (three quarters of the unambiguous range), where a 64-symbol QPSK
+burst at 12 dB kept its estimate in all of 2,000 trials of the plan review
+(row E3).
+
+The UW sum is formed from the partial sums turned to ``k = 7.5``, as the
+complex sum ``P = (sum_b P_b * (C(n_b) + j S(n_b))) >>> 11`` with
+``n_b = (-(f20 * (2b - 7)) mod 2^20) >> 11``. Each part of ``P`` is shifted
+once, after the products are added. The UW phase ``u = angle(vec(P))`` is
+then the phase at ``k = 7.5``, so the NCO starts at
 ``theta0_20 = (u << 4) - ((15 f20) >>> 1)``.
 
 4.3 Rings
 ---------
 
-For each ring ``i < R``, with ``(a_i, g_i) = vec(S_i)``, the radius is
-``rho_i = min(div((g_i * 28141) >> 16, n_i), 8191)`` (13 bits). Unused rings
-have radius 0. The ring phase offsets relative to ring 0 are
-``phi_0 = 0`` and ``phi_i = a_i - a_0 - ((f20 * d_i) >>> 4)``, where the pilot
-time offset ``d_i`` is 8 for ring 1 and 20 for ring 2 of 32APSK, and 8 for
-ring 1 of 16APSK.
+Each ring's radius comes from the magnitude of its lag products, whose
+expected value is ``2 rho_i^2`` for each product. With ``g_i`` the magnitude
+of ``vec(E_0)``, ``vec(E_1)`` and ``vec(G)`` for ``i = 0, 1, 2``, the radius
+is ``rho_i = isqrt(div((g_i * 19898) >> 16, m_i))``, where 19,898 is
+``2^16 / (2 * 1.6468)`` and removes the vectoring gain and the factor 2.
+Since no product exceeds ``2^24``, a radius is at most 2,896 and takes 12
+bits. Unused rings have radius 0.
+
+The ring phase offsets relative to ring 0 come from the angles of the
+cross-ring products: ``phi_0 = 0`` and
+``phi_i = angle(vec(C_i)) - ((f20 * d_i) >>> 4)`` for the used rings
+``i >= 1``, where ``d_i`` is the mean lag of the products, 8 for ring 1 and
+20 for ring 2.
+
+The radii and phases so hold at every offset in the frequency range. Their
+error grows as the burst shortens and the ring's own SNR falls, because a
+64-symbol burst gives one or two products for each ring.
+
+Because ``P`` is turned back by the estimated frequency, the data-aided SNR
+of section 4.4 and the LLR scale hold across the range. Only the turn within
+each pair of UW symbols remains, which limits ``snr_da`` without noise to
+``20 log10(cot(pi f))``: 44 dB at 0.002 cycles a symbol and 28.5 dB at 0.012.
 
 4.4 SNR and LLR scale
 ---------------------
