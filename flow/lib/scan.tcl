@@ -143,6 +143,49 @@ proc chain_order {insts column_width} {
     return $order
 }
 
+# Master of the cell that drives a pin, traced back through buffers and
+# inverters
+proc reset_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return $master
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return loop
+}
+
+# The chain's last flop drives scan_out in functional mode too, so the chain
+# ends on the flop nearest its end whose reset pin is not tied off. The
+# scan outputs are then known from reset on.
+proc end_on_reset_flop {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {![string match sg13g2_tie* [reset_source $iterm]]} {
+            return [concat [lreplace $order $index $index] [list $inst]]
+        }
+    }
+    error "scan chain has no flop with a reset"
+}
+
 # Net that a port drives into the design, past its input buffer
 proc port_fanout_net {bterm} {
     set net [$bterm getNet]
@@ -206,6 +249,7 @@ proc scan_stitch {chain_file} {
             set last  [expr {($position + 1) * $total / $count - 1}]
             set band  [lmap entry [lrange $keyed $first $last] {lindex $entry 1}]
             set order [chain_order $band [expr {round($scan_column_width * $dbu)}]]
+            set order [end_on_reset_flop $order]
 
             set previous [port_fanout_net [$block findBTerm "$scan_in_port\[$index\]"]]
             set step 0
