@@ -210,10 +210,8 @@ foreach unit $region_units {
     }
     set total_area [expr {$total_area + $unit_area($unit)}]
 }
-set band_utilization [expr {$total_area / [row_area $core_x_min $core_x_max]}]
-if {$band_utilization >= $region_utilization} {
-    error "floorplan.tcl: region utilization $region_utilization is below the band's [format %.3f $band_utilization]"
-}
+set band_utilization   [expr {$total_area / [row_area $core_x_min $core_x_max]}]
+set region_utilization [expr {$band_utilization + $region_margin}]
 puts [format "Regions: units %.0f um2, band utilization %.1f%%, regions at %.0f%%" \
     $total_area [expr {100 * $band_utilization}] [expr {100 * $region_utilization}]]
 

@@ -49,11 +49,11 @@ set pin_layer_vertical   Metal2
 
 # Unit regions for global placement, east to west along the data flow. The
 # burst writer and burst buffer have none and follow the channelizer pins and
-# their SRAMs. The utilization must stay a few points above the band's, so
-# that rows remain for cells of no region.
+# their SRAMs. Regions are filled a few points above the band's utilization,
+# so that rows remain for cells of no region.
 set region_units        {u_estimator u_equalizer u_rate_ctrl u_csr u_context_ctrl u_phase_tracker u_demapper
                          u_output_buffer u_reg_port u_clock_reset}
-set region_utilization  0.38
+set region_margin       0.035
 
 # Density weight at the start of the timing-driven pass after the regions
 set region_release_penalty 1e-4
@@ -96,7 +96,9 @@ set strap_tm1_offset    37.8
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set place_density       0.60
+# Target density above the band's own utilization, with room for the port,
+# repair and clock buffers that follow
+set place_density_margin 0.10
 set port_buffer         sg13g2_buf_2
 set static_inputs       {scan_mode scan_en scan_in[*]}
 set clock_only_inputs   {scan_clk}

@@ -43,6 +43,24 @@ foreach pattern $static_inputs {
 # the usual weight the borders stay, for about 10% more wire and three times
 # the route overflow.
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set row_area  0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set band_utilization [expr {$cell_area / $row_area}]
+set place_density    [expr {$band_utilization + $place_density_margin}]
+puts [format "Placement: band utilization %.1f%%, target density %.2f" \
+    [expr {100 * $band_utilization}] $place_density]
+
 set regions [$block getRegions]
 if {[llength $regions] > 0} {
     global_placement -density $place_density
