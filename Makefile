@@ -232,6 +232,21 @@ timing-place: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/place_$(mode).summary
 
 .PHONY: timing-place
 
+# Worst setup (slow) and hold (fast) path of each mode on the routed block
+PATHS_DIR    := $(BUILD)/paths
+
+$(PATHS_DIR)/%.rpt: $(FINAL)
+	@mkdir -p $(LOGS) $(dir $@)
+	$(call FLOW_ENV,paths) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(BUILD)/final/$(TOP).spef \
+	    MODE=$(word 1,$(subst /, ,$*)) FLOW_CORNERS=$(word 2,$(subst /, ,$*)) \
+	$(call PNR,$(LOGS)/paths_$(subst /,_,$*).log,scripts/worst_paths.tcl) > /dev/null
+	$(call check_log,$(LOGS)/paths_$(subst /,_,$*).log)
+
+worst-paths: $(foreach mode,$(TIMING_MODES),$(PATHS_DIR)/$(mode)/slow/setup.rpt $(PATHS_DIR)/$(mode)/fast/hold.rpt)
+	python3 scripts/worst_paths.py $(PATHS_DIR)
+
+.PHONY: worst-paths
+
 # ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
