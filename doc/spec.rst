@@ -47,6 +47,54 @@ within a burst. The back end (equalizer, tracker, demapper and output packer)
 reads each held burst from the buffer at one symbol every two cycles, so every
 multiplier of the back end serves two products.
 
+1.1 Size
+--------
+
+The first plan put the block at about 32,000 logic cells with five equalizer
+taps. Synthesis of the RTL at ``N_TAPS = 3`` gives 58,481 logic cells, with
+buffers and ties aside, and the planned size is now that measured count. The
+count of each unit is taken from the synthesized netlist, whose cell names
+carry the unit's path (``scripts/unit_cells.py``). No unit is padded or cut
+to meet a figure.
+
+The planned cells of each unit are listed below beside the first plan's
+estimate.
+
+============== ========== ======== ========= ===================================
+Unit           First plan Planned  Registers Reason for the difference
+============== ========== ======== ========= ===================================
+estimator      7,000      17,996   4,641     16 parameter sets (2,530
+                                             registers, section 4.5), and a
+                                             finalization with its own
+                                             vectoring, root and quotient units
+demapper       5,000      13,538   1,370     16 distance units side by side and
+                                             their minimum search, so that a
+                                             32APSK symbol takes two cycles
+phase_tracker  3,500      7,485    530       four derotator and two detector
+                                             multipliers, the sine and cosine
+                                             table and the APSK ring thresholds
+equalizer      10,500     7,175    674       three taps instead of five, near the
+                                             planned 2,100 cells a tap
+csr            1,200      4,201    1,063     register arrays: 16 MODCOD
+                                             thresholds, nine counters, eight
+                                             context staging words and the last
+                                             burst's estimates
+rate_ctrl      1,800      2,843    746       request queue of 16 entries, each
+                                             with its terminal, MODCOD and SNR
+output_buffer  1,300      2,452    777       descriptor FIFO and the read
+                                             pipeline on dec_clk
+context_ctrl   1,200      915      570
+burst_buffer   300        825      327       one 2,048-symbol ring with its
+                                             free count instead of four slots
+reg_port       400        368      140
+burst_writer   900        366      143
+clock_reset    150        54       32
+top level                 263      0         inverters and gates that synthesis
+                                             moved out of the units at their
+                                             borders
+total          33,250     58,481   11,013
+============== ========== ======== ========= ===================================
+
 2 Burst format
 ==============
 
