@@ -47,6 +47,13 @@ export SC_GDS          := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
 export MACRO_GDS       := $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
 export THREADS
 
+# The sign-off command's SDC helper, which the constraints source, lies one
+# folder above the command.
+export SIGNOFF_SDC_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+ifeq ($(wildcard $(SIGNOFF_SDC_DIR)/sdc.tcl),)
+$(error the sign-off command's SDC helper is not found (is signoff on PATH?))
+endif
+
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------

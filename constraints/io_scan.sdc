@@ -19,13 +19,16 @@ if {$plan eq "shift"} {
     set_output_delay {*}$outside -min 0.0 $shift_outputs
 }
 
-# Outside shift the scan data ports are quiet. scan_en is held low, so scan_in
-# reaches no register's data: it is held low here too, which leaves the first
-# flop of each chain without an untimed scan input. scan_out only shows a
-# register whose functional paths are timed elsewhere, and a bound of one core
-# period keeps its wire short without a clock to time it against.
+# Outside shift the scan data ports are quiet
 if {$plan ne "shift"} {
+    # scan_en is held low, so scan_in reaches no register's data. It is held
+    # low too, which leaves the first flop of each chain without an untimed
+    # scan input.
     set_case_analysis 0 [get_ports scan_in[*]]
+    # scan_out only shows a register whose functional paths are timed
+    # elsewhere. A bound of one core period keeps its wire short without a
+    # clock to time it against.
     set_max_delay 8.5 -to $scan_outputs
+    # scan_out has no clock outside shift, so there is no hold to check
     set_false_path -hold -to $scan_outputs
 }
