@@ -8,10 +8,9 @@ EQCHECK ?= eqcheck
 
 TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
-# Synthesis reads its settings from the environment (tools/synth.tcl). The
-# constraints source the sign-off helper, which lies beside the signoff
-# command, so synthesis may read there too.
-SIGNOFF_SDC_DIR ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+# Synthesis reads its settings from the environment (tools/synth.tcl),
+# SIGNOFF_SDC_DIR among them, from which the constraints source the sign-off
+# helper.
 SYNTH           := $(GATESYN) tools/synth.tcl
 
 # Cells, area and slack of a synthesis log: $(call SYNTH_SUMMARY,LOG)
