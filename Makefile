@@ -43,6 +43,8 @@ export MACRO_LEFS      := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef
 export MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
 export FAST_LIB        := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
 export MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
+export TYP_LIB         := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+export MACRO_TYP_LIBS  := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_typ_1p20V_25C.lib,sg13g2_sram))
 export SC_GDS          := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
 export MACRO_GDS       := $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
 export THREADS
@@ -195,22 +197,52 @@ $(FINAL_DEF) $(FINAL_GDS): $(FINAL)
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-HANDOFF      := $(BUILD)/handoff
-VIEW_CORNERS := slow fast
-VIEW_MODES   := plan_a plan_b
+# Every view comes from the routed block, one corner or one mode a session.
+# The small text views are committed in views/ (make views), and the sign-off
+# command holds those equal to the ones built here.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/views
+VIEW_CORNERS  := slow typ fast
+VIEW_MODES    := plan_a plan_b shift
+HANDOFF_SPEF  := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDC   := $(foreach mode,$(VIEW_MODES),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc)
+HANDOFF_LIBS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_LEF   := $(HANDOFF_VIEWS)/$(TOP).lef
+HANDOFF_ENV    = $(call FLOW_ENV,handoff) STAGE_INPUT=$(FINAL) SPEF_DIR=$(HANDOFF)
 
-# Each view in a session of its own, one corner and one mode loaded
-handoff: $(FINAL)
-	@mkdir -p $(HANDOFF) $(LOGS)
-	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    $(call FLOW_ENV,handoff) STAGE_INPUT=$(FINAL) MODE=$$mode FLOW_CORNERS=$$corner \
-	        $(call PNR,$(LOGS)/views_$${mode}_$$corner.log,flow/lib/views.tcl) > /dev/null || exit 1; \
-	done; done
-	cp $(FINAL_GDS) $(FINAL_DEF) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(HANDOFF)/
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/
-	@ls $(HANDOFF)
+$(HANDOFF)/$(TOP)_%.spef: $(FINAL) flow/lib/extract.tcl
+	@mkdir -p $(LOGS)
+	$(HANDOFF_ENV) FLOW_CORNERS=$* $(call PNR,$(LOGS)/extract_$*.log,flow/lib/extract.tcl) > /dev/null
 
-.PHONY: handoff
+# Each mode's constraints with every corner loaded, so that a port budget's
+# register lies near the mean arrival at all of them
+$(HANDOFF_VIEWS)/$(TOP)_%.sdc: $(HANDOFF_SPEF) $(CONSTRAINTS) flow/lib/handoff_sdc.tcl
+	$(HANDOFF_ENV) MODE=$* FLOW_CORNERS="$(VIEW_CORNERS)" SDC_OUT=$@ \
+	    $(call PNR,$(LOGS)/handoff_sdc_$*.log,flow/lib/handoff_sdc.tcl) > /dev/null
+	$(call check_log,$(LOGS)/handoff_sdc_$*.log)
+
+# $(call liberty_view,MODE,CORNER)
+define liberty_view
+$(HANDOFF_VIEWS)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_VIEWS)/$(TOP)_$(1).sdc $(HANDOFF)/$(TOP)_$(2).spef flow/lib/views.tcl flow/lib/view_files.tcl
+	$$(HANDOFF_ENV) MODE=$(1) FLOW_CORNERS=$(2) SDC_IN=$$< VIEW_OUT=$$@ \
+	    $$(call PNR,$$(LOGS)/views_$(1)_$(2).log,flow/lib/views.tcl) > /dev/null
+	$$(call check_log,$$(LOGS)/views_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
+
+$(HANDOFF_LEF) $(HANDOFF)/$(TOP)_supplies.v &: $(FINAL) flow/lib/abstract.tcl flow/lib/view_files.tcl
+	@mkdir -p $(LOGS)
+	$(HANDOFF_ENV) LEF_OUT=$(HANDOFF_LEF) $(call PNR,$(LOGS)/abstract.log,flow/lib/abstract.tcl) > /dev/null
+
+handoff: $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF_LEF) $(HANDOFF)/$(TOP)_supplies.v
+	cp $(FINAL_GDS) $(FINAL_DEF) $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	@ls $(HANDOFF) $(HANDOFF_VIEWS)
+
+views: handoff
+	@mkdir -p views
+	cp $(HANDOFF_VIEWS)/* views/
+
+.PHONY: handoff views
 
 floorplan: $(FLOORPLAN)
 place: $(PLACE)

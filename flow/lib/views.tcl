@@ -1,25 +1,27 @@
 # ---------------------------------------------------------------------------
-# views.tcl : timing view of the routed block for one corner and mode
+# views.tcl : Liberty view of the routed block for one corner and mode
 # ---------------------------------------------------------------------------
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output and hide hold misses in the chip.
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_files.tcl]
 
 set mode   $::env(MODE)
 set corner $::env(FLOW_CORNERS)
+set spef   [file join $::env(SPEF_DIR) ${top}_$corner.spef]
 
 read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+read_spef $spef
 
-# The chip drives the ports with its own cells, so the view counts none.
+# The chip times its own drivers into the ports. A driving cell in the view,
+# above all on a clock port, would go into every arc, so the hand-off SDC's
+# set_driving_cell lines are skipped here.
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_IN)
 set_drive 0 [all_inputs]
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top \
-    $stage_dir/${top}_${mode}_$corner.lib
+# Port loads set after the parasitics count only once these are read again
+read_spef $spef
 
-if {$corner eq "slow" && $mode eq $main_mode} {
-    write_abstract_lef $stage_dir/$top.lef
-}
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $stage_dir/${mode}_$corner.lib
+finish_view $stage_dir/${mode}_$corner.lib $::env(VIEW_OUT) "/*" "*/"
