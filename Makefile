@@ -271,19 +271,69 @@ timing-place: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/place_$(mode).summary
 
 .PHONY: timing-place
 
-# Worst setup (slow) and hold (fast) path of each mode on the routed block
+# Worst setup and hold path and slack of each mode and corner on the routed
+# block, one session each on the hand-off parasitics
 PATHS_DIR    := $(BUILD)/paths
+LAYOUT_RUN   ?= commit $(shell git rev-parse --short HEAD)
+path_mode     = $(word 1,$(subst /, ,$(1)))
+path_corner   = $(word 2,$(subst /, ,$(1)))
 
-$(PATHS_DIR)/%.rpt: $(FINAL)
-	@mkdir -p $(LOGS) $(dir $@)
-	$(call FLOW_ENV,paths) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(BUILD)/final/$(TOP).spef \
-	    MODE=$(word 1,$(subst /, ,$*)) FLOW_CORNERS=$(word 2,$(subst /, ,$*)) \
+$(PATHS_DIR)/%/summary.txt: $(FINAL) $(HANDOFF_SPEF) scripts/worst_paths.tcl
+	@mkdir -p $(LOGS)
+	$(call FLOW_ENV,paths) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(HANDOFF)/$(TOP)_$(call path_corner,$*).spef \
+	    MODE=$(call path_mode,$*) FLOW_CORNERS=$(call path_corner,$*) \
 	$(call PNR,$(LOGS)/paths_$(subst /,_,$*).log,scripts/worst_paths.tcl) > /dev/null
 	$(call check_log,$(LOGS)/paths_$(subst /,_,$*).log)
 
-worst-paths: $(foreach mode,$(TIMING_MODES),$(PATHS_DIR)/$(mode)/slow/setup.rpt $(PATHS_DIR)/$(mode)/fast/hold.rpt)
+worst-paths: $(foreach mode,$(TIMING_MODES),$(PATHS_DIR)/$(mode)/slow/summary.txt $(PATHS_DIR)/$(mode)/fast/summary.txt)
 	python3 scripts/worst_paths.py $(PATHS_DIR)
 
+# Hand-off timing summary, every mode at every view corner
+timing-summary: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(PATHS_DIR)/$(mode)/$(corner)/summary.txt))
+	python3 scripts/timing_summary.py $(PATHS_DIR) doc/timing_summary.rst "$(LAYOUT_RUN)" $(VIEW_MODES) -- $(VIEW_CORNERS)
+
+# The hand-off SDC must time the block as the project's constraints do: the
+# same slack, and the same worst path in each group, in every mode and corner.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+VIEW_RUNS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)/$(corner)))
+# $(call handoff_timing,FOLDER,MODE,CORNER,SDC)
+handoff_timing = $(call FLOW_ENV,$(1)) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(HANDOFF)/$(TOP)_$(3).spef \
+                 MODE=$(2) FLOW_CORNERS=$(3) PATHS_SDC=$(4) \
+                 $(call PNR,$(LOGS)/$(subst /,_,$(1))_$(2)_$(3).log,scripts/worst_paths.tcl) > /dev/null
+
+$(HANDOFF_CHECK)/%/summary.txt: $(HANDOFF_SDC) $(HANDOFF_SPEF) scripts/worst_paths.tcl
+	@mkdir -p $(LOGS)
+	$(call handoff_timing,handoff_check,$(call path_mode,$*),$(call path_corner,$*),$(HANDOFF_VIEWS)/$(TOP)_$(call path_mode,$*).sdc)
+	$(call check_log,$(LOGS)/handoff_check_$(subst /,_,$*).log)
+
+handoff-sdc-check: $(foreach run,$(VIEW_RUNS),$(PATHS_DIR)/$(run)/summary.txt $(HANDOFF_CHECK)/$(run)/summary.txt)
+	python3 scripts/same_timing.py $(PATHS_DIR) $(HANDOFF_CHECK) $(VIEW_MODES) -- $(VIEW_CORNERS)
+
+# The comparison must fail on a plan A SDC that lost the case analysis on
+# scan_en and the hold exception of the register request.
+BAD_SDC_DIR   := $(HANDOFF_CHECK)/bad
+BAD_SDC_LINES := -e '^set_case_analysis 0 \[get_ports scan_en\]$$' \
+                 -e '^set_false_path -hold -from \[get_clocks reg_clk\] -to \[get_clocks core_clk\]$$'
+
+handoff-sdc-check-fails: $(HANDOFF_VIEWS)/$(TOP)_plan_a.sdc $(PATHS_DIR)/plan_a/slow/summary.txt $(PATHS_DIR)/plan_a/fast/summary.txt
+	@mkdir -p $(BAD_SDC_DIR) $(LOGS)
+	@grep -v $(BAD_SDC_LINES) $< > $(BAD_SDC_DIR)/plan_a.sdc || true
+	@[ $$(( $$(wc -l < $<) - $$(wc -l < $(BAD_SDC_DIR)/plan_a.sdc) )) -eq 2 ] || \
+	    { echo "Error: the bad case's two lines are not in $<"; exit 1; }
+	@for corner in slow fast; do \
+	    $(call handoff_timing,handoff_check/bad,plan_a,$$corner,$(BAD_SDC_DIR)/plan_a.sdc) || exit 1; done
+	@if python3 scripts/same_timing.py $(PATHS_DIR) $(BAD_SDC_DIR) plan_a -- slow fast > $(LOGS)/handoff_sdc_bad.log; then \
+	    echo "Error: the comparison passed a hand-off SDC without two of its constraints"; exit 1; fi
+	@tail -1 $(LOGS)/handoff_sdc_bad.log
+	@echo "the comparison fails on the bad plan A SDC as it should"
+
+.PHONY: handoff-sdc-check handoff-sdc-check-fails
+
+# Pin order for the neighbours' floorplans
+pin-order: $(FINAL_DEF)
+	python3 scripts/pin_order.py $(FINAL_DEF) doc/pin_order.rst "$(LAYOUT_RUN)"
+
+.PHONY: timing-summary pin-order
 .PHONY: worst-paths
 
 # ---------------------------------------------------------------------------
