@@ -12,13 +12,9 @@ long edge, and its clocks, resets, register port and scan ports on the west
 edge. The order of the signal pins on each edge is given in the pin-order
 table (Axminster-DEMOD pin order), which is generated from the placed design.
 
-The hand-off views are the GDS, the LEF abstract, Liberty views for each
-mode and corner, the routed netlist, SPEF and the SDC of each mode. They are
-written from the routed database by ``make handoff``, each Liberty view in a
-session of its own, so that the fast view carries only the fast corner's
-delays. Every cell of the netlist is named by its unit's path
-(``u_demapper/...``), and only the top-level glue between units carries a
-plain name.
+The hand-off views are listed in section 6. Every cell of the netlist is
+named by its unit's path (``u_demapper/...``), and only the top-level glue
+between units carries a plain name.
 
 2 Clocks and resets
 ===================
@@ -113,8 +109,51 @@ own flip-flops on clk_a and clk_b and the synchronizer stages are not
 scanned. ``scan_en`` also drives the test pins of the 133 clock gates on
 core_clk, and must be held low in functional operation.
 
-The hand-off views (``make handoff``) are the GDS, the routed DEF and
-netlist, the SPEF, the LEF abstract, a Liberty view for each of plan A and
-plan B at the slow and fast corners, and the mode constraints. The
-constraints source the sign-off command's SDC helper for the port budgets,
-so that helper must be at hand where they are read.
+6 Hand-off views
+================
+
+The views are written from the routed database by ``make handoff``, in
+sessions of their own. The corners are slow (1.08 V, 125 C), typ
+(1.20 V, 25 C) and fast (1.32 V, -40 C, the SRAMs at -55 C). The views are
+listed below.
+
+========================== ====================================================
+View                       Content
+========================== ====================================================
+axm_demod.gds              layout, with the SRAMs' cells
+axm_demod.v                routed netlist
+axm_demod_supplies.v       routed netlist with the VDD and VSS connections, for
+                           the chip's LVS
+axm_demod_CORNER.spef      parasitics at slow, typ and fast, one extraction each
+axm_demod.lef              abstract: signal pins on their edges with antenna
+                           figures, Metal1 to Metal5 and TopMetal1 closed over
+                           the die, TopMetal2 free
+axm_demod_MODE_CORNER.lib  timing of plan_a, plan_b and shift at each corner
+axm_demod_MODE.sdc         constraints of plan_a, plan_b and shift
+========================== ====================================================
+
+The LEF abstract, the Liberty views and the SDC files are committed in
+``views/`` (``make views``), and the sign-off run holds them equal to the ones
+built from the layout.
+
+The SDC of each mode stands alone and sources nothing. Its port budgets are
+plain numbers, counted from the clock pin of a named register, the one
+nearest the mean clock arrival of its clock at all three corners, and the
+comment above each budget gives that mean at each corner. Every exception
+carries its reason. The decoder's budgets count from the dec_clk pin, as in
+section 3.
+
+Each Liberty view is written with only its own corner loaded, so that the
+fast view carries only the fast corner's delays, and without driving cells on
+the ports, because the chip times its own drivers. A Liberty view keeps no
+path exception that ends at a named object, so the bound of one core period
+on ``scan_out`` and its hold exception are the chip's to set. The flow's
+extraction rules hold one model, so the three SPEF files carry the same
+wiring figures, apart from a few nets (86 of 3.9 million lines in one
+layout) that the extraction resolves differently from one run to the next.
+
+The slack of each mode and corner, with its worst paths, is given in the
+timing summary (Axminster-DEMOD burst demodulator: timing summary), which
+``make timing-summary`` writes from the same parasitics. ``make
+handoff-sdc-check`` confirms that the hand-off SDC times the block as the
+project's constraints do, within 2 ps in every mode and corner.
