@@ -415,6 +415,16 @@ signoff: $(FINAL) handoff
 
 .PHONY: signoff
 
+# Supply feed points under the chip's TopMetal2 straps, included by the
+# sign-off configuration
+FEED_POINTS  := signoff/$(TOP).feed.toml
+
+feed-points: $(FINAL_DEF)
+	python3 scripts/feed_points.py $(FINAL_DEF) > $(FEED_POINTS).new || { rm -f $(FEED_POINTS).new; exit 1; }
+	mv $(FEED_POINTS).new $(FEED_POINTS)
+
+.PHONY: feed-points
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
