@@ -65,12 +65,13 @@ MAIN_SDC     := constraints/plan_a.sdc
 CLOCKS       := clk_a clk_b dec_clk reg_clk scan_clk
 
 # Content stamps: a stage reruns when the text of its inputs changes, not
-# their dates, because build/ outlives checkouts.
+# their dates, because build/ outlives checkouts. Each make writes its own
+# temporary file, because CI steps that share the stages run side by side.
 # $(call content_stamp,FILES,WORDS)
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; trap 'rm -f $$new' EXIT; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -373,11 +374,15 @@ equivalence: $(PLACE_NETLIST) $(NETLIST)
 	    > $(LOGS)/equivalence.log 2>&1 || { tail -5 $(LOGS)/equivalence.log; exit 1; }
 	@tail -1 $(LOGS)/equivalence.log
 
+EARLY_CORES    ?= 4
+FUNCTION_CORES ?= 8
+
 early: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) 2>&1 | tee $(LOGS)/early.log
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) -j $(EARLY_CORES) 2>&1 | tee $(LOGS)/early.log
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants 2>&1 | tee $(LOGS)/signoff_function.log
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) 2>&1 \
+	    | tee $(LOGS)/signoff_function.log
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -428,9 +433,14 @@ feed-points: $(FINAL_DEF)
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Each step runs even if an earlier one failed; the last line counts them.
-CI_STEPS := tools-present signoff-function synth floorplan place timing-place equivalence early check-floorplan \
-            check-floorplan-fails ci-four-state ci-plan-switch ci-scan-shift clock-report-fails
+# Every step runs, into a log and a verdict of its own, and the last line
+# counts them. Steps run side by side where no stage orders them, three at a
+# time and at fixed thread counts, so that a rerun repeats its results.
+CI_STEPS   := tools-present signoff-function synth floorplan place timing-place equivalence early check-floorplan \
+              check-floorplan-fails ci-four-state ci-plan-switch ci-scan-shift clock-report-fails
+CI_JOBS    := 3
+CI_THREADS := 4
+CI_DIR     := $(BUILD)/ci
 
 # The project's simulations on the synthesized and placed netlists, each
 # with the bad case that it must catch
@@ -446,22 +456,43 @@ ci-scan-shift: $(PLACE_NETLIST)
 
 .PHONY: ci-four-state ci-plan-switch ci-scan-shift
 
+# Stages ahead of each step
+AFTER_PLACE := timing-place equivalence early check-floorplan ci-plan-switch ci-scan-shift clock-report-fails
+
+$(CI_DIR)/floorplan.verdict: $(CI_DIR)/synth.verdict
+$(CI_DIR)/place.verdict: $(CI_DIR)/floorplan.verdict
+$(CI_DIR)/ci-four-state.verdict: $(CI_DIR)/synth.verdict
+$(foreach step,$(AFTER_PLACE),$(CI_DIR)/$(step).verdict): $(CI_DIR)/place.verdict
+
+# A step whose stage failed is not run and fails, rather than build the
+# stage again beside the other steps that wait for it. Its lines are printed
+# at once at its end, because make leaves output of recursive runs unsorted.
+$(CI_DIR)/%.verdict:
+	@mkdir -p $(LOGS) $(@D)
+	@start=$$(date +%s); blocked=$$(sed -n 's/^FAIL //p' $^ /dev/null); \
+	if [ -n "$$blocked" ]; then \
+	    echo "Error: not run, because $$blocked failed" > $(LOGS)/ci_$*.log; verdict=FAIL; \
+	elif $(MAKE) -j1 --no-print-directory $* THREADS=$(CI_THREADS) > $(LOGS)/ci_$*.log 2>&1; then \
+	    verdict=PASS; \
+	else \
+	    verdict=FAIL; \
+	fi; \
+	{ printf '%-4s  %-22s %4d s\n' $$verdict $* $$(( $$(date +%s) - start )); \
+	  if [ $* = timing-place ]; then cat $(TIMING_DIR)/place_*.summary 2>/dev/null | sed 's/^/      /' || true; fi; \
+	  if [ $$verdict = FAIL ]; then tail -15 $(LOGS)/ci_$*.log | sed 's/^/      /'; fi; } > $@.lines; \
+	cat $@.lines; \
+	echo "$$verdict $*" > $@
+
+# A step without a verdict counts as failed.
 ci:
-	@mkdir -p $(LOGS)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(LOGS)/ci_$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=PASS; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; \
-	    fi; \
-	    printf '%-4s  %-22s %4d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
-	    if [ $$step = timing-place ]; then cat $(TIMING_DIR)/place_*.summary 2>/dev/null | sed 's/^/      /'; fi; \
-	    if [ $$verdict = FAIL ]; then tail -15 $(LOGS)/ci_$$step.log | sed 's/^/      /'; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory \
+	    $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).verdict) || true; \
+	passed=$$(cat $(CI_DIR)/*.verdict 2>/dev/null | grep -c '^PASS' || true); \
+	echo "all steps in $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
 
 .PHONY: ci
 
