@@ -375,7 +375,7 @@ equivalence: $(PLACE_NETLIST) $(NETLIST)
 	@tail -1 $(LOGS)/equivalence.log
 
 EARLY_CORES    ?= 4
-FUNCTION_CORES ?= 8
+FUNCTION_CORES ?= 12
 
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) -j $(EARLY_CORES) 2>&1 | tee $(LOGS)/early.log
