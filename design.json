@@ -17,6 +17,7 @@
     "rtl/csr.sv",
     "rtl/burst_writer.sv",
     "rtl/burst_buffer.sv",
+    "rtl/pilot_correlator.sv",
     "rtl/symbol_accumulator.sv",
     "rtl/param_fifo.sv",
     "rtl/serial_divider.sv",
@@ -24,12 +25,13 @@
     "rtl/serial_sqrt.sv",
     "rtl/vectoring_unit.sv",
     "rtl/decibel_unit.sv",
+    "rtl/sine_cosine_table.sv",
+    "rtl/uw_derotator.sv",
     "rtl/angle_snr_stage.sv",
     "rtl/estimator.sv",
     "rtl/context_ctrl.sv",
     "rtl/rate_ctrl.sv",
     "rtl/equalizer.sv",
-    "rtl/sine_cosine_table.sv",
     "rtl/slicer.sv",
     "rtl/phase_tracker.sv",
     "rtl/point_scaler.sv",

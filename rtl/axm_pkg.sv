@@ -23,8 +23,8 @@ package axm_pkg;
   localparam logic [16:0] QK_16APSK = 17'd85141;
   localparam logic [16:0] QK_32APSK = 17'd111709;
 
-  // Ring radius scale, round(2^16 / (sqrt(2) * 1.6468))
-  localparam logic [15:0] RADIUS_SCALE = 16'd28141;
+  // Ring power scale, round(2^16 / (2 * 1.6468))
+  localparam logic [15:0] RADIUS_SCALE = 16'd19898;
 
   // Register defaults
   localparam logic [4:0]  DEFAULT_KP    = 5'd3;

@@ -114,59 +114,78 @@ module estimator
   // ---------------------------------------------------------------------------
 
   logic               capture_done;
-  logic signed [31:0] pilot_delta_re;
-  logic signed [31:0] pilot_delta_im;
-  logic signed [17:0] uw_sum_re;
-  logic signed [17:0] uw_sum_im;
+  logic signed [14:0] uw_pair_re [8];
+  logic signed [14:0] uw_pair_im [8];
   logic [27:0]        uw_energy;
-  logic signed [19:0] ring0_sum_re;
-  logic signed [19:0] ring0_sum_im;
-  logic signed [19:0] ring1_sum_re;
-  logic signed [19:0] ring1_sum_im;
-  logic signed [19:0] ring2_sum_re;
-  logic signed [19:0] ring2_sum_im;
-  logic [6:0]         ring0_count;
-  logic [6:0]         ring1_count;
-  logic [6:0]         ring2_count;
+  logic signed [31:0] delta_re;
+  logic signed [31:0] delta_im;
+  logic signed [31:0] lag0_re;
+  logic signed [31:0] lag0_im;
+  logic signed [31:0] lag1_re;
+  logic signed [31:0] lag1_im;
+  logic signed [31:0] pair_re;
+  logic signed [31:0] pair_im;
+  logic signed [31:0] cross1_re;
+  logic signed [31:0] cross1_im;
+  logic signed [30:0] cross2_re;
+  logic signed [30:0] cross2_im;
+  logic [6:0]         lag0_count;
+  logic [6:0]         lag1_count;
+  logic [6:0]         pair_count;
   logic [24:0]        data_moment2;
   logic [39:0]        data_moment4;
   logic               accumulator_busy;
 
   symbol_accumulator u_accumulator (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .sym_valid      (sym_valid),
-    .sym_data       (sym_data),
-    .sym_index      (sym_index),
-    .sym_first      (sym_first),
-    .sym_last       (sym_last),
-    .modulation     (open_modcod_q[3:2]),
-    .capture_done   (capture_done),
-    .pilot_delta_re (pilot_delta_re),
-    .pilot_delta_im (pilot_delta_im),
-    .uw_sum_re      (uw_sum_re),
-    .uw_sum_im      (uw_sum_im),
-    .uw_energy      (uw_energy),
-    .ring0_sum_re   (ring0_sum_re),
-    .ring0_sum_im   (ring0_sum_im),
-    .ring1_sum_re   (ring1_sum_re),
-    .ring1_sum_im   (ring1_sum_im),
-    .ring2_sum_re   (ring2_sum_re),
-    .ring2_sum_im   (ring2_sum_im),
-    .ring0_count    (ring0_count),
-    .ring1_count    (ring1_count),
-    .ring2_count    (ring2_count),
-    .data_moment2   (data_moment2),
-    .data_moment4   (data_moment4),
-    .busy           (accumulator_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sym_valid    (sym_valid),
+    .sym_data     (sym_data),
+    .sym_index    (sym_index),
+    .sym_first    (sym_first),
+    .sym_last     (sym_last),
+    .modulation   (open_modcod_q[3:2]),
+    .capture_done (capture_done),
+    .uw_pair_re   (uw_pair_re),
+    .uw_pair_im   (uw_pair_im),
+    .uw_energy    (uw_energy),
+    .delta_re     (delta_re),
+    .delta_im     (delta_im),
+    .lag0_re      (lag0_re),
+    .lag0_im      (lag0_im),
+    .lag1_re      (lag1_re),
+    .lag1_im      (lag1_im),
+    .pair_re      (pair_re),
+    .pair_im      (pair_im),
+    .cross1_re    (cross1_re),
+    .cross1_im    (cross1_im),
+    .cross2_re    (cross2_re),
+    .cross2_im    (cross2_im),
+    .lag0_count   (lag0_count),
+    .lag1_count   (lag1_count),
+    .pair_count   (pair_count),
+    .data_moment2 (data_moment2),
+    .data_moment4 (data_moment4),
+    .busy         (accumulator_busy)
   );
 
   // ---------------------------------------------------------------------------
   // Finalization, two stages of under 64 cycles each
   // ---------------------------------------------------------------------------
 
+  // Stage A starts 11 cycles after the last symbol and takes 52, stage B
+  // then takes 42, so the estimates are final 105 cycles after the last
+  // symbol. The next burst's last symbol comes 64 cycles or more after this
+  // one's, so stage A reads the captured sums before they are replaced and
+  // stage B works from its own copy while stage A takes the next burst.
   logic               angle_done;
   logic               angle_busy;
+  logic [8:0]         stage_terminal;
+  logic [2:0]         stage_carrier;
+  logic [3:0]         stage_modcod;
+  logic               stage_answer;
+  logic [10:0]        stage_length;
+  logic [10:0]        stage_base;
   logic signed [19:0] f20;
   logic [19:0]        theta0;
   logic [15:0]        phi1;
@@ -174,31 +193,48 @@ module estimator
   logic signed [15:0] snr_da;
   logic signed [15:0] snr_bl;
   logic [5:0]         noise_exponent;
-  logic [19:0]        ring0_dividend;
-  logic [19:0]        ring1_dividend;
-  logic [19:0]        ring2_dividend;
+  logic [23:0]        ring0_power;
+  logic [23:0]        ring1_power;
+  logic [23:0]        ring2_power;
 
   angle_snr_stage u_angle_snr (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (capture_done),
-    .modulation     (burst_modcod_q[3:2]),
+    .terminal       (burst_terminal_q),
+    .carrier        (burst_carrier_q),
+    .modcod         (burst_modcod_q),
+    .answer         (burst_answer_q),
     .length         (burst_length_q),
-    .pilot_delta_re (pilot_delta_re),
-    .pilot_delta_im (pilot_delta_im),
-    .uw_sum_re      (uw_sum_re),
-    .uw_sum_im      (uw_sum_im),
+    .base           (burst_base_q),
+    .uw_pair_re     (uw_pair_re),
+    .uw_pair_im     (uw_pair_im),
     .uw_energy      (uw_energy),
-    .ring0_sum_re   (ring0_sum_re),
-    .ring0_sum_im   (ring0_sum_im),
-    .ring1_sum_re   (ring1_sum_re),
-    .ring1_sum_im   (ring1_sum_im),
-    .ring2_sum_re   (ring2_sum_re),
-    .ring2_sum_im   (ring2_sum_im),
+    .delta_re       (delta_re),
+    .delta_im       (delta_im),
+    .lag0_re        (lag0_re),
+    .lag0_im        (lag0_im),
+    .lag1_re        (lag1_re),
+    .lag1_im        (lag1_im),
+    .pair_re        (pair_re),
+    .pair_im        (pair_im),
+    .cross1_re      (cross1_re),
+    .cross1_im      (cross1_im),
+    .cross2_re      (cross2_re),
+    .cross2_im      (cross2_im),
+    .lag0_count     (lag0_count),
+    .lag1_count     (lag1_count),
+    .pair_count     (pair_count),
     .data_moment2   (data_moment2),
     .data_moment4   (data_moment4),
     .done           (angle_done),
     .busy           (angle_busy),
+    .out_terminal   (stage_terminal),
+    .out_carrier    (stage_carrier),
+    .out_modcod     (stage_modcod),
+    .out_answer     (stage_answer),
+    .out_length     (stage_length),
+    .out_base       (stage_base),
     .f20            (f20),
     .theta0         (theta0),
     .phi1           (phi1),
@@ -206,9 +242,9 @@ module estimator
     .snr_da         (snr_da),
     .snr_bl         (snr_bl),
     .noise_exponent (noise_exponent),
-    .ring0_dividend (ring0_dividend),
-    .ring1_dividend (ring1_dividend),
-    .ring2_dividend (ring2_dividend)
+    .ring0_power    (ring0_power),
+    .ring1_power    (ring1_power),
+    .ring2_power    (ring2_power)
   );
 
   logic               radius_busy;
@@ -221,12 +257,12 @@ module estimator
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (angle_done),
-    .terminal       (burst_terminal_q),
-    .carrier        (burst_carrier_q),
-    .modcod         (burst_modcod_q),
-    .answer         (burst_answer_q),
-    .length         (burst_length_q),
-    .base           (burst_base_q),
+    .terminal       (stage_terminal),
+    .carrier        (stage_carrier),
+    .modcod         (stage_modcod),
+    .answer         (stage_answer),
+    .length         (stage_length),
+    .base           (stage_base),
     .f20            (f20),
     .theta0         (theta0),
     .phi1           (phi1),
@@ -234,12 +270,9 @@ module estimator
     .snr_da         (snr_da),
     .snr_bl         (snr_bl),
     .noise_exponent (noise_exponent),
-    .ring0_dividend (ring0_dividend),
-    .ring1_dividend (ring1_dividend),
-    .ring2_dividend (ring2_dividend),
-    .ring0_count    (ring0_count),
-    .ring1_count    (ring1_count),
-    .ring2_count    (ring2_count),
+    .ring0_power    (ring0_power),
+    .ring1_power    (ring1_power),
+    .ring2_power    (ring2_power),
     .done           (final_valid),
     .busy           (radius_busy),
     .params         (final_params),

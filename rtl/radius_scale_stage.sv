@@ -23,12 +23,9 @@ module radius_scale_stage
   input  logic signed [15:0] snr_da,
   input  logic signed [15:0] snr_bl,
   input  logic [5:0]         noise_exponent,
-  input  logic [19:0]        ring0_dividend,
-  input  logic [19:0]        ring1_dividend,
-  input  logic [19:0]        ring2_dividend,
-  input  logic [6:0]         ring0_count,
-  input  logic [6:0]         ring1_count,
-  input  logic [6:0]         ring2_count,
+  input  logic [23:0]        ring0_power,
+  input  logic [23:0]        ring1_power,
+  input  logic [23:0]        ring2_power,
 
   // Final set, valid with the done pulse and held until the next start
   output logic               done,
@@ -38,13 +35,12 @@ module radius_scale_stage
   output logic signed [15:0] final_snr_bl
 );
 
-  // One division of 14 cycles per ring, rings in turn. The clamp of rho at
-  // 8,191 never binds: a ring's mean pilot magnitude is below 4,096 sqrt(2),
-  // so rho stays under 2,900 and the quotient always fits 13 bits.
-  localparam int DIVIDE_CYCLES = 14;
-  localparam int RING0_READY   = 1 + DIVIDE_CYCLES;
-  localparam int RING1_READY   = RING0_READY + DIVIDE_CYCLES;
-  localparam int RING2_READY   = RING1_READY + DIVIDE_CYCLES;
+  // One square root of 13 cycles per ring, rings in turn. A ring's power is
+  // below 2^23, so its radius is at most 2,896 and takes 12 bits.
+  localparam int ROOT_CYCLES = 13;
+  localparam int RING0_READY = 1 + ROOT_CYCLES;
+  localparam int RING1_READY = RING0_READY + ROOT_CYCLES;
+  localparam int RING2_READY = RING1_READY + ROOT_CYCLES;
 
   logic       busy_q;
   logic [5:0] count_q;
@@ -85,9 +81,8 @@ module radius_scale_stage
   logic [15:0]        phi1_q;
   logic [15:0]        phi2_q;
   logic [5:0]         noise_exponent_q;
-  logic [19:0]        dividend_q [3];
-  logic [6:0]         count_in_q [3];
-  logic [12:0]        rho_q [3];
+  logic [23:0]        power_q [3];
+  logic [11:0]        rho_q [3];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -104,12 +99,9 @@ module radius_scale_stage
       final_snr_da     <= snr_da;
       final_snr_bl     <= snr_bl;
       noise_exponent_q <= noise_exponent;
-      dividend_q[0]    <= ring0_dividend;
-      dividend_q[1]    <= ring1_dividend;
-      dividend_q[2]    <= ring2_dividend;
-      count_in_q[0]    <= ring0_count;
-      count_in_q[1]    <= ring1_count;
-      count_in_q[2]    <= ring2_count;
+      power_q[0]       <= ring0_power;
+      power_q[1]       <= ring1_power;
+      power_q[2]       <= ring2_power;
     end
   end
 
@@ -117,51 +109,49 @@ module radius_scale_stage
   // Radii
   // ---------------------------------------------------------------------------
 
-  logic        divide_start;
-  logic [1:0]  divide_ring;
-  logic [12:0] quotient;
+  logic        root_start;
+  logic [1:0]  root_ring;
+  logic [11:0] root;
   logic        ring1_used;
   logic        ring2_used;
 
   assign ring1_used = modcod_q[3];
   assign ring2_used = (modcod_q[3:2] == MOD_32APSK);
 
+  // Unused rings have a power of 0 and so a radius of 0
   always_comb begin
-    divide_start = 1'b0;
-    divide_ring  = 2'd0;
+    root_start = 1'b0;
+    root_ring  = 2'd0;
     if (busy_q && count_q == 6'd1) begin
-      divide_start = 1'b1;
+      root_start = 1'b1;
     end else if (busy_q && count_q == 6'(RING0_READY)) begin
-      divide_start = ring1_used;
-      divide_ring  = 2'd1;
+      root_start = 1'b1;
+      root_ring  = 2'd1;
     end else if (busy_q && count_q == 6'(RING1_READY)) begin
-      divide_start = ring2_used;
-      divide_ring  = 2'd2;
+      root_start = 1'b1;
+      root_ring  = 2'd2;
     end
   end
 
-  serial_divider #(
-    .DIVIDEND_WIDTH (20),
-    .DIVISOR_WIDTH  (7),
-    .QUOTIENT_WIDTH (13)
-  ) u_divider (
+  serial_sqrt #(
+    .ROOT_WIDTH (12)
+  ) u_sqrt (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (divide_start),
-    .dividend (dividend_q[divide_ring]),
-    .divisor  (count_in_q[divide_ring]),
-    .quotient (quotient)
+    .start    (root_start),
+    .radicand (power_q[root_ring]),
+    .root     (root)
   );
 
   always_ff @(posedge clk) begin
     if (busy_q && count_q == 6'(RING0_READY)) begin
-      rho_q[0] <= quotient;
+      rho_q[0] <= root;
     end
     if (busy_q && count_q == 6'(RING1_READY)) begin
-      rho_q[1] <= ring1_used ? quotient : 13'd0;
+      rho_q[1] <= root;
     end
     if (busy_q && count_q == 6'(RING2_READY)) begin
-      rho_q[2] <= ring2_used ? quotient : 13'd0;
+      rho_q[2] <= root;
     end
   end
 
@@ -169,16 +159,16 @@ module radius_scale_stage
   // Scales
   // ---------------------------------------------------------------------------
 
-  function automatic logic [3:0] bit_length(input logic [12:0] value);
+  function automatic logic [3:0] bit_length(input logic [11:0] value);
     bit_length = '0;
-    for (int b = 0; b < 13; b++) begin
+    for (int b = 0; b < 12; b++) begin
       if (value[b]) begin
         bit_length = 4'(b + 1);
       end
     end
   endfunction
 
-  logic [12:0]       outer_radius;
+  logic [11:0]       outer_radius;
   logic [3:0]        outer_length;
   logic [3:0]        inner_length;
   logic [2:0]        amp_shift;
@@ -202,9 +192,9 @@ module radius_scale_stage
   assign params.theta0    = theta0_q;
   assign params.phi1      = phi1_q;
   assign params.phi2      = phi2_q;
-  assign params.rho0      = rho_q[0];
-  assign params.rho1      = rho_q[1];
-  assign params.rho2      = rho_q[2];
+  assign params.rho0      = 13'(rho_q[0]);
+  assign params.rho1      = 13'(rho_q[1]);
+  assign params.rho2      = 13'(rho_q[2]);
   assign params.amp_shift = amp_shift;
   assign params.llr_shift = (llr_level > 0) ? 5'(llr_level) : 5'd0;
   assign params.pd_shift  = (inner_length > 4'd6) ? 5'({inner_length, 1'b0} - 5'd13) : 5'd0;

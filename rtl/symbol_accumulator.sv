@@ -17,28 +17,33 @@ module symbol_accumulator
 
   // Captured sums, valid from capture_done until the next burst's capture
   output logic               capture_done,
-  output logic signed [31:0] pilot_delta_re,
-  output logic signed [31:0] pilot_delta_im,
-  output logic signed [17:0] uw_sum_re,
-  output logic signed [17:0] uw_sum_im,
+  output logic signed [14:0] uw_pair_re [8],
+  output logic signed [14:0] uw_pair_im [8],
   output logic [27:0]        uw_energy,
-  output logic signed [19:0] ring0_sum_re,
-  output logic signed [19:0] ring0_sum_im,
-  output logic signed [19:0] ring1_sum_re,
-  output logic signed [19:0] ring1_sum_im,
-  output logic signed [19:0] ring2_sum_re,
-  output logic signed [19:0] ring2_sum_im,
-  output logic [6:0]         ring0_count,
-  output logic [6:0]         ring1_count,
-  output logic [6:0]         ring2_count,
+  output logic signed [31:0] delta_re,
+  output logic signed [31:0] delta_im,
+  output logic signed [31:0] lag0_re,
+  output logic signed [31:0] lag0_im,
+  output logic signed [31:0] lag1_re,
+  output logic signed [31:0] lag1_im,
+  output logic signed [31:0] pair_re,
+  output logic signed [31:0] pair_im,
+  output logic signed [31:0] cross1_re,
+  output logic signed [31:0] cross1_im,
+  output logic signed [30:0] cross2_re,
+  output logic signed [30:0] cross2_im,
+  output logic [6:0]         lag0_count,
+  output logic [6:0]         lag1_count,
+  output logic [6:0]         pair_count,
   output logic [24:0]        data_moment2,
   output logic [39:0]        data_moment4,
   output logic               busy
 );
 
-  // Pilot j >= 4 (index 55 on) adds to D
-  localparam logic [9:0] FIRST_DELTA_INDEX = 10'd55;
-  localparam int         CAPTURE_DELAY     = 7;
+  // Pilot j = 0 at index 23, j >= 4 from index 55
+  localparam logic [9:0] FIRST_PILOT_INDEX  = 10'd23;
+  localparam logic [9:0] FIRST_LAGGED_INDEX = 10'd55;
+  localparam int         CAPTURE_DELAY      = 11;
 
   // ---------------------------------------------------------------------------
   // Stage 1: symbol and role
@@ -54,10 +59,13 @@ module symbol_accumulator
   logic               s1_uw;
   logic               s1_pilot;
   logic               s1_data;
-  logic               s1_delta;
-  logic               s1_delta_first;
   logic [1:0]         s1_quadrant;
+  logic               s1_odd;
   logic [1:0]         s1_ring;
+  logic               s1_first_pilot;
+  logic               s1_lagged;
+  logic               s1_paired;
+  logic               s1_crossed;
   logic signed [11:0] s1_i;
   logic signed [11:0] s1_q;
 
@@ -78,31 +86,32 @@ module symbol_accumulator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_first       <= 1'b0;
-      s1_uw          <= 1'b0;
-      s1_pilot       <= 1'b0;
-      s1_data        <= 1'b0;
-      s1_delta       <= 1'b0;
-      s1_delta_first <= 1'b0;
+      s1_first <= 1'b0;
+      s1_uw    <= 1'b0;
+      s1_pilot <= 1'b0;
+      s1_data  <= 1'b0;
     end else begin
-      s1_first       <= sym_valid && sym_first;
-      s1_uw          <= sym_valid && role_uw;
-      s1_pilot       <= sym_valid && role_pilot;
-      s1_data        <= sym_valid && role_data;
-      s1_delta       <= sym_valid && role_pilot && (sym_index >= FIRST_DELTA_INDEX);
-      s1_delta_first <= (sym_index == FIRST_DELTA_INDEX);
+      s1_first <= sym_valid && sym_first;
+      s1_uw    <= sym_valid && role_uw;
+      s1_pilot <= sym_valid && role_pilot;
+      s1_data  <= sym_valid && role_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_quadrant <= UW_PATTERN[{sym_index[3:0], 1'b0} +: 2];
-    s1_ring     <= ring_next;
-    s1_i        <= sym_data[23:12];
-    s1_q        <= sym_data[11:0];
+    s1_quadrant    <= UW_PATTERN[{sym_index[3:0], 1'b0} +: 2];
+    s1_odd         <= sym_index[0];
+    s1_ring        <= ring_next;
+    s1_first_pilot <= (sym_index == FIRST_PILOT_INDEX);
+    s1_lagged      <= (sym_index >= FIRST_LAGGED_INDEX);
+    s1_paired      <= (modulation == MOD_32APSK) && (pilot_slot == 2'd3);
+    s1_crossed     <= modulation[1] && (ring_next == 2'd1);
+    s1_i           <= sym_data[23:12];
+    s1_q           <= sym_data[11:0];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: squares and rotations
+  // Stage 2: squares and UW rotation
   // ---------------------------------------------------------------------------
 
   logic signed [13:0] wide_i;
@@ -116,9 +125,8 @@ module symbol_accumulator
 
   logic               s2_first;
   logic               s2_uw;
-  logic               s2_pilot;
   logic               s2_data;
-  logic [1:0]         s2_ring;
+  logic               s2_odd;
   logic [22:0]        s2_square_i;
   logic [22:0]        s2_square_q;
   logic signed [13:0] s2_re;
@@ -138,44 +146,32 @@ module symbol_accumulator
     if (!rst_n) begin
       s2_first <= 1'b0;
       s2_uw    <= 1'b0;
-      s2_pilot <= 1'b0;
       s2_data  <= 1'b0;
     end else begin
       s2_first <= s1_first;
       s2_uw    <= s1_uw;
-      s2_pilot <= s1_pilot;
       s2_data  <= s1_data;
     end
   end
 
-  // zU for UW symbols, zP for pilots
+  // zU
   always_ff @(posedge clk) begin
-    s2_ring     <= s1_ring;
+    s2_odd      <= s1_odd;
     s2_square_i <= square_i;
     s2_square_q <= square_q;
-    if (s1_uw) begin
-      s2_re <= signed_i + signed_q;
-      s2_im <= cross_q - cross_i;
-    end else begin
-      s2_re <= wide_i + wide_q;
-      s2_im <= wide_q - wide_i;
-    end
+    s2_re       <= signed_i + signed_q;
+    s2_im       <= cross_q - cross_i;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: UW and pilot sums
+  // Stage 3: UW pairs
   // ---------------------------------------------------------------------------
 
-  logic signed [17:0] uw_re_q;
-  logic signed [17:0] uw_im_q;
-  logic signed [17:0] uw_re_next;
-  logic signed [17:0] uw_im_next;
-  logic signed [19:0] ring_re_q [3];
-  logic signed [19:0] ring_im_q [3];
-  logic signed [19:0] ring_re_next [3];
-  logic signed [19:0] ring_im_next [3];
-  logic [6:0]         ring_count_q [3];
-  logic [6:0]         ring_count_next [3];
+  // Each odd symbol shifts its pair in, so after k = 15 entry b holds P_b
+  logic signed [13:0] even_re_q;
+  logic signed [13:0] even_im_q;
+  logic signed [14:0] pair_re_q [8];
+  logic signed [14:0] pair_im_q [8];
 
   logic               s3_first;
   logic               s3_uw;
@@ -184,48 +180,22 @@ module symbol_accumulator
 
   logic [CAPTURE_DELAY-1:0] last_delay;
 
-  always_comb begin
-    uw_re_next = uw_re_q;
-    uw_im_next = uw_im_q;
-    if (s2_first) begin
-      uw_re_next = 18'(s2_re);
-      uw_im_next = 18'(s2_im);
-    end else if (s2_uw) begin
-      uw_re_next = uw_re_q + 18'(s2_re);
-      uw_im_next = uw_im_q + 18'(s2_im);
-    end
-    for (int r = 0; r < 3; r++) begin
-      ring_re_next[r]    = s2_first ? '0 : ring_re_q[r];
-      ring_im_next[r]    = s2_first ? '0 : ring_im_q[r];
-      ring_count_next[r] = s2_first ? '0 : ring_count_q[r];
-      if (s2_pilot && (s2_ring == 2'(r))) begin
-        ring_re_next[r]    = ring_re_q[r] + 20'(s2_re);
-        ring_im_next[r]    = ring_im_q[r] + 20'(s2_im);
-        ring_count_next[r] = ring_count_q[r] + 7'd1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    uw_re_q <= uw_re_next;
-    uw_im_q <= uw_im_next;
-    for (int r = 0; r < 3; r++) begin
-      ring_re_q[r]    <= ring_re_next[r];
-      ring_im_q[r]    <= ring_im_next[r];
-      ring_count_q[r] <= ring_count_next[r];
+    if (s2_uw && !s2_odd) begin
+      even_re_q <= s2_re;
+      even_im_q <= s2_im;
+    end
+    if (s2_uw && s2_odd) begin
+      for (int b = 0; b < 7; b++) begin
+        pair_re_q[b] <= pair_re_q[b+1];
+        pair_im_q[b] <= pair_im_q[b+1];
+      end
+      pair_re_q[7] <= 15'(even_re_q) + 15'(s2_re);
+      pair_im_q[7] <= 15'(even_im_q) + 15'(s2_im);
     end
     if (last_delay[1]) begin
-      uw_sum_re    <= uw_re_next;
-      uw_sum_im    <= uw_im_next;
-      ring0_sum_re <= ring_re_next[0];
-      ring0_sum_im <= ring_im_next[0];
-      ring1_sum_re <= ring_re_next[1];
-      ring1_sum_im <= ring_im_next[1];
-      ring2_sum_re <= ring_re_next[2];
-      ring2_sum_im <= ring_im_next[2];
-      ring0_count  <= ring_count_next[0];
-      ring1_count  <= ring_count_next[1];
-      ring2_count  <= ring_count_next[2];
+      uw_pair_re <= pair_re_q;
+      uw_pair_im <= pair_im_q;
     end
   end
 
@@ -318,83 +288,82 @@ module symbol_accumulator
   end
 
   // ---------------------------------------------------------------------------
-  // Pilot differential correlation
+  // Pilot products
   // ---------------------------------------------------------------------------
 
-  // zP_j conj(zP_(j-4)) is 2 z_j conj(z_(j-4)), so the four 12-bit products
-  // share one multiplier over the eight cycles between pilots and the sum is
-  // doubled at the output.
-  logic signed [11:0] history_i [4];
-  logic signed [11:0] history_q [4];
-  logic signed [11:0] current_i_q;
-  logic signed [11:0] current_q_q;
-  logic signed [11:0] older_i_q;
-  logic signed [11:0] older_q_q;
-  logic [3:0]         step_q;
-  logic [3:0]         product_step_q;
-  logic               delta_first_q;
-  logic               product_first_q;
-  logic signed [11:0] factor_a;
-  logic signed [11:0] factor_b;
-  logic signed [23:0] product_q;
-  logic signed [30:0] delta_re_q;
-  logic signed [30:0] delta_im_q;
+  logic signed [30:0] delta_re_sum;
+  logic signed [30:0] delta_im_sum;
+  logic signed [30:0] lag0_re_sum;
+  logic signed [30:0] lag0_im_sum;
+  logic signed [30:0] lag1_re_sum;
+  logic signed [30:0] lag1_im_sum;
+  logic signed [30:0] pair_re_sum;
+  logic signed [30:0] pair_im_sum;
+  logic signed [30:0] cross1_re_sum;
+  logic signed [30:0] cross1_im_sum;
+  logic signed [29:0] cross2_re_sum;
+  logic signed [29:0] cross2_im_sum;
+  logic [6:0]         lag0_count_sum;
+  logic [6:0]         lag1_count_sum;
+  logic [6:0]         pair_count_sum;
 
+  pilot_correlator u_correlator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pilot_valid (s1_pilot),
+    .pilot_i     (s1_i),
+    .pilot_q     (s1_q),
+    .ring        (s1_ring),
+    .first       (s1_first_pilot),
+    .lagged      (s1_lagged),
+    .paired      (s1_paired),
+    .crossed     (s1_crossed),
+    .delta_re    (delta_re_sum),
+    .delta_im    (delta_im_sum),
+    .lag0_re     (lag0_re_sum),
+    .lag0_im     (lag0_im_sum),
+    .lag1_re     (lag1_re_sum),
+    .lag1_im     (lag1_im_sum),
+    .pair_re     (pair_re_sum),
+    .pair_im     (pair_im_sum),
+    .cross1_re   (cross1_re_sum),
+    .cross1_im   (cross1_im_sum),
+    .cross2_re   (cross2_re_sum),
+    .cross2_im   (cross2_im_sum),
+    .lag0_count  (lag0_count_sum),
+    .lag1_count  (lag1_count_sum),
+    .pair_count  (pair_count_sum)
+  );
+
+  // Doubled to the specified sums of zP products
   always_ff @(posedge clk) begin
-    if (s1_pilot) begin
-      history_i[0] <= s1_i;
-      history_q[0] <= s1_q;
-      for (int h = 1; h < 4; h++) begin
-        history_i[h] <= history_i[h-1];
-        history_q[h] <= history_q[h-1];
-      end
-    end
-    if (s1_delta) begin
-      current_i_q   <= s1_i;
-      current_q_q   <= s1_q;
-      older_i_q     <= history_i[3];
-      older_q_q     <= history_q[3];
-      delta_first_q <= s1_delta_first;
-    end
-  end
-
-  // One-hot step: I.I', Q.Q', Q.I', I.Q'
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_q         <= '0;
-      product_step_q <= '0;
-    end else begin
-      step_q         <= {step_q[2:0], s1_delta};
-      product_step_q <= step_q;
+    if (last_delay[CAPTURE_DELAY-2]) begin
+      delta_re   <= {delta_re_sum, 1'b0};
+      delta_im   <= {delta_im_sum, 1'b0};
+      lag0_re    <= {lag0_re_sum, 1'b0};
+      lag0_im    <= {lag0_im_sum, 1'b0};
+      lag1_re    <= {lag1_re_sum, 1'b0};
+      lag1_im    <= {lag1_im_sum, 1'b0};
+      pair_re    <= {pair_re_sum, 1'b0};
+      pair_im    <= {pair_im_sum, 1'b0};
+      cross1_re  <= {cross1_re_sum, 1'b0};
+      cross1_im  <= {cross1_im_sum, 1'b0};
+      cross2_re  <= {cross2_re_sum, 1'b0};
+      cross2_im  <= {cross2_im_sum, 1'b0};
+      lag0_count <= lag0_count_sum;
+      lag1_count <= lag1_count_sum;
+      pair_count <= pair_count_sum;
     end
   end
-
-  assign factor_a = (step_q[0] || step_q[3]) ? current_i_q : current_q_q;
-  assign factor_b = (step_q[0] || step_q[2]) ? older_i_q : older_q_q;
-
-  always_ff @(posedge clk) begin
-    product_q       <= factor_a * factor_b;
-    product_first_q <= delta_first_q;
-    if (product_step_q[0]) begin
-      delta_re_q <= (product_first_q ? 31'sd0 : delta_re_q) + 31'(product_q);
-    end else if (product_step_q[1]) begin
-      delta_re_q <= delta_re_q + 31'(product_q);
-    end else if (product_step_q[2]) begin
-      delta_im_q <= (product_first_q ? 31'sd0 : delta_im_q) + 31'(product_q);
-    end else if (product_step_q[3]) begin
-      delta_im_q <= delta_im_q - 31'(product_q);
-    end
-  end
-
-  assign pilot_delta_re = {delta_re_q, 1'b0};
-  assign pilot_delta_im = {delta_im_q, 1'b0};
 
   // ---------------------------------------------------------------------------
   // Capture timing
   // ---------------------------------------------------------------------------
 
-  // The last pilot's products land six cycles after its symbol, so D is read
-  // live at capture_done; the next burst's D starts at its index 55.
+  // A last symbol that is a pilot has its products summed nine cycles later.
+  // The UW pairs, T and the moments are taken before the next burst's first
+  // symbols reach them. Every captured value holds until the next burst's
+  // capture, which comes 55 cycles or more after capture_done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_delay <= '0;

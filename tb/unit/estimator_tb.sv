@@ -149,16 +149,32 @@ module estimator_tb;
     endcase
   endfunction
 
+  // C(n) and S(n), rounded half away from zero
+  function automatic longint table_value(input real value);
+    real scaled = 2047.0 * value;
+    return (scaled >= 0.0) ? longint'($floor(scaled + 0.5)) : -longint'($floor(-scaled + 0.5));
+  endfunction
+
+  function automatic longint table_cosine(input longint index);
+    return table_value($cos(2.0 * 3.14159265358979323846 * real'(index) / 512.0));
+  endfunction
+
+  function automatic longint table_sine(input longint index);
+    return table_value($sin(2.0 * 3.14159265358979323846 * real'(index) / 512.0));
+  endfunction
+
   function automatic expected_t model(input int length, input logic [3:0] modcod, input logic [23:0] symbols [1024]);
     expected_t result;
     longint    i_value;
     longint    q_value;
-    longint    uw_re = 0;
-    longint    uw_im = 0;
+    longint    pair_re [8] = '{default: 0};
+    longint    pair_im [8] = '{default: 0};
     longint    energy = 0;
-    longint    ring_re [3] = '{0, 0, 0};
-    longint    ring_im [3] = '{0, 0, 0};
-    longint    ring_n [3] = '{0, 0, 0};
+    longint    lag_re [3] = '{0, 0, 0};
+    longint    lag_im [3] = '{0, 0, 0};
+    longint    lag_n [3] = '{0, 0, 0};
+    longint    cross_re [3] = '{0, 0, 0};
+    longint    cross_im [3] = '{0, 0, 0};
     longint    pilot_re [$];
     longint    pilot_im [$];
     longint    delta_re = 0;
@@ -169,12 +185,16 @@ module estimator_tb;
     longint    sign_q;
     longint    power;
     longint    f20;
+    longint    uw_re = 0;
+    longint    uw_im = 0;
+    longint    index;
+    longint    sum_re;
+    longint    sum_im;
     longint    x_value;
     longint    y_value;
     longint    root;
     longint    signal;
     longint    noise;
-    longint    quotient;
     longint    magnitude;
     longint    kurtosis;
     longint    rho [3];
@@ -196,20 +216,39 @@ module estimator_tb;
         quadrant = (32'h6C8E_B517 >> (2 * k)) & 3;
         sign_i   = (quadrant == 0 || quadrant == 3) ? 1 : -1;
         sign_q   = (quadrant == 0 || quadrant == 1) ? 1 : -1;
-        uw_re   += i_value * sign_i + q_value * sign_q;
-        uw_im   += q_value * sign_i - i_value * sign_q;
-        energy  += i_value * i_value + q_value * q_value;
+        pair_re[k / 2] += i_value * sign_i + q_value * sign_q;
+        pair_im[k / 2] += q_value * sign_i - i_value * sign_q;
+        energy += i_value * i_value + q_value * q_value;
       end else if (k % 8 == 7) begin
         int j = (k - 23) / 8;
         int r = pilot_ring(modcod, j % 4);
-        ring_re[r] += i_value + q_value;
-        ring_im[r] += q_value - i_value;
-        ring_n[r]  += 1;
+        longint re;
+        longint im;
         pilot_re.push_back(i_value + q_value);
         pilot_im.push_back(q_value - i_value);
         if (j >= 4) begin
-          delta_re += pilot_re[j] * pilot_re[j-4] + pilot_im[j] * pilot_im[j-4];
-          delta_im += pilot_im[j] * pilot_re[j-4] - pilot_re[j] * pilot_im[j-4];
+          re = pilot_re[j] * pilot_re[j-4] + pilot_im[j] * pilot_im[j-4];
+          im = pilot_im[j] * pilot_re[j-4] - pilot_re[j] * pilot_im[j-4];
+          delta_re += re;
+          delta_im += im;
+          if (r < 2) begin
+            lag_re[r] += re;
+            lag_im[r] += im;
+            lag_n[r]  += 1;
+          end
+        end
+        if (modcod[3] && r == 1) begin
+          cross_re[1] += pilot_re[j] * pilot_re[j-1] + pilot_im[j] * pilot_im[j-1];
+          cross_im[1] += pilot_im[j] * pilot_re[j-1] - pilot_re[j] * pilot_im[j-1];
+        end
+        if (modcod[3:2] == 2'd3 && j % 4 == 3) begin
+          lag_re[2]   += pilot_re[j] * pilot_re[j-1] + pilot_im[j] * pilot_im[j-1];
+          lag_im[2]   += pilot_im[j] * pilot_re[j-1] - pilot_re[j] * pilot_im[j-1];
+          lag_n[2]    += 1;
+          sum_re       = pilot_re[j] + pilot_re[j-1];
+          sum_im       = pilot_im[j] + pilot_im[j-1];
+          cross_re[2] += sum_re * pilot_re[j-3] + sum_im * pilot_im[j-3];
+          cross_im[2] += sum_im * pilot_re[j-3] - sum_re * pilot_im[j-3];
         end
       end else begin
         power    = (i_value * i_value + q_value * q_value) >> 8;
@@ -222,16 +261,27 @@ module estimator_tb;
 
     vec(delta_re, delta_im, angle, magnitude);
     f20 = ((angle >= 32768) ? angle - 65536 : angle) >>> 1;
+
+    // UW pairs turned back to k = 7.5
+    for (int b = 0; b < 8; b++) begin
+      index  = ((-(f20 * (2 * b - 7))) & 64'hF_FFFF) >> 11;
+      uw_re += pair_re[b] * table_cosine(index) - pair_im[b] * table_sine(index);
+      uw_im += pair_re[b] * table_sine(index) + pair_im[b] * table_cosine(index);
+    end
+    uw_re = uw_re >>> 11;
+    uw_im = uw_im >>> 11;
     vec(uw_re, uw_im, u_angle, magnitude);
 
     for (int r = 0; r < 3; r++) begin
       rho[r]   = 0;
       phase[r] = 0;
       if (r < rings) begin
-        vec(ring_re[r], ring_im[r], angle, magnitude);
-        quotient = ((magnitude * 28141) >> 16) / ring_n[r];
-        rho[r]   = (quotient > 8191) ? 8191 : quotient;
-        phase[r] = angle;
+        vec(lag_re[r], lag_im[r], angle, magnitude);
+        rho[r] = isqrt(((magnitude * 19898) >> 16) / lag_n[r]);
+      end
+      if (r > 0 && r < rings) begin
+        vec(cross_re[r], cross_im[r], angle, magnitude);
+        phase[r] = angle - ((f20 * ((r == 1) ? 8 : 20)) >>> 4);
       end
     end
 
@@ -264,8 +314,8 @@ module estimator_tb;
     result.params.rho0      = 13'(rho[0]);
     result.params.rho1      = 13'(rho[1]);
     result.params.rho2      = 13'(rho[2]);
-    result.params.phi1      = (rings > 1) ? 16'(phase[1] - phase[0] - ((f20 * 8) >>> 4)) : 16'd0;
-    result.params.phi2      = (rings > 2) ? 16'(phase[2] - phase[0] - ((f20 * 20) >>> 4)) : 16'd0;
+    result.params.phi1      = 16'(phase[1]);
+    result.params.phi2      = 16'(phase[2]);
     result.params.llr_shift = 5'(llr_shift);
     result.params.amp_shift = 3'(amp_shift);
     result.params.pd_shift  = 5'(pd_shift);
@@ -344,6 +394,9 @@ module estimator_tb;
     endcase
   endfunction
 
+  bit  force_frequency = 1'b0;
+  real forced_frequency = 0.0;
+
   // kind: 0 random channel, 1 all zero, 2 full-scale negative, 3 saturating
   task automatic make_burst(input int length, input logic [3:0] modcod, input int kind,
                             output logic [23:0] symbols [1024]);
@@ -360,7 +413,7 @@ module estimator_tb;
     end else if ($urandom % 8 == 0) begin
       amplitude = 5.0 + 200.0 * uniform();
     end
-    frequency = (uniform() - 0.5) * 2.0 / 64.0;
+    frequency = force_frequency ? forced_frequency : (uniform() - 0.5) * 2.0 / 64.0;
     phase     = 2.0 * PI * uniform();
     sigma     = amplitude * (0.01 + 0.4 * uniform());
     if ($urandom % 6 == 0) begin
@@ -583,6 +636,9 @@ module estimator_tb;
     endcase
   endfunction
 
+  localparam real OFFSETS [6] = '{-0.012, -0.0061, -0.002, 0.002, 0.0078, 0.012};
+  localparam int  PILOT_LENGTHS [5] = '{64, 72, 80, 70, 1024};
+
   initial begin
     int cancel_at;
 
@@ -604,6 +660,27 @@ module estimator_tb;
     send_burst(72, 4'd12, 0, 0, 2, -1, 1'b0, 1'b0);
     send_burst(79, 4'd13, 0, 0, 3, -1, 1'b0, 1'b0);
     send_burst(80, 4'd14, 0, 0, 4, -1, 1'b0, 1'b0);
+
+    // Offsets of both signs up to the specified 0.012 cycles a symbol.
+    // Lengths 64 and 1,024 end on a pilot, 72 on a 32APSK ring-2 pilot whose
+    // pair is left open, 80 on the pilot that closes it, 70 on data.
+    force_frequency = 1'b1;
+    foreach (OFFSETS[f]) begin
+      forced_frequency = OFFSETS[f];
+      for (int m = 0; m < 4; m++) begin
+        foreach (PILOT_LENGTHS[n]) begin
+          send_burst(PILOT_LENGTHS[n], 4'(4 * m + f % 4), 0, 0, 1 + n, -1, 1'b0, 1'b0);
+        end
+      end
+    end
+
+    // Back-to-back 32APSK bursts at the shortest length, two in
+    // finalization at once
+    forced_frequency = -0.007;
+    for (int b = 0; b < 6; b++) begin
+      send_burst(64, 4'(12 + b % 4), 0, 0, 1, -1, 1'b0, 1'b0);
+    end
+    force_frequency = 1'b0;
 
     // Back-to-back shortest bursts
     for (int b = 0; b < 24; b++) begin

@@ -333,7 +333,10 @@ ESTIMATOR=(
   rtl/decibel_unit.sv
   rtl/clock_gate.sv
   rtl/param_fifo.sv
+  rtl/sine_cosine_table.sv
+  rtl/pilot_correlator.sv
   rtl/symbol_accumulator.sv
+  rtl/uw_derotator.sv
   rtl/angle_snr_stage.sv
   rtl/radius_scale_stage.sv
   rtl/estimator.sv
