@@ -209,19 +209,23 @@ package axm_model_pkg;
     int     pilots;
     int     data_symbols;
 
-    // accumulators
-    longint p_i, p_q, t_sum;
-    longint s_i [3], s_q [3];
-    int     n_ring [3];
+    // accumulators; index 2 of the lag sums is G, index 0 of the cross sums unused
+    longint pair_i [8], pair_q [8];
+    longint t_sum;
     longint d_i, d_q;
+    longint lag_i [3], lag_q [3];
+    int     lag_count [3];
+    longint cross_i [3], cross_q [3];
     longint m2, m4;
 
     // results
     int     f20;
+    longint p_i, p_q;
     int     uw_phase;
     int     theta0;
-    int     ring_angle [3];
     longint ring_magnitude [3];
+    longint ring_power [3];
+    int     cross_angle [3];
     int     rho [3];
     int     phi [3];
     longint signal_power;
@@ -252,23 +256,36 @@ package axm_model_pkg;
   // Estimator
   // ===========================================================================
 
+  // Parts of a * conj(b)
+  function automatic longint conjugate_re(longint a_i, longint a_q, longint b_i, longint b_q);
+    return a_i * b_i + a_q * b_q;
+  endfunction
+
+  function automatic longint conjugate_im(longint a_i, longint a_q, longint b_i, longint b_q);
+    return a_q * b_i - a_i * b_q;
+  endfunction
+
   function automatic axm_estimate estimate_burst(axm_burst burst);
     axm_estimate est = new();
     longint pilot_i [$];
     longint pilot_q [$];
     longint i_value, q_value, zi, zq, power, magnitude;
-    longint x_moment, y_moment, d_offset;
-    int     sign_i, sign_q, quadrant, ring, pilot;
+    longint x_moment, y_moment, d_offset, lag_re, lag_im;
+    int     sign_i, sign_q, quadrant, ring, pilot, index;
 
     est.modulation   = burst.modulation();
     est.rings        = ring_count(est.modulation);
     est.pilots       = (burst.length - 16) / 8;
     est.data_symbols = burst.length - 16 - est.pilots;
-    est.p_i = 0; est.p_q = 0; est.t_sum = 0;
+    est.t_sum = 0;
     est.d_i = 0; est.d_q = 0; est.m2 = 0; est.m4 = 0;
+    for (int b = 0; b < 8; b++) begin
+      est.pair_i[b] = 0; est.pair_q[b] = 0;
+    end
     for (int r = 0; r < 3; r++) begin
-      est.s_i[r] = 0; est.s_q[r] = 0; est.n_ring[r] = 0;
-      est.rho[r] = 0; est.phi[r] = 0; est.ring_angle[r] = 0; est.ring_magnitude[r] = 0;
+      est.lag_i[r] = 0; est.lag_q[r] = 0; est.lag_count[r] = 0;
+      est.cross_i[r] = 0; est.cross_q[r] = 0; est.cross_angle[r] = 0;
+      est.rho[r] = 0; est.phi[r] = 0; est.ring_magnitude[r] = 0; est.ring_power[r] = 0;
     end
 
     // accumulation
@@ -280,8 +297,8 @@ package axm_model_pkg;
           quadrant = uw_quadrant(k);
           sign_i = (quadrant == 1 || quadrant == 2) ? -1 : 1;
           sign_q = (quadrant >= 2) ? -1 : 1;
-          est.p_i   += i_value * sign_i + q_value * sign_q;
-          est.p_q   += q_value * sign_i - i_value * sign_q;
+          est.pair_i[k / 2] += i_value * sign_i + q_value * sign_q;
+          est.pair_q[k / 2] += q_value * sign_i - i_value * sign_q;
           est.t_sum += i_value * i_value + q_value * q_value;
         end
         1: begin
@@ -289,15 +306,32 @@ package axm_model_pkg;
           ring  = pilot_ring(est.modulation, pilot);
           zi = i_value + q_value;
           zq = q_value - i_value;
-          est.s_i[ring] += zi;
-          est.s_q[ring] += zq;
-          est.n_ring[ring] += 1;
-          if (pilot >= 4) begin
-            est.d_i += zi * pilot_i[pilot - 4] + zq * pilot_q[pilot - 4];
-            est.d_q += zq * pilot_i[pilot - 4] - zi * pilot_q[pilot - 4];
-          end
           pilot_i.push_back(zi);
           pilot_q.push_back(zq);
+          if (pilot >= 4) begin
+            lag_re = conjugate_re(zi, zq, pilot_i[pilot - 4], pilot_q[pilot - 4]);
+            lag_im = conjugate_im(zi, zq, pilot_i[pilot - 4], pilot_q[pilot - 4]);
+            est.d_i += lag_re;
+            est.d_q += lag_im;
+            if (ring < 2) begin
+              est.lag_i[ring] += lag_re;
+              est.lag_q[ring] += lag_im;
+              est.lag_count[ring]++;
+            end
+          end
+          if (est.modulation >= 2 && ring == 1) begin
+            est.cross_i[1] += conjugate_re(zi, zq, pilot_i[pilot - 1], pilot_q[pilot - 1]);
+            est.cross_q[1] += conjugate_im(zi, zq, pilot_i[pilot - 1], pilot_q[pilot - 1]);
+          end
+          if (est.modulation == 3 && pilot % 4 == 3) begin
+            est.lag_i[2] += conjugate_re(zi, zq, pilot_i[pilot - 1], pilot_q[pilot - 1]);
+            est.lag_q[2] += conjugate_im(zi, zq, pilot_i[pilot - 1], pilot_q[pilot - 1]);
+            est.lag_count[2]++;
+            zi += pilot_i[pilot - 1];
+            zq += pilot_q[pilot - 1];
+            est.cross_i[2] += conjugate_re(zi, zq, pilot_i[pilot - 3], pilot_q[pilot - 3]);
+            est.cross_q[2] += conjugate_im(zi, zq, pilot_i[pilot - 3], pilot_q[pilot - 3]);
+          end
         end
         default: begin
           power = (i_value * i_value + q_value * q_value) >> 8;
@@ -307,22 +341,32 @@ package axm_model_pkg;
       endcase
     end
 
-    // frequency and phase
-    est.f20      = signed16(vectoring(est.d_i, est.d_q, magnitude)) >>> 1;
+    // frequency, UW turned back to k = 7.5, phase
+    est.f20 = signed16(vectoring(est.d_i, est.d_q, magnitude)) >>> 1;
+    est.p_i = 0;
+    est.p_q = 0;
+    for (int b = 0; b < 8; b++) begin
+      index = wrap20(-longint'(est.f20) * (2 * b - 7)) >> 11;
+      est.p_i += est.pair_i[b] * cosine(index) - est.pair_q[b] * sine(index);
+      est.p_q += est.pair_i[b] * sine(index) + est.pair_q[b] * cosine(index);
+    end
+    est.p_i = est.p_i >>> 11;
+    est.p_q = est.p_q >>> 11;
     est.uw_phase = vectoring(est.p_i, est.p_q, magnitude);
     d_offset     = (15 * longint'(est.f20)) >>> 1;
     est.theta0   = wrap20((longint'(est.uw_phase) << 4) - d_offset);
 
     // rings
     for (int r = 0; r < est.rings; r++) begin
-      est.ring_angle[r] = vectoring(est.s_i[r], est.s_q[r], est.ring_magnitude[r]);
-      est.rho[r] = int'(sat(((est.ring_magnitude[r] * longint'(RADIUS_SCALE)) >> 16) / est.n_ring[r],
-                            0, 8191));
+      void'(vectoring(est.lag_i[r], est.lag_q[r], est.ring_magnitude[r]));
+      est.ring_power[r] = ((est.ring_magnitude[r] * longint'(RADIUS_SCALE)) >> 16) / est.lag_count[r];
+      est.rho[r] = int'(isqrt(est.ring_power[r]));
     end
     for (int r = 1; r < est.rings; r++) begin
-      d_offset = (est.modulation == 3 && r == 2) ? 20 : 8;
+      est.cross_angle[r] = vectoring(est.cross_i[r], est.cross_q[r], magnitude);
+      d_offset = (r == 2) ? 20 : 8;
       d_offset = (longint'(est.f20) * d_offset) >>> 4;
-      est.phi[r] = wrap16(longint'(est.ring_angle[r]) - est.ring_angle[0] - d_offset);
+      est.phi[r] = wrap16(longint'(est.cross_angle[r]) - d_offset);
     end
 
     // data-aided SNR
