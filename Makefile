@@ -437,7 +437,8 @@ feed-points: $(FINAL_DEF)
 # counts them. Steps run side by side where no stage orders them, three at a
 # time and at fixed thread counts, so that a rerun repeats its results.
 CI_STEPS   := tools-present signoff-function synth floorplan place timing-place equivalence early check-floorplan \
-              check-floorplan-fails ci-four-state ci-plan-switch ci-scan-shift clock-report-fails
+              check-floorplan-fails model-check model-check-fails ci-four-state ci-plan-switch ci-scan-shift \
+              clock-report-fails
 CI_JOBS    := 3
 CI_THREADS := 4
 CI_DIR     := $(BUILD)/ci

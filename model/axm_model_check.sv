@@ -8,9 +8,17 @@ module axm_model_check;
   import axm_model_pkg::*;
   import axm_tb_pkg::*;
 
-  int errors = 0;
-  int seed = 1;
-  int dump = 0;
+  int    errors = 0;
+  int    seed = 1;
+  int    dump = 0;
+  string inject = "";
+  string first_miss = "";
+
+  function automatic void miss(string text);
+    $display("model check: %s", text);
+    if (errors == 0) first_miss = text;
+    errors++;
+  endfunction
 
   function automatic real absolute(real value);
     return (value < 0.0) ? -value : value;
@@ -34,22 +42,31 @@ module axm_model_check;
     $display("END");
   endfunction
 
+  // A frequency or SNR given replaces the channel's random one
   task automatic check_one(axm_burst_generator generator, int modcod, int length, bit noiseless,
-                           int taps, bit echo = 0);
+                           int taps, bit echo = 0, real frequency = 1.0, real snr_db = 0.0);
     axm_burst    burst;
     axm_estimate est;
     axm_output   out;
     int          modulation = (modcod >> 2) & 3;
     int          bits = bits_per_symbol(modulation);
     int          llr_index = 0, wrong = 0, uncertain = 0, words;
-    real         true_f20, true_theta, error_theta, inner;
+    real         true_f20, true_theta, error_theta;
+    string       misses [$];
     logic [255:0] word;
     int          kp, ki;
 
     generator.randomize_channel(modulation);
+    if (frequency < 1.0) generator.frequency = frequency;
+    if (snr_db > 0.0) generator.snr_db = snr_db;
     generator.noiseless = noiseless;
+    for (int r = 1; r < 3; r++) generator.ring_turn[r] = 4.0 * generator.random.uniform() - 2.0;
     burst = generator.make(5, 2, modcod, length);
     est = estimate_burst(burst);
+
+    // The bad case: the outer radius an eighth low
+    if (inject == "radius") est.rho[est.rings - 1] -= est.rho[est.rings - 1] / 8;
+
     word = default_context(taps);
     kp = 3;
     ki = 8;
@@ -64,24 +81,19 @@ module axm_model_check;
     end
     out = demodulate(burst, est, word, taps, kp, ki);
 
-    // frequency, phase and radius against the channel
+    // frequency, phase, radii, ring phases and data-aided SNR against the channel
     true_f20 = generator.frequency * 1048576.0;
     true_theta = generator.phase / 6.283185307179586;
     error_theta = wrap_turn(real'(est.theta0) / 1048576.0 - true_theta);
-    inner = generator.outer_radius / generator.ring_ratio(modulation, ring_count(modulation) - 1);
     if (!echo && (noiseless || length >= 200) && absolute(real'(est.f20) - true_f20) > (noiseless ? 40.0 : 400.0)) begin
-      $display("model check: f20 %0d, channel %0.1f (modcod %0d length %0d)", est.f20, true_f20,
-               modcod, length);
-      errors++;
+      miss($sformatf("f20 %0d, channel %0.1f (modcod %0d length %0d)", est.f20, true_f20, modcod, length));
     end
     if ((noiseless || length >= 200) && absolute(error_theta) > (noiseless ? 0.003 : 0.02)) begin
-      $display("model check: theta0 %0d, channel phase %0.4f turn", est.theta0, true_theta);
-      errors++;
+      miss($sformatf("theta0 %0d, channel phase %0.4f turn", est.theta0, true_theta));
     end
-    if ((noiseless || length >= 200) && absolute(real'(est.rho[0]) - inner) > (noiseless ? 0.02 : 0.1) * inner + 2.0) begin
-      $display("model check: rho0 %0d, channel %0.1f", est.rho[0], inner);
-      errors++;
-    end
+    misses.delete();
+    generator.estimate_misses(est, modcod, length, misses);
+    foreach (misses[m]) miss(misses[m]);
 
     // LLR signs against the transmitted labels
     for (int k = 0; k < length; k++) begin
@@ -95,24 +107,15 @@ module axm_model_check;
     end
     words = (est.data_symbols * bits + 7) / 8;
     if (out.llr.size() != words) begin
-      $display("model check: %0d words, expected %0d", out.llr.size(), words);
-      errors++;
+      miss($sformatf("%0d words, expected %0d", out.llr.size(), words));
     end
     if (noiseless && (wrong != 0 || uncertain != 0)) begin
-      $display("model check: noiseless modcod %0d length %0d: %0d wrong, %0d uncertain LLRs",
-               modcod, length, wrong, uncertain);
-      errors++;
+      miss($sformatf("noiseless modcod %0d length %0d: %0d wrong, %0d uncertain LLRs", modcod, length,
+                     wrong, uncertain));
     end
     if (!noiseless && !echo && wrong * 50 > llr_index) begin
-      $display("model check: modcod %0d length %0d snr %0.1f: %0d of %0d LLRs wrong", modcod, length,
-               generator.snr_db, wrong, llr_index);
-      errors++;
-    end
-    if (!noiseless && length == 1024
-        && absolute(real'(est.snr_da) / 16.0 - generator.snr_db - 3.0 * (modulation == 3)
-                - 2.3 * (modulation == 2)) > 4.0) begin
-      $display("model check: snr_da %0.1f dB, channel %0.1f dB (modcod %0d)", est.snr_da / 16.0,
-               generator.snr_db, modcod);
+      miss($sformatf("modcod %0d length %0d snr %0.1f: %0d of %0d LLRs wrong", modcod, length,
+                     generator.snr_db, wrong, llr_index));
     end
     if (dump) print_burst(burst, est, out, taps, word, kp, ki);
   endtask
@@ -121,31 +124,29 @@ module axm_model_check;
     axm_random random;
     axm_burst_generator generator;
     static int lengths [4] = '{64, 1024, 1023, 200};
+    static real lowest_snr [4] = '{12.0, 17.0, 21.0, 25.0};
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("dump=%d", dump));
+    void'($value$plusargs("inject=%s", inject));
     random = new(seed);
     generator = new(random);
 
     // primitive spot values
     if (decibel(1) != 0 || decibel(2) != 48 || decibel(0) != 0) begin
-      $display("model check: decibel 1, 2 give %0d, %0d", decibel(1), decibel(2));
-      errors++;
+      miss($sformatf("decibel 1, 2 give %0d, %0d", decibel(1), decibel(2)));
     end
     if (isqrt(99) != 9 || isqrt(100) != 10 || isqrt(64'd1 << 40) != (64'd1 << 20)) begin
-      $display("model check: isqrt");
-      errors++;
+      miss("isqrt");
     end
     if (cosine(0) != 2047 || sine(128) != 2047 || cosine(256) != -2047 || sine(384) != -2047) begin
-      $display("model check: sine and cosine");
-      errors++;
+      miss("sine and cosine");
     end
     begin
       longint magnitude;
       int angle;
       angle = vectoring(1000, 1000, magnitude);
       if (angle < 8180 || angle > 8204 || magnitude < 2320 || magnitude > 2340) begin
-        $display("model check: vectoring(1000, 1000) gives %0d, %0d", angle, magnitude);
-        errors++;
+        miss($sformatf("vectoring(1000, 1000) gives %0d, %0d", angle, magnitude));
       end
     end
 
@@ -159,8 +160,22 @@ module axm_model_check;
       check_one(generator, modcod, 400, 0, 7, 1);
       check_one(generator, modcod, 128, 0, 3, 1);
     end
-    if (errors == 0) $display("MODEL CHECK PASS");
-    else $display("MODEL CHECK FAIL (%0d)", errors);
+
+    // Both edges of the specified offset at the lowest SNR of each modulation
+    for (int modulation = 0; modulation < 4; modulation++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        for (int sign = -1; sign <= 1; sign += 2) begin
+          check_one(generator, 4 * modulation + 1, 64, 0, 7, 0, 0.012 * sign, lowest_snr[modulation]);
+          check_one(generator, 4 * modulation + 2, 1024, 0, 7, 0, 0.012 * sign, lowest_snr[modulation]);
+        end
+      end
+    end
+    if (errors == 0) begin
+      $display("PASS model_check");
+    end else begin
+      $error("%0d misses", errors);
+      $display("FAIL model_check: %s (%0d misses)", first_miss, errors);
+    end
     $finish;
   end
 

@@ -66,6 +66,7 @@ package axm_tb_pkg;
     bit  noiseless      = 0;
     bit  clean_known    = 0;        // noise on data symbols only
     real ring_turn [3]  = '{0.0, 0.0, 0.0};   // degrees added to each ring
+    real max_frequency  = 0.012;    // specified carrier offset
 
     function new(axm_random source);
       random = source;
@@ -74,7 +75,7 @@ package axm_tb_pkg;
     // Random channel within the generator's limits
     function void randomize_channel(int modulation);
       outer_radius = 600.0 + 800.0 * random.uniform();
-      frequency    = (random.uniform() - 0.5) * 0.0001;
+      frequency    = (2.0 * random.uniform() - 1.0) * max_frequency;
       phase        = (random.uniform() - 0.5) * 0.6;
       case (modulation)
         0:       snr_db = 12.0 + 10.0 * random.uniform();
@@ -154,6 +155,132 @@ package axm_tb_pkg;
         burst.sym_q[k] = clamp12(radius * $sin(angle) + noise * random.gaussian());
       end
       return burst;
+    endfunction
+
+    // =========================================================================
+    // Estimates against the channel
+    // =========================================================================
+
+    // A ring's radius comes from m products of expected value 2 rho^2. Each
+    // pilot adds a term of rho times its noise to every product that it is
+    // in, and the in-phase parts of a pilot's terms add, so the in-phase noise
+    // of the sum is (sigma^2 / 2) rho^2 times the sum of each pilot's squared
+    // count of products, plus m sigma^4 / 2 of noise times noise. The relative
+    // spread of rho is half that of rho^2. Terms of a pilot in two lag
+    // products cancel in quadrature, so only pilots in one product turn D.
+    function void ring_statistics(int modulation, int length, int ring, output int products,
+                                  output int squared_uses);
+      int pilots = (length - 16) / 8;
+      int uses [] = new[pilots];
+      products = 0;
+      squared_uses = 0;
+      for (int j = 0; j < pilots; j++) begin
+        if (ring < 2 && j >= 4 && pilot_ring(modulation, j) == ring) begin
+          products++;
+          uses[j]++;
+          uses[j - 4]++;
+        end
+        if (ring == 2 && modulation == 3 && j % 4 == 3) begin
+          products++;
+          uses[j]++;
+          uses[j - 1]++;
+        end
+      end
+      foreach (uses[j]) squared_uses += uses[j] * uses[j];
+    endfunction
+
+    // Variance in rad^2 of the angle of D, for a linear SNR of ring 0
+    function real frequency_variance(int modulation, int length, real linear);
+      int  pilots = (length - 16) / 8;
+      int  uses [] = new[pilots];
+      real noise = 0.0, power = 0.0;
+      for (int j = 4; j < pilots; j++) begin
+        uses[j]++;
+        uses[j - 4]++;
+        power += ring_ratio(modulation, pilot_ring(modulation, j)) ** 2;
+        noise += 1.0 / (2.0 * linear * linear);
+      end
+      foreach (uses[j])
+        if (uses[j] == 1) noise += ring_ratio(modulation, pilot_ring(modulation, j)) ** 2 / (2.0 * linear);
+      return noise / (power * power);
+    endfunction
+
+    // Every estimate outside five standard deviations of its channel value,
+    // plus the allowances for bias and rounding, adds one line to misses.
+    // The noise includes the symbols' rounding to integers (1/6 a sample).
+    function void estimate_misses(axm_estimate est, int modcod, int length, ref string misses [$]);
+      int  modulation = (modcod >> 2) & 3;
+      int  rings = ring_count(modulation);
+      int  pilots = (length - 16) / 8;
+      real inner = outer_radius / ring_ratio(modulation, rings - 1);
+      real noise = ((noiseless || clean_known) ? 0.0 : $pow(10.0, -snr_db / 10.0))
+                 + 1.0 / (6.0 * inner * inner);
+      real linear = 1.0 / noise;
+      real snr [3];
+      real truth, spread, limit, error, gain, angle_d, crossing, turn, low, high;
+      int  products, squared_uses, crossings;
+      string where = $sformatf("modcod %0d length %0d snr %0.1f dB offset %0.5f", modcod, length,
+                               10.0 * $log10(linear), frequency);
+
+      for (int r = 0; r < 3; r++) snr[r] = linear * ring_ratio(modulation, r) ** 2;
+      for (int r = 0; r < rings; r++) begin
+        ring_statistics(modulation, length, r, products, squared_uses);
+        truth = inner * ring_ratio(modulation, r);
+        spread = 0.5 * $sqrt(real'(squared_uses) / (2.0 * products * products * snr[r])
+                             + 1.0 / (2.0 * products * snr[r] * snr[r]));
+        limit = (5.0 * spread + 0.01) * truth + 2.0;
+        if (est.rho[r] < truth - limit || est.rho[r] > truth + limit)
+          misses.push_back($sformatf("rho%0d %0d, channel %0.1f, tolerance %0.1f (%s)", r, est.rho[r],
+                                     truth, limit, where));
+      end
+
+      // A cross product's angle has the quadrature noise of both rings over
+      // its magnitude; the frequency error adds d_i / 32 of the angle of D
+      angle_d = frequency_variance(modulation, length, linear);
+      for (int r = 1; r < rings; r++) begin
+        crossings = 0;
+        for (int j = 0; j < pilots; j++)
+          if ((r == 1 && pilot_ring(modulation, j) == 1) || (r == 2 && j % 4 == 3)) crossings++;
+        if (r == 1) begin
+          crossing = (1.0 / snr[0] + 1.0 / snr[1] + 1.0 / (snr[0] * snr[1])) / (2.0 * crossings);
+          turn = 8.0;
+        end else begin
+          gain = $cos(3.141592653589793 * frequency * 8.0);
+          crossing = (2.0 / snr[0] + 1.0 / snr[2] + 1.0 / (snr[0] * snr[2])) / (4.0 * crossings * gain * gain);
+          turn = 20.0;
+        end
+        spread = $sqrt(crossing + (turn / 32.0) ** 2 * angle_d) * 180.0 / 3.141592653589793;
+        limit = 5.0 * spread + 0.1;
+        truth = ring_turn[r] - ring_turn[0];
+        error = real'(signed16(est.phi[r])) * 360.0 / 65536.0 - truth;
+        while (error >= 180.0) error -= 360.0;
+        while (error < -180.0) error += 360.0;
+        if (error < -limit || error > limit)
+          misses.push_back($sformatf("phi%0d %0.2f deg, channel %0.2f, tolerance %0.2f (%s)", r,
+                                     truth + error, truth, limit, where));
+      end
+
+      // |P|^2 keeps the square of the tables' gain (2047 +- 0.71 in 2048) and
+      // of cos(pi f) for the turn within each UW pair. 32 T - |P|^2 holds 15
+      // complex degrees of freedom of noise, so L(noise) spreads by 1.12 dB
+      // and L(sig) by 1.54 / sqrt(snr) dB. The logarithm of so few degrees
+      // of freedom is skewed, with the longer tail toward low noise, so the
+      // tolerance above the channel is 6 spreads and below it 4. Each decibel
+      // value is low by at most 0.26 dB.
+      low = 100.0;
+      high = -100.0;
+      for (int g = -1; g <= 1; g += 2) begin
+        gain = ((2047.0 + 0.71 * g) / 2048.0 * $cos(3.141592653589793 * frequency)) ** 2;
+        truth = 10.0 * $log10((512.0 * gain * linear + 32.0 * gain)
+                              / (512.0 * (1.0 - gain) * linear + 512.0 - 32.0 * gain));
+        if (truth < low) low = truth;
+        if (truth > high) high = truth;
+      end
+      spread = $sqrt(1.25 + 2.4 / linear);
+      error = real'(est.snr_da) / 16.0;
+      if (error < low - 4.0 * spread - 0.3 || error > high + 6.0 * spread + 0.3)
+        misses.push_back($sformatf("snr_da %0.2f dB, channel %0.2f to %0.2f, tolerance -%0.2f/+%0.2f (%s)",
+                                   error, low, high, 4.0 * spread + 0.3, 6.0 * spread + 0.3, where));
     endfunction
   endclass
 

@@ -158,3 +158,18 @@ scan-shift-case:
 	    NETLIST=tests/cases/scan_chains_case.v CHAINS=tests/cases/scan_chains_case.tsv
 
 .PHONY: scan-shift scan-shift-fails scan-shift-case
+
+# ---------------------------------------------------------------------------
+# Model against the channel
+# ---------------------------------------------------------------------------
+MODEL_CHECK_RUN = $(call SIM_RUN,axm_model_check,rtl/axm_pkg.sv rtl/axm_tables_pkg.sv model/axm_model_pkg.sv \
+                  tb/axm_tb_pkg.sv model/axm_model_check.sv +seed=$(SEED))
+
+model-check:
+	$(call sim_pass,$(SIMS_DIR)/model_check.log,model_check,$(MODEL_CHECK_RUN))
+
+# The outer radius an eighth low must leave the radius tolerance
+model-check-fails:
+	$(call sim_catch,$(SIMS_DIR)/model_check_radius.log,model_check,rho[0-2] [0-9]+.*tolerance,$(MODEL_CHECK_RUN) +inject=radius)
+
+.PHONY: model-check model-check-fails
