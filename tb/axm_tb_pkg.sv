@@ -234,9 +234,28 @@ package axm_tb_pkg;
                                      truth, limit, where));
       end
 
+      // f20 is half the angle of D in units of 2^-16 turn
+      angle_d = frequency_variance(modulation, length, linear);
+      truth = frequency * 1048576.0;
+      spread = $sqrt(angle_d) * 65536.0 / (4.0 * 3.141592653589793);
+      limit = 5.0 * spread + 8.0;
+      if (real'(est.f20) < truth - limit || real'(est.f20) > truth + limit)
+        misses.push_back($sformatf("f20 %0d, channel %0.1f, tolerance %0.1f (%s)", est.f20, truth, limit,
+                                   where));
+
+      // The UW phase at k = 7.5 has the noise of 16 symbols, lowered by the
+      // turn within each pair, and theta0 carries it back by 7.5 f20
+      spread = $sqrt(1.0 / (32.0 * snr[0] * $cos(3.141592653589793 * frequency) ** 2)
+                     + (7.5 / 32.0) ** 2 * angle_d) / 6.283185307179586;
+      limit = 5.0 * spread + 0.0015;
+      error = real'(est.theta0) / 1048576.0 - phase / 6.283185307179586;
+      error -= $floor(error + 0.5);
+      if (error < -limit || error > limit)
+        misses.push_back($sformatf("theta0 %0d, channel %0.4f turn, error %0.4f, tolerance %0.4f (%s)",
+                                   est.theta0, phase / 6.283185307179586, error, limit, where));
+
       // A cross product's angle has the quadrature noise of both rings over
       // its magnitude; the frequency error adds d_i / 32 of the angle of D
-      angle_d = frequency_variance(modulation, length, linear);
       for (int r = 1; r < rings; r++) begin
         crossings = 0;
         for (int j = 0; j < pilots; j++)
