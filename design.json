@@ -76,8 +76,8 @@
       "+test=modulations",
       "+test=framing",
       "+test=backpressure",
-      "+test=tap_race",
-      "+test=capture_race",
+      "+test=host",
+      "+test=frequency_offsets",
       "+test=requests",
       "+test=reset_core",
       "+test=reset_dec",

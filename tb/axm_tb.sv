@@ -1014,6 +1014,11 @@ module axm_tb;
     push_idle(1200);
     for (int i = 0; i < 6; i++) void'(push_burst(terminals[10], 4, 64, 0));
     push_idle(1000);
+
+    // 32APSK at the shortest length back to back, two bursts in the
+    // estimator's finalization at once
+    for (int i = 0; i < 8; i++) void'(push_burst(terminals[12 + i % 4], 7, 64, 0));
+    push_idle(1200);
     void'(push_burst(terminals[13], 5, 1024, 1024));
     void'(push_burst(terminals[13], 5, 1024, 1024));
     for (int i = 0; i < 5; i++) void'(push_burst(terminals[7], 6, 64 + 32 * i, 0));
@@ -1066,6 +1071,44 @@ module axm_tb;
       void'(push_channel_burst(terminals[i ? 15 : 0], i, 400, 0.2, 20.0, 0, 0, 1200.0, 8));
       drain();
       check_last_registers();
+    end
+    finish_checks(terminals);
+  endtask
+
+  // Offsets of both signs to the specified 0.012 cycles a symbol, every
+  // modulation, lengths 64 and 1,024, at the lowest SNR of each modulation
+  // and at random SNRs of its range. Each burst's model estimates must lie
+  // within the model check's tolerances of the channel, and the block's
+  // estimates are read back after each long burst.
+  task automatic test_frequency_offsets();
+    int  terminals [$];
+    real offsets [8] = '{-0.012, -0.0098, -0.0061, -0.002, 0.002, 0.0043, 0.0078, 0.012};
+    real lowest_snr [4] = '{12.0, 17.0, 21.0, 25.0};
+    for (int m = 0; m < 4; m++) begin
+      terminals.push_back(200 + m);
+      set_modcod(200 + m, 4 * m + 1 + m % 3);
+    end
+    foreach (offsets[f]) begin
+      for (int m = 0; m < 4; m++) begin
+        int length = ((f + m) % 2 == 0) ? 64 : 1024;
+        logic [175:0] host = host_now(terminals[m]);
+        axm_burst burst;
+        axm_estimate estimate;
+        string misses [$];
+        generator.randomize_channel(m);
+        generator.frequency = offsets[f];
+        if (f % 4 != 1) generator.snr_db = lowest_snr[m];
+        burst = generator.make(terminals[m], f, int'(host[CTX_MODCOD_LSB +: 4]), length);
+        push_symbols(burst, 0, length, 1, 1);
+        push_idle(length);
+        estimate = estimate_burst(burst);
+        generator.estimate_misses(estimate, burst.modcod, length, misses);
+        foreach (misses[i]) fail($sformatf("model against the channel: %s", misses[i]));
+        if (length == 1024) begin
+          drain();
+          check_last_registers();
+        end
+      end
     end
     finish_checks(terminals);
   endtask
@@ -1642,8 +1685,11 @@ module axm_tb;
       "modulations":   test_modulations();
       "framing":       test_framing();
       "backpressure":  test_backpressure();
-      "tap_race":      test_tap_race();
-      "capture_race":  test_capture_race();
+      "frequency_offsets": test_frequency_offsets();
+      "host":          begin
+        test_tap_race();
+        test_capture_race();
+      end
       "requests":      test_requests();
       "reset_core":    test_reset_core();
       "reset_dec":     test_reset_dec();
