@@ -376,6 +376,38 @@ free set, or less than 1,024 free entries in the buffer, is dropped whole and
 counted (section 6.2). The 16 sets cover the bursts that the buffer holds when
 a long burst is followed by 64-symbol bursts at the sustained rate.
 
+4.6 Finalization
+----------------
+
+The accumulators are captured 11 cycles after the burst's last symbol, and
+finalization then runs in two stages. Stage A has three vectoring units, the
+two multipliers of the UW turn, one shared multiplier and a divider that
+gives three quotient bits a cycle. Stage B has one square root unit. The
+steps of each stage are listed below in cycles from the stage's start.
+
+===== ======= ==========================================================
+Stage Cycles  Step
+===== ======= ==========================================================
+A     0-16    ``vec(D)``, ``vec(E_0)`` and ``vec(E_1)``, then ``f20``
+A     2-46    ``X``, ``Y``, ``isqrt(Y)`` and ``snr_bl``
+A     16-32   ``vec(G)``, ``vec(C_1)`` and ``vec(C_2)``, then ``phi_1``
+              and ``phi_2``
+A     16-35   ``P`` from the ``P_b`` turned back by ``f20``
+A     17-47   ``(g_i * 19898) >> 16`` and its quotient by ``m_i`` for each
+              ring in turn
+A     35-43   ``sig``, ``noise``, ``snr_da`` and ``floor(log2 noise)``
+A     35-52   ``vec(P)``, ``u`` and ``theta0_20``
+B     0-40    ``rho_i``, the square root of each ring's quotient in turn
+B     41      ``amp_shift``, ``llr_shift`` and ``pd_shift``, parameter set
+===== ======= ==========================================================
+
+Stage A takes 52 cycles and stage B 41, so the estimates are final 104
+cycles after the last symbol. Stage A reads the captured accumulators within
+52 cycles of its start, and the next burst's accumulators are captured 55
+cycles after that start at the earliest. Stage B copies the results of
+stage A when it starts, so stage A can take the next burst while stage B
+finishes.
+
 5 Back end
 ==========
 

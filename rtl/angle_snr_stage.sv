@@ -17,7 +17,7 @@ module angle_snr_stage
   input  logic [10:0]        length,
   input  logic [10:0]        base,
 
-  // Captured sums, read within 53 cycles of start
+  // Captured sums, read within 52 cycles of start
   input  logic signed [14:0] uw_pair_re [8],
   input  logic signed [14:0] uw_pair_im [8],
   input  logic [27:0]        uw_energy,

@@ -174,7 +174,7 @@ module estimator
   // ---------------------------------------------------------------------------
 
   // Stage A starts 11 cycles after the last symbol and takes 52, stage B
-  // then takes 42, so the estimates are final 105 cycles after the last
+  // then takes 41, so the estimates are final 104 cycles after the last
   // symbol. The next burst's last symbol comes 64 cycles or more after this
   // one's, so stage A reads the captured sums before they are replaced and
   // stage B works from its own copy while stage A takes the next burst.
