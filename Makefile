@@ -337,6 +337,19 @@ pin-order: $(FINAL_DEF)
 .PHONY: timing-summary pin-order
 .PHONY: worst-paths
 
+# Cell and wire delays of the routed block for the timed simulations
+SDF_CORNERS  := slow fast
+SDF_FILES    := $(foreach corner,$(SDF_CORNERS),$(BUILD)/final/$(TOP)_$(corner).sdf)
+
+$(SDF_FILES): $(BUILD)/final/$(TOP)_%.sdf: $(FINAL) flow/lib/sdf.tcl
+	@mkdir -p $(LOGS)
+	$(call FLOW_ENV,final) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(BUILD)/final/$(TOP).spef FLOW_CORNERS=$* \
+	$(call PNR,$(LOGS)/sdf_$*.log,flow/lib/sdf.tcl) > /dev/null
+
+sdf: $(SDF_FILES)
+
+.PHONY: sdf
+
 # ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
