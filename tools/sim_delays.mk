@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------------------
+# sim_delays.mk : simulator options for netlists with the layout's delays
+# ---------------------------------------------------------------------------
+# Apart from tools.mk, whose text is part of the synthesis stamp, so that a
+# change here reruns no synthesis.
+
+# A netlist with delays from SDF: $(call SIM_SDF,SCOPE,FILE). Each file holds
+# one corner, with equal minimum and maximum. Timing checks are off, because
+# with them on the simulator meets negative limits by delaying the clock
+# inside the cell models, by 0.9 ns at the SRAM clock pins.
+SIM_SDF = -sdf max:$(1)=$(2) -notimingchecks
