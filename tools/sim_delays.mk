@@ -9,3 +9,7 @@
 # with them on the simulator meets negative limits by delaying the clock
 # inside the cell models, by 0.9 ns at the SRAM clock pins.
 SIM_SDF = -sdf max:$(1)=$(2) -notimingchecks
+
+# A run with SDF ends on the simulator's count of timing check violations,
+# after the bench's verdict line, which must stay the last line of the log.
+SIM_SDF_FILTER = sed '/^\[tchk\] timing checks/d'
