@@ -13,6 +13,7 @@ STAMPS       := $(BUILD)/stamps
 LOGS         := $(BUILD)/logs
 
 include tools/tools.mk
+include tools/sim_delays.mk
 include tb/tb.mk
 include flow/clock_report.mk
 
@@ -410,7 +411,8 @@ tool-versions:
 # counts the failures.
 SIGNOFF_CORES ?= 12
 PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-state-rtl four-state-fails \
-                  plan-switch plan-switch-rtl plan-switch-fails clock-report clock-report-fails
+                  plan-switch plan-switch-rtl plan-switch-fails plan-switch-timed-slow plan-switch-timed-fast \
+                  plan-switch-timed-fails clock-report clock-report-fails
 
 # The four-state run on the routed netlist too
 four-state-routed: $(FINAL)

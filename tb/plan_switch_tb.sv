@@ -133,11 +133,44 @@ module plan_switch_tb;
   // core_clk phases
   // ===========================================================================
 
+  // Cell delays that differ for rise and fall shorten one phase of clk_a on
+  // its way to each probe, in every cycle. Before the first switch a probe
+  // only records its shortest phases on plan A; after it, a phase fails
+  // where it is shorter than those or than MIN_PHASE, so that a phase cut
+  // by the switch is told from the path's own distortion. The end of the run
+  // holds the plan A phases against MIN_PHASE.
+  localparam int PROBE_CORE = 0, PROBE_CTX = 1, PROBE_REGISTER = 2;
+
   bit      clock_armed = 0;
+  bit      switched = 0;
+  realtime plan_a_high [3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime plan_a_low  [3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime shortest_high [3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime shortest_low  [3] = '{1.0e9, 1.0e9, 1.0e9};
+
+  // level is the probe's new level, so the phase that ended is high if it is 0
+  function automatic void check_phase(int probe, string name, logic level, realtime phase);
+    realtime limit;
+    if (level) begin
+      if (phase < shortest_low[probe]) shortest_low[probe] = phase;
+    end else begin
+      if (phase < shortest_high[probe]) shortest_high[probe] = phase;
+    end
+    if (!switched) begin
+      if (level && phase < plan_a_low[probe]) plan_a_low[probe] = phase;
+      if (!level && phase < plan_a_high[probe]) plan_a_high[probe] = phase;
+      return;
+    end
+    limit = level ? plan_a_low[probe] : plan_a_high[probe];
+    if (limit > MIN_PHASE) limit = MIN_PHASE;
+    if (phase < limit - 0.0005)
+      fail($sformatf("%s %s phase of %0.4f ns", name, level ? "low" : "high", phase));
+  endfunction
+
   realtime last_edge = 0.0;
   realtime last_rise = 0.0;
   realtime last_period = 0.0;
-  realtime min_high = 1.0e9, min_low = 1.0e9, max_low = 0.0;
+  realtime max_low = 0.0;
   int      core_edges = 0;
 
   always @(core_clk) begin
@@ -147,16 +180,9 @@ module plan_switch_tb;
       core_edges++;
       if ($isunknown(core_clk)) fail($sformatf("core_clk is %b", core_clk));
       else begin
-        // the phase that just ended is high if core_clk has now fallen
-        if (!core_clk) begin
-          if (phase < min_high) min_high = phase;
-          if (phase < MIN_PHASE - 0.0005)
-            fail($sformatf("core_clk high phase of %0.4f ns", phase));
-        end else begin
-          if (phase < min_low) min_low = phase;
+        check_phase(PROBE_CORE, "core_clk", core_clk, phase);
+        if (core_clk) begin
           if (phase > max_low) max_low = phase;
-          if (phase < MIN_PHASE - 0.0005)
-            fail($sformatf("core_clk low phase of %0.4f ns", phase));
           last_period = $realtime - last_rise;
           last_rise = $realtime;
         end
@@ -177,7 +203,6 @@ module plan_switch_tb;
   bit ctx_pending [4];
 
   realtime ctx_last_edge [4] = '{0.0, 0.0, 0.0, 0.0};
-  realtime ctx_min_phase = 1.0e9;
 
   for (genvar m = 0; m < 4; m++) begin : ctx_count
     // the same phase rule at each macro's clock pin, below the clock tree
@@ -186,9 +211,7 @@ module plan_switch_tb;
       phase = $realtime - ctx_last_edge[m];
       if (clock_armed) begin
         if ($isunknown(ctx_clk[m])) fail($sformatf("CTX%0d clock is %b", m, ctx_clk[m]));
-        else if (phase < MIN_PHASE - 0.0005)
-          fail($sformatf("CTX%0d clock %s phase of %0.4f ns", m, ctx_clk[m] ? "low" : "high", phase));
-        if (phase < ctx_min_phase) ctx_min_phase = phase;
+        else check_phase(PROBE_CTX, $sformatf("CTX%0d clock", m), ctx_clk[m], phase);
       end
       ctx_last_edge[m] = $realtime;
     end
@@ -203,6 +226,28 @@ module plan_switch_tb;
       ctx_pending[m] = 0;
     end
   end
+
+  // ===========================================================================
+  // Register clock pins
+  // ===========================================================================
+
+  // The include lists the core_clk registers of the scan chains with their
+  // clock pins (register_clk); it is written from the layout's chain table.
+`ifdef REGISTER_CLOCK_PINS
+  `include "register_clock_pins.svh"
+
+  for (genvar r = 0; r < REGISTER_PINS; r++) begin : register_pin
+    realtime pin_edge = 0.0;
+    always @(register_clk[r]) begin
+      if (clock_armed) begin
+        if ($isunknown(register_clk[r])) fail($sformatf("%s clock is %b", REGISTER_NAME[r], register_clk[r]));
+        else check_phase(PROBE_REGISTER, $sformatf("register %s clock", REGISTER_NAME[r]), register_clk[r],
+                         $realtime - pin_edge);
+      end
+      pin_edge = $realtime;
+    end
+  end
+`endif
 
   // ===========================================================================
   // Channelizer port and decoder
@@ -339,6 +384,7 @@ module plan_switch_tb;
     logic [31:0] data;
     realtime start;
     drain();
+    switched = 1;
     reg_write(ADDR_PLAN, 32'(to_b));
     start = $realtime;
     if (index >= 0) commit(index, "during");
@@ -477,8 +523,23 @@ module plan_switch_tb;
                        m, ctx_writes[m], expected[m], commits, bursts_sent));
 
     $display("core_clk: %0d edges, shortest high %0.4f ns, shortest low %0.4f ns, longest low %0.4f ns",
-             core_edges, min_high, min_low, max_low);
-    $display("CTX clock pins: shortest phase %0.4f ns", ctx_min_phase);
+             core_edges, shortest_high[PROBE_CORE], shortest_low[PROBE_CORE], max_low);
+    $display("CTX clock pins: shortest high %0.4f ns, shortest low %0.4f ns", shortest_high[PROBE_CTX],
+             shortest_low[PROBE_CTX]);
+`ifdef REGISTER_CLOCK_PINS
+    $display("register clock pins (%0d): shortest high %0.4f ns, shortest low %0.4f ns", REGISTER_PINS,
+             shortest_high[PROBE_REGISTER], shortest_low[PROBE_REGISTER]);
+`endif
+    foreach (plan_a_high[probe]) begin
+      string name;
+      if (plan_a_high[probe] > 1.0e8) continue;
+      name = probe == PROBE_CORE ? "core_clk" : probe == PROBE_CTX ? "CTX clock pins" : "register clock pins";
+      $display("plan A before the first switch, %s: high %0.4f ns, low %0.4f ns", name, plan_a_high[probe],
+               plan_a_low[probe]);
+      if (plan_a_high[probe] < MIN_PHASE - 0.0005 || plan_a_low[probe] < MIN_PHASE - 0.0005)
+        fail($sformatf("plan A before the first switch: %s high %0.4f ns, low %0.4f ns, under %0.3f ns", name,
+                       plan_a_high[probe], plan_a_low[probe], MIN_PHASE));
+    end
     $display("context: %0d commits, %0d bursts, write cycles CTX0..3 %0d %0d %0d %0d", commits,
              bursts_sent, ctx_writes[0], ctx_writes[1], ctx_writes[2], ctx_writes[3]);
     if (max_low > 12 * PERIOD_B)

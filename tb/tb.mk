@@ -125,6 +125,45 @@ endif
 .PHONY: plan-switch plan-switch-rtl plan-switch-fails
 
 # ---------------------------------------------------------------------------
+# Plan switch with the layout's delays
+# ---------------------------------------------------------------------------
+# The routed netlist with its cell and wire delays at one corner, probed at
+# the plan mux, the SRAM clock pins and every core_clk register of the
+# chains: $(call timed_run,PLUSARGS)
+CORNER          ?= slow
+TIMED_NETLIST    = $(BUILD)/final/$(TOP).v
+TIMED_SDF        = $(BUILD)/final/$(TOP)_$(CORNER).sdf
+TIMED_DIR        = $(SIMS_DIR)/plan_switch_timed_$(CORNER)
+TIMED_CHAINS     = $(BUILD)/final/scan_chains.tsv
+timed_run        = $(call SIM_RUN,plan_switch_tb,-DFUNCTIONAL -Itb -I$(TIMED_DIR) -DREGISTER_CLOCK_PINS \
+                   $(call SIM_LIBRARY,$(SIM_MODELS)) -DGATE_LEVEL $(call SIM_SDF,plan_switch_tb.dut,$(TIMED_SDF)) \
+                   $(SIM_PACKAGES) $(TIMED_NETLIST) $(PLAN_SWITCH_FILES) +seed=$(SEED) $(1)) 2>&1 | $(SIM_SDF_FILTER)
+
+define timed_prepare
+	$(call sim_need,$(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_CHAINS))
+	@mkdir -p $(TIMED_DIR)
+	python3 scripts/scan_chains.py clock-pins $(TIMED_CHAINS) core_clk $(TIMED_DIR)/register_clock_pins.svh
+endef
+
+plan-switch-timed: $(TIMED_SDF)
+	$(timed_prepare)
+	$(call sim_pass,$(TIMED_DIR)/plan_switch.log,plan_switch,$(call timed_run))
+	@grep -E '^(core_clk|CTX clock|register clock|plan A before)' $(TIMED_DIR)/plan_switch.log
+
+plan-switch-timed-slow plan-switch-timed-fast: plan-switch-timed-%:
+	@$(MAKE) --no-print-directory plan-switch-timed CORNER=$*
+
+# A core_clk phase cut short in the first switch pair, which must be caught
+# at the plan mux and again at the register clock pins after the tree
+plan-switch-timed-fails: $(TIMED_SDF)
+	$(timed_prepare)
+	$(call sim_catch,$(TIMED_DIR)/plan_switch_glitch.log,plan_switch,core_clk (low|high) phase of,$(call timed_run,+inject=glitch +switches=1))
+	@grep -Eq '^error .*: register .* clock (low|high) phase of' $(TIMED_DIR)/plan_switch_glitch.log || \
+	    { echo "Error: the register clock pins missed the cut phase"; exit 1; }
+
+.PHONY: plan-switch-timed plan-switch-timed-slow plan-switch-timed-fast plan-switch-timed-fails
+
+# ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
 SCAN_TAG     = $(call sim_tag,$(SCAN_NETLIST))
