@@ -12,4 +12,4 @@ SIM_SDF = -sdf max:$(1)=$(2) -notimingchecks
 
 # A run with SDF ends on the simulator's count of timing check violations,
 # after the bench's verdict line, which must stay the last line of the log.
-SIM_SDF_FILTER = sed '/^\[tchk\] timing checks/d'
+SIM_SDF_FILTER = sed -u '/^\[tchk\] timing checks/d'
