@@ -29,7 +29,8 @@ Registers               clock pins of every core_clk register of the  10,394
 
 The commands were ``make plan-switch-timed-slow``,
 ``make plan-switch-timed-fast`` and ``make plan-switch-timed-fails``. Each
-corner took 30 minutes and the bad case 7 minutes.
+corner took 35 minutes and the bad case 7 minutes, the three runs side by
+side with four simulator threads each (``SIM_THREADS=4``).
 
 2 Limit
 =======
