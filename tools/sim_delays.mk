@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# sim_delays.mk : simulator options for netlists with the layout's delays
+# sim_delays.mk : SDF and simulator options for the layout's delays
 # ---------------------------------------------------------------------------
 # Apart from tools.mk, whose text is part of the synthesis stamp, so that a
 # change here reruns no synthesis.
@@ -13,3 +13,7 @@ SIM_SDF = -sdf max:$(1)=$(2) -notimingchecks
 # A run with SDF ends on the simulator's count of timing check violations,
 # after the bench's verdict line, which must stay the last line of the log.
 SIM_SDF_FILTER = sed -u '/^\[tchk\] timing checks/d'
+
+# The router's own write_sdf option: arcs that its timing leaves out (set,
+# reset and tied inputs) would otherwise be written as 0.
+SDF_WRITE_OPTIONS := -compute_unused_arcs
