@@ -345,7 +345,7 @@ SDF_FILES    := $(foreach corner,$(SDF_CORNERS),$(BUILD)/final/$(TOP)_$(corner).
 $(SDF_FILES): $(BUILD)/final/$(TOP)_%.sdf: $(FINAL) flow/lib/sdf.tcl
 	@mkdir -p $(LOGS)
 	$(call FLOW_ENV,final) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(BUILD)/final/$(TOP).spef FLOW_CORNERS=$* \
-	$(call PNR,$(LOGS)/sdf_$*.log,flow/lib/sdf.tcl) > /dev/null
+	    SDF_OPTIONS="$(SDF_WRITE_OPTIONS)" $(call PNR,$(LOGS)/sdf_$*.log,flow/lib/sdf.tcl) > /dev/null
 
 sdf: $(SDF_FILES)
 

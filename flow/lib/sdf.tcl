@@ -10,6 +10,7 @@ read_db   $::env(STAGE_INPUT)
 read_spef $::env(STAGE_SPEF)
 
 # No constraints are read: the testbench drives the ports with ideal edges,
-# and case analysis would leave the dead plan branch without delays. Arcs
-# that timing leaves out (resets, tied inputs) are worked out as well.
-write_sdf -corner $corner -divider / -digits 4 -compute_unused_arcs $stage_dir/${top}_$corner.sdf
+# and case analysis would leave the dead plan branch without delays.
+# SDF_OPTIONS may add options of the router's own.
+set options [expr {[info exists ::env(SDF_OPTIONS)] ? $::env(SDF_OPTIONS) : {}}]
+write_sdf -corner $corner -divider / -digits 4 {*}$options $stage_dir/${top}_$corner.sdf
