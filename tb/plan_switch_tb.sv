@@ -80,6 +80,16 @@ module plan_switch_tb;
 `define CORE_CLK_NET dut.u_clock_reset.u_plan_mux.u_or.X
 `endif
 
+  // The include lists the core_clk registers of the scan chains with their
+  // clock pins (register_clk); it is written from the layout's chain table.
+`ifdef REGISTER_CLOCK_PINS
+  `include "register_clock_pins.svh"
+  localparam int PINS = 5 + REGISTER_PINS;
+`else
+  localparam int PINS = 5;
+`endif
+  localparam int PIN_CORE = 0, PIN_CTX = 1, PIN_REGISTER = 5;
+
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -133,39 +143,107 @@ module plan_switch_tb;
   // core_clk phases
   // ===========================================================================
 
-  // Cell delays that differ for rise and fall shorten one phase of clk_a on
-  // its way to each probe, in every cycle. Before the first switch a probe
-  // only records its shortest phases on plan A; after it, a phase fails
-  // where it is shorter than those or than MIN_PHASE, so that a phase cut
-  // by the switch is told from the path's own distortion. The end of the run
-  // holds the plan A phases against MIN_PHASE.
+  // Without delays every phase is held against MIN_PHASE. With the layout's
+  // delays (LAYOUT_DELAYS) the cells of the clock path rise and fall after
+  // different delays, so clk_a's phases differ from pin to pin in every cycle.
+  // There a phase after the first switch fails where it is shorter than the
+  // shortest phase of its level that the same pin showed on plan A before
+  // that switch, or its probe's where the pin showed none. The low limit of a
+  // pin is at most clk_a's period less its high phase, because behind a clock
+  // gate the low phases on plan A may all span several cycles. Static timing
+  // holds the pulse width that the cells need.
+  //
+  // The plan A phases are only as good as the run before the first switch,
+  // so until then like edges at a pin must lie a whole number of clk_a
+  // periods apart, which a glitch breaks.
   localparam int PROBE_CORE = 0, PROBE_CTX = 1, PROBE_REGISTER = 2;
+
+  // One step of the simulator's 1 ps resolution: the SDF gives delays to
+  // 0.1 ps and each is rounded to the step.
+  localparam realtime TOLERANCE = 0.001;
 
   bit      clock_armed = 0;
   bit      switched = 0;
+  realtime period_a = 0.0;
   realtime plan_a_high [3] = '{1.0e9, 1.0e9, 1.0e9};
   realtime plan_a_low  [3] = '{1.0e9, 1.0e9, 1.0e9};
   realtime shortest_high [3] = '{1.0e9, 1.0e9, 1.0e9};
   realtime shortest_low  [3] = '{1.0e9, 1.0e9, 1.0e9};
+  realtime least_margin [3] = '{1.0e9, 1.0e9, 1.0e9};
 
-  // level is the probe's new level, so the phase that ended is high if it is 0
-  function automatic void check_phase(int probe, string name, logic level, realtime phase);
-    realtime limit;
+  // per pin: shortest plan A phases and the last edge of each level
+  realtime pin_high [PINS];
+  realtime pin_low  [PINS];
+  realtime pin_rise [PINS];
+  realtime pin_fall [PINS];
+
+  initial
+    for (int pin = 0; pin < PINS; pin++) begin
+      pin_high[pin] = 1.0e9;
+      pin_low[pin]  = 1.0e9;
+      pin_rise[pin] = -1.0;
+      pin_fall[pin] = -1.0;
+    end
+
+  // level is the pin's new level, so the phase that ended is high if it is 0
+  function automatic void check_phase(int probe, int pin, string name, logic level, realtime phase);
+    realtime limit, last, offset;
+    int      periods;
+
+    // shortest phases
     if (level) begin
       if (phase < shortest_low[probe]) shortest_low[probe] = phase;
     end else begin
       if (phase < shortest_high[probe]) shortest_high[probe] = phase;
     end
-    if (!switched) begin
-      if (level && phase < plan_a_low[probe]) plan_a_low[probe] = phase;
-      if (!level && phase < plan_a_high[probe]) plan_a_high[probe] = phase;
-      return;
+
+    // phase limit
+`ifdef LAYOUT_DELAYS
+    if (!switched)
+      limit = 0.0;
+    else if (pin_high[pin] > 1.0e8)
+      limit = level ? plan_a_low[probe] : plan_a_high[probe];
+    else if (!level)
+      limit = pin_high[pin];
+    else begin
+      limit = period_a - pin_high[pin];
+      if (pin_low[pin] < limit) limit = pin_low[pin];
     end
-    limit = level ? plan_a_low[probe] : plan_a_high[probe];
-    if (limit > MIN_PHASE) limit = MIN_PHASE;
-    if (phase < limit - 0.0005)
+`else
+    limit = MIN_PHASE;
+`endif
+    if (switched && phase - limit < least_margin[probe]) least_margin[probe] = phase - limit;
+    if (phase < limit - TOLERANCE)
       fail($sformatf("%s %s phase of %0.4f ns", name, level ? "low" : "high", phase));
+    if (switched) return;
+
+    // plan A phases and periods
+    if (level) begin
+      if (phase < pin_low[pin]) pin_low[pin] = phase;
+      if (phase < plan_a_low[probe]) plan_a_low[probe] = phase;
+    end else begin
+      if (phase < pin_high[pin]) pin_high[pin] = phase;
+      if (phase < plan_a_high[probe]) plan_a_high[probe] = phase;
+    end
+    last = level ? pin_rise[pin] : pin_fall[pin];
+    if (last >= 0.0) begin
+      periods = $rtoi(($realtime - last) / period_a + 0.5);
+      offset = $realtime - last - periods * period_a;
+      if (periods < 1 || offset > TOLERANCE || offset < -TOLERANCE)
+        fail($sformatf("%s %s edges %0.4f ns apart on plan A", name, level ? "rising" : "falling",
+                       $realtime - last));
+    end
+    if (level) pin_rise[pin] = $realtime;
+    else       pin_fall[pin] = $realtime;
   endfunction
+
+  // clk_a as simulated, its half period rounded to the time step
+  realtime rise_a = 0.0;
+
+  always @(posedge clk_a) begin
+    if (rise_a > 0.0) period_a = $realtime - rise_a;
+    rise_a = $realtime;
+  end
 
   realtime last_edge = 0.0;
   realtime last_rise = 0.0;
@@ -180,7 +258,7 @@ module plan_switch_tb;
       core_edges++;
       if ($isunknown(core_clk)) fail($sformatf("core_clk is %b", core_clk));
       else begin
-        check_phase(PROBE_CORE, "core_clk", core_clk, phase);
+        check_phase(PROBE_CORE, PIN_CORE, "core_clk", core_clk, phase);
         if (core_clk) begin
           if (phase > max_low) max_low = phase;
           last_period = $realtime - last_rise;
@@ -211,7 +289,7 @@ module plan_switch_tb;
       phase = $realtime - ctx_last_edge[m];
       if (clock_armed) begin
         if ($isunknown(ctx_clk[m])) fail($sformatf("CTX%0d clock is %b", m, ctx_clk[m]));
-        else check_phase(PROBE_CTX, $sformatf("CTX%0d clock", m), ctx_clk[m], phase);
+        else check_phase(PROBE_CTX, PIN_CTX + m, $sformatf("CTX%0d clock", m), ctx_clk[m], phase);
       end
       ctx_last_edge[m] = $realtime;
     end
@@ -231,18 +309,14 @@ module plan_switch_tb;
   // Register clock pins
   // ===========================================================================
 
-  // The include lists the core_clk registers of the scan chains with their
-  // clock pins (register_clk); it is written from the layout's chain table.
 `ifdef REGISTER_CLOCK_PINS
-  `include "register_clock_pins.svh"
-
   for (genvar r = 0; r < REGISTER_PINS; r++) begin : register_pin
     realtime pin_edge = 0.0;
     always @(register_clk[r]) begin
       if (clock_armed) begin
         if ($isunknown(register_clk[r])) fail($sformatf("%s clock is %b", REGISTER_NAME[r], register_clk[r]));
-        else check_phase(PROBE_REGISTER, $sformatf("register %s clock", REGISTER_NAME[r]), register_clk[r],
-                         $realtime - pin_edge);
+        else check_phase(PROBE_REGISTER, PIN_REGISTER + r, $sformatf("register %s clock", REGISTER_NAME[r]),
+                         register_clk[r], $realtime - pin_edge);
       end
       pin_edge = $realtime;
     end
@@ -406,10 +480,6 @@ module plan_switch_tb;
   // Four clk_b cycles span five of clk_a, so the rising edges of clk_b fall
   // at four phases 2.128 ns apart within a clk_a cycle. The log gives the
   // smallest delay from a clk_a rise to a clk_b rise, which sets all four.
-  realtime rise_a = 0.0;
-
-  always @(posedge clk_a) rise_a = $realtime;
-
   task automatic measure_offset(output realtime offset);
     offset = 1.0e9;
     repeat (2) @(posedge clk_b);
@@ -419,7 +489,7 @@ module plan_switch_tb;
     end
   endtask
 
-  // Forced high for 1 ns in the middle of a low phase, for the bad case
+  // Forced high for 1 ns in the middle of a low phase, for the bad cases
   task automatic glitch();
     @(negedge core_clk);
     #(1.5);
@@ -451,6 +521,7 @@ module plan_switch_tb;
   initial begin : main
     realtime offset;
     logic [31:0] data;
+    int own_pins;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("shift_b=%f", shift_step));
@@ -473,6 +544,11 @@ module plan_switch_tb;
     reg_read(12'h002, data);
     foreach (host_word[i]) host_word[i] = default_context(int'(data[3:0]));
     foreach (terminals[i]) check_context(i, "after the sweep");
+
+    if (inject == "glitch_plan_a") begin
+      glitch();
+      inject = "";
+    end
 
     // A core register away from its reset value, which no switch may clear
     reg_write(ADDR_TRACK_GAIN, 32'h0000_0605);
@@ -536,10 +612,15 @@ module plan_switch_tb;
       name = probe == PROBE_CORE ? "core_clk" : probe == PROBE_CTX ? "CTX clock pins" : "register clock pins";
       $display("plan A before the first switch, %s: high %0.4f ns, low %0.4f ns", name, plan_a_high[probe],
                plan_a_low[probe]);
-      if (plan_a_high[probe] < MIN_PHASE - 0.0005 || plan_a_low[probe] < MIN_PHASE - 0.0005)
-        fail($sformatf("plan A before the first switch: %s high %0.4f ns, low %0.4f ns, under %0.3f ns", name,
-                       plan_a_high[probe], plan_a_low[probe], MIN_PHASE));
+      if (least_margin[probe] < 1.0e8)
+        $display("after the first switch, %s: shortest margin to the limit %0.4f ns", name,
+                 $floor(least_margin[probe] * 1.0e4 + 0.5) / 1.0e4);
     end
+`ifdef LAYOUT_DELAYS
+    own_pins = 0;
+    for (int pin = 0; pin < PINS; pin++) if (pin_high[pin] < 1.0e8 && pin_low[pin] < 1.0e8) own_pins++;
+    $display("pins with plan A phases of their own: %0d of %0d", own_pins, PINS);
+`endif
     $display("context: %0d commits, %0d bursts, write cycles CTX0..3 %0d %0d %0d %0d", commits,
              bursts_sent, ctx_writes[0], ctx_writes[1], ctx_writes[2], ctx_writes[3]);
     if (max_low > 12 * PERIOD_B)

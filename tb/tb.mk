@@ -106,11 +106,15 @@ plan-switch:
 plan-switch-rtl:
 	@$(MAKE) --no-print-directory plan-switch NETLIST=rtl
 
-# A core_clk phase cut short, a host commit skipped and one made twice, and
-# on a netlist the plan mux with plain AND cells for its latch gates
+# A core_clk phase cut short after a switch and on plan A before any, a host
+# commit skipped and one made twice, and on a netlist the plan mux with plain
+# AND cells for its latch gates
 plan-switch-fails:
 	$(call sim_need,$(PLAN_SWITCH_DESIGN))
 	$(call sim_catch,$(PLAN_SWITCH_LOG)_glitch.log,plan_switch,core_clk (low|high) phase of,$(PLAN_SWITCH_RUN) +inject=glitch)
+	$(call sim_catch,$(PLAN_SWITCH_LOG)_glitch_plan_a.log,plan_switch,core_clk (low|high) phase of,$(PLAN_SWITCH_RUN) +inject=glitch_plan_a +switches=0)
+	@grep -Eq '^error .*: core_clk rising edges .* apart on plan A' $(PLAN_SWITCH_LOG)_glitch_plan_a.log || \
+	    { echo "Error: the period check missed the glitch on plan A"; exit 1; }
 	$(call sim_catch,$(PLAN_SWITCH_LOG)_skip.log,plan_switch,.*host fields of terminal,$(PLAN_SWITCH_RUN) +inject=skip_commit)
 	@grep -q 'CTX0 took .* write cycles' $(PLAN_SWITCH_LOG)_skip.log || \
 	    { echo "Error: the write count missed the skipped commit"; exit 1; }
@@ -135,7 +139,7 @@ TIMED_NETLIST    = $(BUILD)/final/$(TOP).v
 TIMED_SDF        = $(BUILD)/final/$(TOP)_$(CORNER).sdf
 TIMED_DIR        = $(SIMS_DIR)/plan_switch_timed_$(CORNER)
 TIMED_CHAINS     = $(BUILD)/final/scan_chains.tsv
-timed_run        = $(call SIM_RUN,plan_switch_tb,-DFUNCTIONAL -Itb -I$(TIMED_DIR) -DREGISTER_CLOCK_PINS \
+timed_run        = $(call SIM_RUN,plan_switch_tb,-DFUNCTIONAL -Itb -I$(TIMED_DIR) -DREGISTER_CLOCK_PINS -DLAYOUT_DELAYS \
                    $(call SIM_LIBRARY,$(SIM_MODELS)) -DGATE_LEVEL $(call SIM_SDF,plan_switch_tb.dut,$(TIMED_SDF)) \
                    $(SIM_PACKAGES) $(TIMED_NETLIST) $(PLAN_SWITCH_FILES) +seed=$(SEED) $(1)) 2>&1 | $(SIM_SDF_FILTER)
 
@@ -148,18 +152,22 @@ endef
 plan-switch-timed: $(TIMED_SDF)
 	$(timed_prepare)
 	$(call sim_pass,$(TIMED_DIR)/plan_switch.log,plan_switch,$(call timed_run))
-	@grep -E '^(core_clk|CTX clock|register clock|plan A before)' $(TIMED_DIR)/plan_switch.log
+	@grep -E '^(core_clk|CTX clock|register clock|plan A before|after the first|pins with)' $(TIMED_DIR)/plan_switch.log
 
 plan-switch-timed-slow plan-switch-timed-fast: plan-switch-timed-%:
 	@$(MAKE) --no-print-directory plan-switch-timed CORNER=$*
 
-# A core_clk phase cut short in the first switch pair, which must be caught
-# at the plan mux and again at the register clock pins after the tree
+# A core_clk phase cut short in the first switch pair, and one on plan A in a
+# run without switches, each of which must be caught at the plan mux and again
+# at the register clock pins after the tree
 plan-switch-timed-fails: $(TIMED_SDF)
 	$(timed_prepare)
 	$(call sim_catch,$(TIMED_DIR)/plan_switch_glitch.log,plan_switch,core_clk (low|high) phase of,$(call timed_run,+inject=glitch +switches=1))
 	@grep -Eq '^error .*: register .* clock (low|high) phase of' $(TIMED_DIR)/plan_switch_glitch.log || \
 	    { echo "Error: the register clock pins missed the cut phase"; exit 1; }
+	$(call sim_catch,$(TIMED_DIR)/plan_switch_glitch_plan_a.log,plan_switch,core_clk (rising|falling) edges .* apart on plan A,$(call timed_run,+inject=glitch_plan_a +switches=0))
+	@grep -Eq '^error .*: register .* clock (rising|falling) edges .* apart on plan A' $(TIMED_DIR)/plan_switch_glitch_plan_a.log || \
+	    { echo "Error: the register clock pins missed the glitch on plan A"; exit 1; }
 
 .PHONY: plan-switch-timed plan-switch-timed-slow plan-switch-timed-fast plan-switch-timed-fails
 
