@@ -406,13 +406,17 @@ tool-versions:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The sign-off command on the routed block in every mode, then the project's
-# own checks of what it does not measure. Every step runs; the last line
-# counts the failures.
+# The sign-off command on the routed block in every mode, and beside it the
+# project's own checks of what it does not measure, each into a log and a
+# verdict of its own. Every check runs, the verdicts are printed in list
+# order once all have ended, and the last line counts the failures.
 SIGNOFF_CORES ?= 12
+CHECK_JOBS    ?= 4
+CHECK_THREADS ?= 4
 PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-state-rtl four-state-fails \
                   plan-switch plan-switch-rtl plan-switch-fails plan-switch-timed-slow plan-switch-timed-fast \
                   plan-switch-timed-fails clock-report clock-report-fails
+CHECK_DIR     := $(LOGS)/checks
 
 # The four-state run on the routed netlist too
 four-state-routed: $(FINAL)
@@ -420,14 +424,33 @@ four-state-routed: $(FINAL)
 
 .PHONY: four-state-routed
 
-signoff: $(FINAL) handoff
+# One project check; a check whose make fails for any reason is a FAIL.
+$(CHECK_DIR)/%.verdict: FORCE
+	@mkdir -p $(@D)
+	@if $(MAKE) --no-print-directory $* THREADS=$(CHECK_THREADS) SIM_THREADS=$(CHECK_THREADS) \
+	    > $(LOGS)/signoff_$*.log 2>&1; then echo PASS > $@; else echo FAIL > $@; fi
+
+# The stages and SDF files are built first, so that checks side by side
+# only read them. The timed runs are started first, because they take
+# longest. A check without a verdict counts as failed.
+#
+# The checks' make is named through a variable, so that make -n prints the
+# recipe below instead of running it with the sign-off command.
+TIMED_CHECKS  := $(filter plan-switch-timed-%,$(PROJECT_CHECKS))
+CHECKS_MAKE    = $(MAKE) -j$(CHECK_JOBS) --no-print-directory
+
+signoff: $(FINAL) handoff $(SDF_FILES)
 	@mkdir -p $(LOGS)
-	@failed=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record 2>&1 | tee $(LOGS)/signoff.log; \
+	@rm -rf $(CHECK_DIR)
+	@$(CHECKS_MAKE) $(foreach check,$(TIMED_CHECKS) $(filter-out $(TIMED_CHECKS),$(PROJECT_CHECKS)),$(CHECK_DIR)/$(check).verdict) \
+	    > $(LOGS)/signoff_checks.log 2>&1 & checks=$$!; \
+	failed=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || true; \
 	tail -1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || failed=$$((failed + 1)); \
+	wait $$checks || true; \
 	for step in $(PROJECT_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1; then verdict=PASS; \
-	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    verdict=$$(cat $(CHECK_DIR)/$$step.verdict 2>/dev/null || true); \
+	    [ "$$verdict" = PASS ] || { verdict=FAIL; failed=$$((failed + 1)); }; \
 	    printf '%-4s  %s\n' $$verdict $$step; \
 	done; \
 	echo "sign-off: $$failed failed"; \
