@@ -29,5 +29,5 @@ route-4      1c1538a route +0.780   0.000    +0.060   26       0      2,510,412 
 route-5      c5307f3 route +0.630   0.000    +0.050   18       0      2,505,887     unit_regions.rst
 bench-scan   9dff458 bench --       --       --       --       --     --            bench_and_mutants.rst
 route-6      4267421 route +0.663   0.000    +0.056   6        0      2,519,769     band_density.rst
-bench-timed  7b0b3ce bench --       --       --       --       --     --            plan_switch_timed.rst
+bench-timed  7353db5 bench --       --       --       --       --     --            plan_switch_timed.rst
 ============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
