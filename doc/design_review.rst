@@ -87,10 +87,11 @@ D1   Slot or ring entries freed when  high     The reader prefetches only      b
      a burst is aborted while the              entries of completed bursts
      reader has already prefetched             (commit pointer)
      them
-D2   A core reset acknowledged at the medium   The core serves a request only  bench run resets
-     register port but not yet seen            after it has been seen low once
-     by reg_clk is performed twice             after its reset; reg_port
-                                               re-issues
+D2   A core reset acknowledged at the medium   The core serves a request only  bench runs resets and
+     register port but not yet seen            after it has been seen low once reset windows; core
+     by reg_clk is performed twice             after its reset and the port's  registers and register
+                                               view of the reset has fallen    port unit benches
+                                               and risen; reg_port re-issues
 D3   The plan mux's clk_a and clk_b   low      Those flip-flops are left out   scan shift script
      flip-flops cannot shift on                of the eight chains
      scan_clk

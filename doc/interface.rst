@@ -80,17 +80,24 @@ core reset while a forwarded access waits the access is performed once after
 for its acknowledge                       the reset ends, unless its read data
                                           were already taken, in which case it
                                           stands as performed before the reset
-core reset starting within three reg_clk  the access may be performed twice:
-cycles before a forwarded request rises   once by the core leaving reset and
-                                          once more when the port re-issues it
-                                          (listed as an open weakness)
+core reset starting within three reg_clk  the access is performed once after
+cycles before a forwarded request rises   the reset ends
 rst_reg_n asserted during an access       the access is dropped from the port;
                                           a forwarded one may still complete
                                           in the core
 access in the first cycle after           accepted; a forwarded one starts
 rst_reg_n ends                            once the core's previous acknowledge
                                           has been seen low
+rst_dec_n asserted during an access       none; the access is performed once
 ========================================= ====================================
+
+The register port learns of a core reset through a synchronizer, up to three
+reg_clk cycles after the reset begins, and then withdraws a forwarded request
+and raises it again once the reset has ended. The core registers return the
+port's view of the core reset to core_clk, and after their own reset they
+serve no request until that view has shown the reset begin and end. A request
+that the port raised before it saw the reset is therefore served only once,
+after it has been raised again.
 
 3 Registers
 ===========

@@ -53,6 +53,7 @@ module axm_demod
   logic branch_a_on;
   logic branch_b_on;
   logic core_in_reset_reg;
+  logic core_running_reg;
   logic core_in_reset_dec;
   logic dec_in_reset_core;
   logic reg_in_reset_core;
@@ -224,6 +225,7 @@ module axm_demod
     .branch_a_on       (branch_a_on),
     .branch_b_on       (branch_b_on),
     .core_in_reset_reg (core_in_reset_reg),
+    .core_running_reg  (core_running_reg),
     .core_in_reset_dec (core_in_reset_dec),
     .dec_in_reset_core (dec_in_reset_core),
     .reg_in_reset_core (reg_in_reset_core)
@@ -265,6 +267,7 @@ module axm_demod
     .core_wdata         (core_wdata),
     .core_ack           (core_ack),
     .core_rdata         (core_rdata),
+    .port_core_running  (core_running_reg),
     .irq_core           (irq_core),
     .inc_bursts_in      (inc_bursts_in),
     .inc_bursts_out     (inc_bursts_out),

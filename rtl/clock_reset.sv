@@ -23,6 +23,7 @@ module clock_reset (
   output logic branch_a_on,
   output logic branch_b_on,
   output logic core_in_reset_reg,
+  output logic core_running_reg,
   output logic core_in_reset_dec,
   output logic dec_in_reset_core,
   output logic reg_in_reset_core
@@ -35,7 +36,6 @@ module clock_reset (
   logic core_running_caught_dec;
   logic dec_running_caught_core;
   logic reg_running_caught_core;
-  logic core_running_reg;
   logic core_running_dec;
   logic dec_running_core;
   logic reg_running_core;

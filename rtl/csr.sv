@@ -14,6 +14,7 @@ module csr #(
   input  logic [31:0]        core_wdata,
   output logic               core_ack,
   output logic [31:0]        core_rdata,
+  input  logic               port_core_running,
   output logic               irq_core,
   input  logic               inc_bursts_in,
   input  logic               inc_bursts_out,
@@ -88,15 +89,17 @@ module csr #(
   localparam int COUNTERS = 9;
 
   typedef enum logic [2:0] {
-    ST_WAIT_LOW = 3'd0,
-    ST_IDLE     = 3'd1,
-    ST_EXECUTE  = 3'd2,
-    ST_CONTEXT  = 3'd3,
-    ST_ACK      = 3'd4
+    ST_WAIT_LOW  = 3'd0,
+    ST_IDLE      = 3'd1,
+    ST_EXECUTE   = 3'd2,
+    ST_CONTEXT   = 3'd3,
+    ST_ACK       = 3'd4,
+    ST_WAIT_PORT = 3'd5
   } state_t;
 
   state_t      state;
   logic        request_sync;
+  logic        port_running_sync;
   logic        access_we;
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
@@ -154,6 +157,18 @@ module csr #(
     .q     (request_sync)
   );
 
+  // The register port's view of the core reset, back in this clock. Reset
+  // value 1, so that only the port's own view can show the reset.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_port_view_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (port_core_running),
+    .q     (port_running_sync)
+  );
+
   assign window_access   = (access_addr == ADDR_CTX_TERMINAL) || (access_addr == ADDR_CTX_COMMAND)
                            || (access_addr[11:3] == ADDR_CTX_STAGE[11:3]);
   assign context_command = access_we && (access_addr == ADDR_CTX_COMMAND) && (access_wdata[1:0] != 2'b00);
@@ -165,7 +180,7 @@ module csr #(
   // registered once the synchronized request is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= ST_WAIT_LOW;
+      state           <= ST_WAIT_PORT;
       access_we       <= 1'b0;
       access_addr     <= '0;
       access_wdata    <= '0;
@@ -176,8 +191,17 @@ module csr #(
       capture         <= 1'b0;
     end else begin
       case (state)
+        // No request is served after a core reset until the register port
+        // has seen the reset begin and end. The port withdraws a request
+        // that it raised before it saw the reset and issues it again, so a
+        // request served earlier would be performed twice.
+        ST_WAIT_PORT: begin
+          if (!port_running_sync) begin
+            state <= ST_WAIT_LOW;
+          end
+        end
         ST_WAIT_LOW: begin
-          if (!request_sync) begin
+          if (port_running_sync && !request_sync) begin
             state <= ST_IDLE;
           end
         end

@@ -69,6 +69,11 @@ from   = ["u_reg_port.core_req_q", "u_csr.core_ack", "u_csr.irq_core"]
 reason = "four-phase register handshake and the interrupt level"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.u_core_status_sync_reg.stage_2"]
+reason = "the register port's view of the core reset, returned to the core registers, which serve no request after a core reset until the port has seen it begin and end"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.core_we_q", "u_reg_port.core_addr_q", "u_reg_port.core_wdata_q", "u_csr.core_rdata"]
 reason = "address, data and read data held while the synchronized request or acknowledge is high"

@@ -24,6 +24,7 @@ module csr_tb;
   logic [31:0]        core_wdata = '0;
   logic               core_ack;
   logic [31:0]        core_rdata;
+  logic               port_core_running;
   logic               irq_core;
   logic [8:0]         increment = '0;
   logic               ctx_ready = 1'b0;
@@ -73,6 +74,7 @@ module csr_tb;
     .core_wdata         (core_wdata),
     .core_ack           (core_ack),
     .core_rdata         (core_rdata),
+    .port_core_running  (port_core_running),
     .irq_core           (irq_core),
     .inc_bursts_in      (increment[0]),
     .inc_bursts_out     (increment[1]),
@@ -118,6 +120,27 @@ module csr_tb;
     .host_done          (host_done),
     .host_read_data     (host_read_data)
   );
+
+  // ---------------------------------------------------------------------------
+  // Register port's view of the core reset
+  // ---------------------------------------------------------------------------
+
+  // Caught in reg_clk with an asynchronous assert, then synchronized, as in
+  // the clock and reset unit. view_hold keeps the view in reset.
+  logic [1:0] catch_q = '0;
+  logic [1:0] view_q = '0;
+  bit         view_hold = 1'b0;
+
+  always @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) catch_q <= '0;
+    else        catch_q <= {catch_q[0], 1'b1};
+  end
+
+  always @(posedge reg_clk) begin
+    view_q <= {view_q[0], catch_q[1] && !view_hold};
+  end
+
+  assign port_core_running = view_q[1];
 
   // ---------------------------------------------------------------------------
   // Register model
@@ -366,7 +389,7 @@ module csr_tb;
   task automatic access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata);
     int count_before;
-    @(posedge reg_clk);
+    do @(posedge reg_clk); while (!port_core_running);
     #2;
     access_we    = we;
     access_addr  = addr;
@@ -537,6 +560,48 @@ module csr_tb;
     for (int a = 0; a < 12'h060; a++) begin
       read(12'(a));
     end
+
+    // Short core resets at each point of a reg_clk cycle, each followed by a
+    // request raised before the port could see the reset. It must wait until
+    // the port's view of the reset has fallen and risen. The request is withdrawn once the view falls, as
+    // the port does, and issued again after it rises.
+    for (int offset = 0; offset < 40; offset += 3) begin
+      int count_at_reset;
+      @(posedge reg_clk);
+      #(offset);
+      @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      #1;
+      count_at_reset = performed;
+      access_we    = 1'b1;
+      access_addr  = 12'h006;
+      access_wdata = 32'h0000_0502;
+      core_we      = 1'b1;
+      core_addr    = 12'h006;
+      core_wdata   = 32'h0000_0502;
+      core_req     = 1'b1;
+      access_on    = 1'b1;
+      wait (!port_core_running);
+      @(posedge reg_clk);
+      #2;
+      core_req = 1'b0;
+      if (offset % 2) begin
+        view_hold = 1'b1;
+        repeat (10) @(posedge reg_clk);
+        if (core_ack || (performed != count_at_reset)) fail("request served while the port's view was in reset");
+        view_hold = 1'b0;
+      end
+      wait (port_core_running);
+      if (core_ack || (performed != count_at_reset)) fail($sformatf("request served before the port saw the reset (offset %0d ns)",
+                                                            offset));
+      access_on = 1'b0;
+      write(12'h006, 32'h0000_0502);
+      read(12'h006);
+    end
+
     repeat (100) begin
       logic [11:0] addr;
       addr = random_address();

@@ -42,7 +42,7 @@ module tb_reg_port;
   int          accesses = 0;
   int          retried = 0;
   int          late_resets = 0;
-  int          blind_doubles = 0;
+  int          blind_raised = 0;
   realtime     reset_time = 0.0;
   realtime     first_rise_after_reset = 0.0;
 
@@ -75,12 +75,16 @@ module tb_reg_port;
   // Core side model
   // ----------------------------------------------------------------------------
 
-  // A request still high when the core leaves reset is not new. A request
+  // A request still high when the core leaves reset is not new, and none is
+  // served until the port's view of the reset has fallen and risen. A request
   // withdrawn before the access completes is finished without an acknowledge.
   logic [31:0] core_mem [CORE_WORDS];
   int          performed [CORE_WORDS];
   logic        req_sync_1;
   logic        req_sync_2;
+  logic        view_sync_1;
+  logic        view_sync_2;
+  logic        view_fell;
   logic        armed;
   logic        busy;
   int          delay;
@@ -96,6 +100,9 @@ module tb_reg_port;
     if (!core_rst_n) begin
       req_sync_1 <= 1'b1;
       req_sync_2 <= 1'b1;
+      view_sync_1 <= 1'b1;
+      view_sync_2 <= 1'b1;
+      view_fell  <= 1'b0;
       armed      <= 1'b0;
       busy       <= 1'b0;
       delay      <= 0;
@@ -108,7 +115,12 @@ module tb_reg_port;
     end else begin
       req_sync_1 <= core_req;
       req_sync_2 <= req_sync_1;
-      if (!req_sync_2) begin
+      view_sync_1 <= core_running;
+      view_sync_2 <= view_sync_1;
+      if (!view_sync_2) begin
+        view_fell <= 1'b1;
+      end
+      if (!req_sync_2 && view_fell && view_sync_2) begin
         armed <= 1'b1;
       end
       if (ack_q && !req_sync_2) begin
@@ -237,12 +249,10 @@ module tb_reg_port;
       end
     join
     core_latency = $urandom_range(0, 8);
-    // A request raised after the reset began but before the port could see
-    // it is taken by the core and then issued again (known limitation).
-    if (performed[address] == 2 && first_rise_after_reset > 0.0 &&
-        first_rise_after_reset - reset_time < 3 * REG_PERIOD) begin
-      blind_doubles++;
-    end else if (performed[address] > 1) begin
+    if (first_rise_after_reset > 0.0 && first_rise_after_reset - reset_time < 2 * REG_PERIOD) begin
+      blind_raised++;
+    end
+    if (performed[address] > 1) begin
       $display("ERROR %0t: access performed %0d times after the reset", $time, performed[address]);
       errors++;
     end else if (performed[address] == 1) begin
@@ -380,8 +390,8 @@ module tb_reg_port;
     repeat (60) begin
       core_reset_during_access(1'($urandom));
     end
-    if (retried == 0) begin
-      $display("ERROR: no access was retried");
+    if (retried == 0 || blind_raised == 0) begin
+      $display("ERROR: %0d accesses retried, %0d raised before the port saw the reset", retried, blind_raised);
       errors++;
     end
 
@@ -410,8 +420,8 @@ module tb_reg_port;
     access(1'b0, 12'h007, '0, rdata);
     expect_word(rdata, 32'h0BADF00D, "access after a port reset");
 
-    $display("%0d accesses, %0d core resets retried, %0d completed before the reset, %0d raised in the reset's blind window",
-             accesses, retried, late_resets, blind_doubles);
+    $display("%0d accesses, %0d core resets retried, %0d completed before the reset, %0d raised before the port saw the reset",
+             accesses, retried, late_resets, blind_raised);
     if (errors != 0) begin
       $fatal(1, "FAIL tb_reg_port: %0d errors", errors);
     end
