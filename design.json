@@ -81,7 +81,7 @@
       "+test=requests",
       "+test=reset_core",
       "+test=reset_dec",
-      "+test=reset_reg",
+      "+test=reset_reg,reset_windows",
       "+test=plan_switch"
     ]
   },

@@ -1616,6 +1616,249 @@ module axm_tb;
     finish_checks(terminals);
   endtask
 
+  // ===========================================================================
+  // Register accesses started around each reset
+  // ===========================================================================
+
+  localparam int KIND_ANSWER = 0;
+  localparam int KIND_POP    = 1;
+  localparam int KIND_CLEAR  = 2;
+  localparam int KIND_WRITE  = 3;
+
+  localparam logic [31:0] TRACK_GAIN_DEFAULT = 32'h0000_0803;
+
+  int      window_terminal = 300;
+  int      window_trials = 0;
+  int      window_withdrawn = 0;
+  int      window_before = 0;
+  int      window_after = 0;
+  realtime window_reset_time;
+
+  // One access from the negedge of reg_clk given. An access that rst_reg_n
+  // meets is withdrawn by the host, as the port drops it.
+  task automatic window_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata,
+                               output bit done);
+    int cycles = 0;
+    done = 0;
+    rdata = '0;
+    reg_req = 1;
+    reg_we = write;
+    reg_addr = 12'(address);
+    reg_wdata = wdata;
+    last_request_time = $realtime;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1) break;
+      if (!rst_reg_n) begin
+        #(period_reg / 4.0);
+        reg_req = 0;
+        wait (rst_reg_n);
+        return;
+      end
+      if (++cycles > 4000) begin
+        fail($sformatf("register access to 0x%03h not acknowledged", address));
+        return;
+      end
+    end
+    done = 1;
+    rdata = reg_rdata;
+    last_ack_time = $realtime;
+    @(negedge reg_clk);
+    reg_req = 0;
+    do @(posedge reg_clk); while (reg_ack !== 1'b0 && rst_reg_n);
+  endtask
+
+  // Queue filled by first bursts of terminals with no request pending
+  task automatic window_fill_queue(int entries);
+    while (model.queue_entry.size() < entries) begin
+      void'(push_burst(window_terminal, window_terminal % 8, 64, 64));
+      window_terminal++;
+      drain();
+    end
+  endtask
+
+  task automatic window_reset(string name, int width_ns);
+    #(period_reg / 4.0);
+    window_reset_time = $realtime;
+    case (name)
+      "core": begin
+        rst_core_n = 0;
+        core_state_reset();
+        #(width_ns);
+        rst_core_n = 1;
+      end
+      "dec": begin
+        rst_dec_n = 0;
+        #(width_ns);
+        rst_dec_n = 1;
+      end
+      default: begin
+        rst_reg_n = 0;
+        #(width_ns - period_reg / 2.0);
+        @(negedge reg_clk);
+        rst_reg_n = 1;
+      end
+    endcase
+  endtask
+
+  // One access of a kind started at cycle start, and a reset asserted a
+  // quarter cycle into cycle 0, then the outcome that the interface states
+  task automatic window_trial(string name, int width_ns, int kind, int start);
+    logic [175:0] host, staged;
+    logic [31:0]  data, rdata, head, value, previous;
+    bit           done, late, early;
+    int           count;
+    logic [255:0] word;
+
+    // setup, with the bench's state settled
+    case (kind)
+      KIND_ANSWER: begin
+        host = host_now(0);
+        staged = host;
+        staged[CTX_ANSWER] = !host[CTX_ANSWER];
+        select_terminal(0);
+        stage_host(staged);
+      end
+      KIND_POP: begin
+        window_fill_queue(2);
+        head = model.queue_entry[0];
+      end
+      KIND_CLEAR: begin
+        reg_read(ADDR_BURSTS_IN, previous);
+        if (previous == 0) begin
+          window_fill_queue(model.queue_entry.size() + 1);
+          reg_read(ADDR_BURSTS_IN, previous);
+        end
+      end
+      default: begin
+        reg_read(ADDR_TRACK_GAIN, previous);
+        value = (window_trials % 2) ? 32'h0000_0702 : 32'h0000_0904;
+        if (value == previous) value = 32'h0000_0902;
+      end
+    endcase
+
+    @(negedge reg_clk);
+    fork
+      begin
+        if (start > 0) repeat (start) @(negedge reg_clk);
+        case (kind)
+          KIND_ANSWER: window_access(1, ADDR_CTX_COMMAND, 32'h1, rdata, done);
+          KIND_POP:    window_access(0, ADDR_REQ_POP, 32'h0, rdata, done);
+          KIND_CLEAR:  window_access(1, ADDR_BURSTS_IN, 32'h0, rdata, done);
+          default:     window_access(1, ADDR_TRACK_GAIN, value, rdata, done);
+        endcase
+      end
+      begin
+        if (start < 0) repeat (-start) @(negedge reg_clk);
+        window_reset(name, width_ns);
+      end
+    join
+    window_trials++;
+    if (!done) window_withdrawn++;
+
+    // A forwarded access acknowledged after a core reset began stands as
+    // performed before it only if the reset came too late for the port to see
+    late  = name == "core" && done && last_ack_time < window_reset_time;
+    early = name == "core" && done && window_reset_time < last_ack_time - 4.5 * period_reg;
+    if (name == "core") poll_status(STATUS_READY, 20, "READY after a core reset of the window run");
+
+    case (kind)
+      KIND_ANSWER: begin
+        reg_write(ADDR_CTX_COMMAND, 32'h2);
+        for (int w = 0; w < 8; w++) begin
+          reg_read(ADDR_CTX_STAGE + w, data);
+          word[32 * w +: 32] = data;
+          stage[w] = data;
+        end
+        if (name != "core") begin
+          if (word[175:0] === staged && (done || name == "reg")) begin
+            issue_record(0, staged);
+          end else if (word[175:0] !== host || done) begin
+            fail($sformatf("%s reset, access at cycle %0d: ANSWER %0d, host fields %h after a commit of ANSWER %0d",
+                           name, start, word[CTX_ANSWER], word[175:0], staged[CTX_ANSWER]));
+          end
+        end else if (word[175:0] === '0 && !late) begin
+          issue_record(0, '0);
+          window_after++;
+        end else if (word === default_context(n_taps) && !early) begin
+          window_before++;
+        end else begin
+          fail($sformatf("core reset, commit at cycle %0d: terminal 0 holds %h", start, word));
+        end
+      end
+
+      KIND_POP: begin
+        reg_read(ADDR_STATUS, data);
+        count = int'(data[8:4]);
+        if (name != "core") begin
+          if (done && rdata !== head)
+            fail($sformatf("%s reset, REQ_POP at cycle %0d read %08h, head %08h", name, start, rdata, head));
+          if (count == model.queue_entry.size() - 1) void'(model.pop());
+          else if (count != model.queue_entry.size() || done)
+            fail($sformatf("%s reset, REQ_POP at cycle %0d: %0d entries left of %0d", name, start, count,
+                           model.queue_entry.size()));
+        end else begin
+          if (count != 0) fail($sformatf("core reset: %0d queue entries left", count));
+          if (rdata === 32'h0 && !late) window_after++;
+          else if (rdata === head && !early) window_before++;
+          else fail($sformatf("core reset, REQ_POP at cycle %0d read %08h, head %08h", start, rdata, head));
+        end
+      end
+
+      KIND_CLEAR: begin
+        reg_read(ADDR_BURSTS_IN, data);
+        if (data !== 32'h0 && !(name == "reg" && !done && data === previous))
+          fail($sformatf("%s reset, clear at cycle %0d: BURSTS_IN %0d, %0d previous", name, start, data, previous));
+      end
+
+      default: begin
+        reg_read(ADDR_TRACK_GAIN, data);
+        if (name == "core") begin
+          if (data === value && !late) window_after++;
+          else if (data === TRACK_GAIN_DEFAULT && !early) window_before++;
+          else fail($sformatf("core reset, write at cycle %0d: TRACK_GAIN %08h for %08h", start, data, value));
+        end else if (data !== value && !(name == "reg" && !done && data === previous)) begin
+          fail($sformatf("%s reset, write at cycle %0d: TRACK_GAIN %08h for %08h, %08h previous", name, start,
+                         data, value, previous));
+        end
+        track_kp = int'(data[4:0]);
+        track_ki = int'(data[12:8]);
+      end
+    endcase
+  endtask
+
+  // A commit found performed: the bench's copies follow it
+  function automatic void issue_record(int terminal, logic [175:0] host);
+    history[terminal].host_bits.push_back(host);
+    history[terminal].host_request.push_back(last_request_time);
+    history[terminal].host_ack.push_back(last_ack_time);
+    model.commit(terminal, host);
+  endfunction
+
+  // Starts in every reg_clk cycle from before each reset's assertion to four
+  // after its release, the first cycle after the release included. A short
+  // core reset starts eight cycles early, so that some accesses complete
+  // before it. rst_reg_n is met only by accesses started before it, as the
+  // host starts none while the port is in reset.
+  task automatic test_reset_windows();
+    int terminals [$];
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int start = -8; start <= 4; start++) window_trial("core", 20, kind, start);
+      for (int start = 1; start <= 7; start++) window_trial("core", 120, kind, start);
+      for (int start = -4; start <= 0; start++) window_trial("reg", 120, kind, start);
+      for (int start = 3; start <= 7; start++) window_trial("reg", 120, kind, start);
+      for (int start = -4; start <= 4; start++) window_trial("dec", 40, kind, start);
+    end
+    $display("reset windows: %0d accesses, %0d withdrawn at rst_reg_n, across a core reset %0d performed before it and %0d after it",
+             window_trials, window_withdrawn, window_before, window_after);
+    if (window_before == 0 || window_after == 0 || window_withdrawn == 0)
+      fail("bench: the window run missed an outcome");
+    for (int t = 300; t < window_terminal; t++) terminals.push_back(t);
+    drain();
+    check_contexts(terminals);
+    pop_all();
+  endtask
+
   task automatic switch_plan(bit to_b);
     logic [31:0] data;
     realtime start = $realtime;
@@ -1679,24 +1922,36 @@ module axm_tb;
     core_state_reset();
     $display("test %s seed %0d", test_name, seed);
     power_up();
-    case (test_name)
-      "workload":      test_workload();
-      "short_bursts":  test_short_bursts();
-      "modulations":   test_modulations();
-      "framing":       test_framing();
-      "backpressure":  test_backpressure();
-      "frequency_offsets": test_frequency_offsets();
-      "host":          begin
-        test_tap_race();
-        test_capture_race();
+    // A run may name several tests, separated by commas, run in turn
+    begin
+      string name;
+      int    first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          name = test_name.substr(first, i - 1);
+          first = i + 1;
+          case (name)
+            "workload":      test_workload();
+            "short_bursts":  test_short_bursts();
+            "modulations":   test_modulations();
+            "framing":       test_framing();
+            "backpressure":  test_backpressure();
+            "frequency_offsets": test_frequency_offsets();
+            "host":          begin
+              test_tap_race();
+              test_capture_race();
+            end
+            "requests":      test_requests();
+            "reset_core":    test_reset_core();
+            "reset_dec":     test_reset_dec();
+            "reset_reg":     test_reset_reg();
+            "reset_windows": test_reset_windows();
+            "plan_switch":   test_plan_switch();
+            default:         fail($sformatf("unknown test %s", name));
+          endcase
+        end
       end
-      "requests":      test_requests();
-      "reset_core":    test_reset_core();
-      "reset_dec":     test_reset_dec();
-      "reset_reg":     test_reset_reg();
-      "plan_switch":   test_plan_switch();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    end
     $display("delivered %0d bursts, %0d lost to resets, %0d closed by ABORT", delivered, lost, aborts);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
