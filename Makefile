@@ -483,8 +483,9 @@ CI_DIR     := $(BUILD)/ci
 
 # The project's simulations on the synthesized and placed netlists, each
 # with the bad case that it must catch
-ci-four-state: $(NETLIST)
-	$(MAKE) --no-print-directory four-state four-state-rtl four-state-fails
+ci-four-state: $(PLACE_NETLIST)
+	$(MAKE) --no-print-directory four-state-rtl
+	$(MAKE) --no-print-directory four-state four-state-fails NETLIST=$(PLACE_NETLIST)
 
 ci-plan-switch: $(PLACE_NETLIST)
 	$(MAKE) --no-print-directory plan-switch-rtl

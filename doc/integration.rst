@@ -102,9 +102,9 @@ between the chip's grid and the block's.
 Scan has eight chains, six in core_clk and one each in dec_clk and reg_clk,
 with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge, stitched in
 layout. The chip must hold ``scan_in`` low outside shift, since the
-functional modes' constraints take it as constant. ``scan_out`` shows the
-last register of each chain in functional operation, and four of those have
-no reset, so ``scan_out`` is unknown until the first shift. The plan mux's
+functional modes' constraints take it as constant. Each ``scan_out`` bit is
+the last register of its chain ANDed with ``scan_mode``, so it is low in
+functional operation and known from reset on. The plan mux's
 own flip-flops on clk_a and clk_b and the synchronizer stages are not
 scanned. ``scan_en`` also drives the test pins of the 133 clock gates on
 core_clk, and must be held low in functional operation.

@@ -9,6 +9,8 @@
 Mutants:
   plan-mux-and-gates   both plan mux branch gates become plain AND cells
   dec-valid-no-reset   the dec_valid register loses its reset
+  scan-out-ungated     scan_out[7] follows its chain's last flop in functional
+                       mode too (its AND with scan_mode becomes a buffer)
 """
 
 import re
@@ -16,6 +18,7 @@ import sys
 
 PLAN_GATES = ["u_clock_reset/u_plan_mux/u_gate_a", "u_clock_reset/u_plan_mux/u_gate_b"]
 DEC_VALID = "u_output_buffer/u_read/dec_valid$_DFFE_PN0P_"
+SCAN_GATE = "scan_out_gate_7"
 
 
 class MutantError(Exception):
@@ -57,9 +60,24 @@ def dec_valid_no_reset(text):
     return text[:start] + patched + text[end:]
 
 
+# The reg_clk chain ends among the register port's pin registers, which
+# follow reg_wdata while it is unknown between accesses.
+def scan_out_ungated(text):
+    match = re.search(r"sg13g2_and2_\d+\s+\\?" + re.escape(SCAN_GATE) + r"\s+\(", text)
+    if not match:
+        raise MutantError(f"instance {SCAN_GATE} not found")
+    end = text.find(");", match.end())
+    if end < 0:
+        raise MutantError(f"instance {SCAN_GATE} is not closed")
+    connection = pins(text[match.start():end + 2])
+    buffer = f"sg13g2_buf_1 {SCAN_GATE} (.A({connection['A']}), .X({connection['X']}));"
+    return text[:match.start()] + buffer + text[end + 2:]
+
+
 MUTANTS = {
     "plan-mux-and-gates": plan_mux_and_gates,
     "dec-valid-no-reset": dec_valid_no_reset,
+    "scan-out-ungated": scan_out_ungated,
 }
 
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// four_state_tb.sv : control outputs known after reset, RTL or netlist
+// four_state_tb.sv : every output known after reset, RTL or netlist
 // =============================================================================
 
 `timescale 1ns / 1ps
@@ -108,13 +108,14 @@ module four_state_tb;
 
   // Sampled mid-cycle, where every registered output has settled. A word
   // moves at the next rising edge when dec_valid and dec_ready are both high.
+  // The word and descriptor must be known with dec_valid low too.
   always @(negedge dec_clk) begin
     if (armed) begin
       checked_dec++;
       if (!known(dec_valid)) fail($sformatf("dec_valid is %b", dec_valid));
+      else if (!known(dec_llr) || !known(dec_desc))
+        fail($sformatf("dec_valid %b with dec_llr %h, dec_desc %h", dec_valid, dec_llr, dec_desc));
       else if (dec_valid) begin
-        if (!known(dec_llr) || !known(dec_desc))
-          fail($sformatf("dec_valid high with dec_llr %h, dec_desc %h", dec_llr, dec_desc));
         if (bursts_sent == 0) fail("dec_valid high although no burst was sent");
         if (dec_ready === 1'b1) begin
           words++;
@@ -135,8 +136,8 @@ module four_state_tb;
       if (!known(reg_ack)) fail($sformatf("reg_ack is %b", reg_ack));
       if (!known(reg_irq)) fail($sformatf("reg_irq is %b", reg_irq));
       else if (reg_irq) fail("reg_irq high with every interrupt disabled");
-      if (reg_ack === 1'b1 && !known(reg_rdata))
-        fail($sformatf("reg_ack high with reg_rdata %h", reg_rdata));
+      if (!known(reg_rdata)) fail($sformatf("reg_ack %b with reg_rdata %h", reg_ack, reg_rdata));
+      if (!known(scan_out)) fail($sformatf("scan_out is %b", scan_out));
     end
   end
 
@@ -288,8 +289,8 @@ module four_state_tb;
     check_read(ADDR_BURSTS_IN, '1, 32'h0, "BURSTS_IN after the core reset");
     channel_idle(500);
 
-    // scan_out follows the last flop of each chain, which may hold data
-    // without a reset, so it is reported and not checked.
+    // The RTL ties scan_out low. In a stitched netlist each bit is the last
+    // flop of a chain, which has a reset.
     $display("scan_out after the run: %b", scan_out);
     $display("checked %0d dec_clk and %0d reg_clk cycles, %0d symbols outside bursts, %0d bursts of %0d words",
              checked_dec, checked_reg, outside_sent, bursts_sent, words);

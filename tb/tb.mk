@@ -18,7 +18,7 @@ FOUR_STATE_DESIGN   = $(NETLIST)
 PLAN_SWITCH_DESIGN  = $(NETLIST)
 SCAN_NETLIST        = $(NETLIST)
 else
-FOUR_STATE_DESIGN   = $(BUILD)/synth/$(TOP).v
+FOUR_STATE_DESIGN   = $(firstword $(wildcard $(BUILD)/place/$(TOP).v) $(BUILD)/synth/$(TOP).v)
 PLAN_SWITCH_DESIGN  = $(firstword $(wildcard $(BUILD)/final/$(TOP).v $(BUILD)/place/$(TOP).v) \
                                   $(BUILD)/synth/$(TOP).v)
 SCAN_NETLIST        = $(BUILD)/final/$(TOP).v
@@ -78,15 +78,21 @@ four-state-rtl:
 	@$(MAKE) --no-print-directory four-state NETLIST=rtl
 
 # dec_valid must be caught unknown where the decoder reset is never asserted
-# and, on a netlist, where its register has lost its reset.
+# and, on a netlist, where its register has lost its reset. On a netlist with
+# scan chains, scan_out must be caught unknown where a chain's last flop
+# reaches it in functional mode.
 four-state-fails:
 	$(call sim_need,$(FOUR_STATE_DESIGN))
 	$(call sim_catch,$(FOUR_STATE_LOG)_no_dec_reset.log,four_state,dec_valid is x,$(call four_state_run,$(FOUR_STATE_DESIGN)) +skip_reset=dec)
 ifeq ($(FOUR_STATE_DESIGN),rtl)
-	@echo "dec_valid register mutant: netlists only"
+	@echo "dec_valid register and scan output mutants: netlists only"
 else
 	python3 scripts/netlist_mutant.py dec-valid-no-reset $(FOUR_STATE_DESIGN) $(FOUR_STATE_LOG)_mutant.v
 	$(call sim_catch,$(FOUR_STATE_LOG)_mutant.log,four_state,dec_valid is x,$(call four_state_run,$(FOUR_STATE_LOG)_mutant.v))
+	@if grep -q scan_out_gate_7 $(FOUR_STATE_DESIGN); then \
+	    python3 scripts/netlist_mutant.py scan-out-ungated $(FOUR_STATE_DESIGN) $(FOUR_STATE_LOG)_scan_mutant.v; \
+	else echo "scan output mutant: the netlist has no scan chains"; fi
+	$(if $(shell grep -l scan_out_gate_7 $(FOUR_STATE_DESIGN) 2>/dev/null),$(call sim_catch,$(FOUR_STATE_LOG)_scan_mutant.log,four_state,scan_out is,$(call four_state_run,$(FOUR_STATE_LOG)_scan_mutant.v)))
 endif
 
 .PHONY: four-state four-state-rtl four-state-fails

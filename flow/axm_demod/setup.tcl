@@ -66,6 +66,8 @@ set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
+set scan_mode_port      scan_mode
+set scan_gate_cell      sg13g2_and2_1
 
 # Domains by the test mux at their root; the plan mux's own flops run on
 # clk_a and clk_b and stay out of the chains.

@@ -216,9 +216,14 @@ proc port_buffer_input {bterm} {
 }
 
 proc scan_stitch {chain_file} {
-    global scan_chains scan_column_width scan_in_port scan_out_port
+    global scan_chains scan_column_width scan_in_port scan_out_port scan_mode_port scan_gate_cell
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
+    set mode_net    [port_fanout_net [$block findBTerm $scan_mode_port]]
+    set gate_master [[ord::get_db] findMaster $scan_gate_cell]
+    if {$gate_master eq "NULL"} {
+        error "no cell $scan_gate_cell for the scan output gates"
+    }
 
     # Scan flops by domain, then by band across the strip
     set by_domain [dict create]
@@ -264,18 +269,30 @@ proc scan_stitch {chain_file} {
                 incr step
             }
 
-            # The last flop replaces the tie that held scan_out low.
+            # The last flop replaces the tie that held scan_out low, through
+            # an AND with scan_mode. The chain's last flop may follow an input
+            # that is unknown between transfers, so scan_out stays low in
+            # functional mode.
             set bterm [$block findBTerm "$scan_out_port\[$index\]"]
             set feed  [port_buffer_input $bterm]
+            set gate  [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+            set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect $mode_net
+            [$gate findITerm X] connect $gated
             if {$feed ne "NULL"} {
                 set tie_net [$feed getNet]
                 $feed disconnect
-                $feed connect $previous
+                $feed connect $gated
+                set anchor [$feed getInst]
             } else {
                 set tie_net [$bterm getNet]
                 $bterm disconnect
-                $bterm connect $previous
+                $bterm connect $gated
+                set anchor $inst
             }
+            $gate setLocation {*}[$anchor getLocation]
+            $gate setPlacementStatus PLACED
             set loads [lmap iterm [$tie_net getITerms] {
                 if {[$iterm isInputSignal]} { set iterm } else { continue }
             }]
