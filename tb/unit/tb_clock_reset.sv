@@ -28,6 +28,7 @@ module tb_clock_reset;
   logic branch_a_on;
   logic branch_b_on;
   logic core_in_reset_reg;
+  logic core_running_reg;
   logic core_in_reset_dec;
   logic dec_in_reset_core;
   logic reg_in_reset_core;
@@ -104,6 +105,11 @@ module tb_clock_reset;
   always @(posedge reg_clk) begin
     if (core_in_reset_reg === 1'b1) begin
       seen_core_in_reset = 1'b1;
+    end
+    if (core_running_reg !== !core_in_reset_reg) begin
+      $display("ERROR %0t: core_running_reg %b with core_in_reset_reg %b", $time, core_running_reg,
+               core_in_reset_reg);
+      errors++;
     end
   end
 
