@@ -149,9 +149,10 @@ BACK_END=(
   rtl/phase_tracker.sv
 )
 
+# The assertions' disable iff on the reset reads to lint as a synchronous use.
 if [ $# -eq 0 ] || [[ " $* " == *" phase_tracker "* ]]; then
   for top in equalizer phase_tracker; do
-    if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps -DFUNCTIONAL \
+    if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --timescale 1ns/1ps -DFUNCTIONAL \
          tb/unit/lint.vlt "${BACK_END[@]}" "${KIT_MODELS[@]}" --top-module "$top" \
          > "$OUT/lint_$top.log" 2>&1; then
       cat "$OUT/lint_$top.log"
@@ -212,7 +213,7 @@ DEMAPPER=(
 )
 
 if [ $# -eq 0 ] || [[ " $* " == *" demapper "* ]]; then
-  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps -DFUNCTIONAL \
+  if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --timescale 1ns/1ps -DFUNCTIONAL \
        tb/unit/lint.vlt tb/unit/demapper_lint.vlt "${DEMAPPER[@]}" "${KIT_MODELS[@]}" \
        --top-module demapper > "$OUT/lint_demapper.log" 2>&1; then
     cat "$OUT/lint_demapper.log"
