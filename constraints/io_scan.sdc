@@ -25,10 +25,6 @@ if {$plan ne "shift"} {
     # low too, which leaves the first flop of each chain without an untimed
     # scan input.
     set_case_analysis 0 [get_ports scan_in[*]]
-    # scan_out only shows a register whose functional paths are timed
-    # elsewhere. A bound of one core period keeps its wire short without a
-    # clock to time it against.
-    set_max_delay 8.5 -to $scan_outputs
-    # scan_out has no clock outside shift, so there is no hold to check
-    set_false_path -hold -to $scan_outputs
+    # scan_out needs no exception: the stitch gates each output with
+    # scan_mode, which the case analysis holds low, so no path reaches it.
 }
