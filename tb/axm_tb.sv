@@ -72,13 +72,43 @@ module axm_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // The tasks are compiled out of line (no_inline_task), and Verilator orders
+  // no logic after a write made inside such a task, so logic fed straight
+  // from one would go stale. The inputs they drive therefore reach the design
+  // through copies, made one delta later by a process of its own.
+  // verilator lint_off IMPURE
+  logic        rst_core_n_pin = 0, rst_dec_n_pin = 0, rst_reg_n_pin = 0;
+  logic        dec_ready_pin = 0;
+  logic        reg_req_pin = 0, reg_we_pin = 0;
+  logic [11:0] reg_addr_pin = '0;
+  logic [31:0] reg_wdata_pin = '0;
+  logic        scan_mode_pin = 0, scan_clk_pin = 0;
+
+  initial begin : input_copy
+    forever begin
+      {rst_core_n_pin, rst_dec_n_pin, rst_reg_n_pin, dec_ready_pin} = {rst_core_n, rst_dec_n, rst_reg_n, dec_ready};
+      {reg_req_pin, reg_we_pin, reg_addr_pin, reg_wdata_pin} = {reg_req, reg_we, reg_addr, reg_wdata};
+      {scan_mode_pin, scan_clk_pin} = {scan_mode, scan_clk};
+      @(rst_core_n, rst_dec_n, rst_reg_n, dec_ready, reg_req, reg_we, reg_addr, reg_wdata, scan_mode, scan_clk);
+    end
+  end
+
   axm_demod dut (
-    .clk_a, .clk_b, .dec_clk, .reg_clk, .scan_clk,
-    .rst_core_n, .rst_dec_n, .rst_reg_n,
+    .clk_a, .clk_b, .dec_clk, .reg_clk,
+    .scan_clk      (scan_clk_pin),
+    .rst_core_n    (rst_core_n_pin),
+    .rst_dec_n     (rst_dec_n_pin),
+    .rst_reg_n     (rst_reg_n_pin),
     .ch_valid, .ch_data, .ch_sob, .ch_eob, .ch_terminal, .ch_carrier,
-    .dec_valid, .dec_ready, .dec_llr, .dec_desc,
-    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_irq,
-    .scan_mode, .scan_en, .scan_in, .scan_out
+    .dec_valid, .dec_llr, .dec_desc,
+    .dec_ready     (dec_ready_pin),
+    .reg_req       (reg_req_pin),
+    .reg_we        (reg_we_pin),
+    .reg_addr      (reg_addr_pin),
+    .reg_wdata     (reg_wdata_pin),
+    .reg_ack, .reg_rdata, .reg_irq,
+    .scan_mode     (scan_mode_pin),
+    .scan_en, .scan_in, .scan_out
   );
 
   // ===========================================================================
@@ -186,6 +216,7 @@ module axm_tb;
   int           ctx_terminal = 0;
 
   function automatic void fail(string message);
+    /*verilator no_inline_task*/
     errors++;
     $display("BENCH FAIL @%0.1f ns %s", $realtime, message);
     if (errors >= 20) begin
@@ -219,6 +250,7 @@ module axm_tb;
   endfunction
 
   function automatic void push_symbols(axm_burst burst, int first, int count, bit sob, bit eob_last);
+    /*verilator no_inline_task*/
     beat_t beat;
     for (int k = first; k < first + count; k++) begin
       beat = '0;
@@ -234,6 +266,7 @@ module axm_tb;
 
   // Burst of the terminal's current MODCOD, then idle cycles
   function automatic axm_burst push_burst(int terminal, int carrier, int length, int gap = 0);
+    /*verilator no_inline_task*/
     int modcod = int'(history[terminal].host_bits[$][CTX_MODCOD_LSB +: 4]);
     axm_burst burst;
     generator.randomize_channel((modcod >> 2) & 3);
@@ -249,6 +282,7 @@ module axm_tb;
   function automatic axm_burst push_channel_burst(int terminal, int carrier, int length, real phase,
                                                   real snr_db, bit sparse, int gap,
                                                   real radius = 0.0, int known_divider = 1);
+    /*verilator no_inline_task*/
     int modcod = int'(history[terminal].host_bits[$][CTX_MODCOD_LSB +: 4]);
     axm_burst burst;
     generator.randomize_channel((modcod >> 2) & 3);
@@ -273,10 +307,12 @@ module axm_tb;
   endfunction
 
   task automatic wait_channel_empty();
+    /*verilator no_inline_task*/
     while (ch_queue.size() != 0) #(period_a);
   endtask
 
   task automatic wait_core_cycles(int cycles);
+    /*verilator no_inline_task*/
     #(cycles * core_period());
   endtask
 
@@ -294,14 +330,22 @@ module axm_tb;
     open_sob = $realtime;
   endfunction
 
+  // The model's estimate, compiled once: the package function is long and
+  // would otherwise be copied into every caller
+  function automatic axm_estimate model_estimate(axm_burst burst);
+    /*verilator no_inline_task*/
+    return estimate_burst(burst);
+  endfunction
+
   function automatic void accept_burst(axm_burst burst);
+    /*verilator no_inline_task*/
     axm_expected entry = new();
     burst.modcod = open_modcod;
     burst.answer = open_answer;
     entry.serial = burst_sequence++;
     entry.epoch = epoch;
     entry.burst = burst;
-    entry.estimate = estimate_burst(burst);
+    entry.estimate = model_estimate(burst);
     entry.history = history[burst.terminal];
     entry.t_sob = open_sob;
     entry.t_eob = $realtime;
@@ -345,6 +389,7 @@ module axm_tb;
   realtime last_request_time, last_ack_time;
 
   task automatic reg_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata);
+    /*verilator no_inline_task*/
     int cycles = 0;
     @(negedge reg_clk);
     reg_req   = 1;
@@ -376,15 +421,18 @@ module axm_tb;
   endtask
 
   task automatic reg_write(int address, logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [31:0] unused;
     reg_access(1, address, data, unused);
   endtask
 
   task automatic reg_read(int address, output logic [31:0] data);
+    /*verilator no_inline_task*/
     reg_access(0, address, '0, data);
   endtask
 
   task automatic reg_check(int address, logic [31:0] expected, logic [31:0] mask, string name);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     reg_read(address, data);
     if ((data & mask) !== (expected & mask))
@@ -394,6 +442,7 @@ module axm_tb;
 
   // Read a register that may hold either of two values
   task automatic reg_check_either(int address, logic [31:0] first, logic [31:0] second, string name);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     reg_read(address, data);
     if (data !== first && data !== second)
@@ -402,6 +451,7 @@ module axm_tb;
   endtask
 
   task automatic poll_status(logic [31:0] bits, int limit_us, string what);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     realtime start = $realtime;
     do begin
@@ -418,6 +468,7 @@ module axm_tb;
   // ===========================================================================
 
   task automatic select_terminal(int terminal);
+    /*verilator no_inline_task*/
     if (ctx_terminal != terminal) begin
       reg_write(ADDR_CTX_TERMINAL, 32'(terminal));
       ctx_terminal = terminal;
@@ -425,6 +476,7 @@ module axm_tb;
   endtask
 
   task automatic stage_host(logic [175:0] host);
+    /*verilator no_inline_task*/
     logic [191:0] padded = {16'h0, host};
     for (int w = 0; w < 6; w++) begin
       if (stage[w] !== padded[32 * w +: 32]) begin
@@ -435,6 +487,7 @@ module axm_tb;
   endtask
 
   task automatic issue_commit(int terminal, logic [175:0] host);
+    /*verilator no_inline_task*/
     axm_history h = history[terminal];
     if (h.host_bits[$][172:168] != host[172:168] && $realtime - h.last_sob < 60 * core_period())
       fail($sformatf("bench: commit changing MODCOD/ANSWER of terminal %0d just after its start flag",
@@ -447,6 +500,7 @@ module axm_tb;
   endtask
 
   task automatic commit_host(int terminal, logic [175:0] host);
+    /*verilator no_inline_task*/
     select_terminal(terminal);
     stage_host(host);
     issue_commit(terminal, host);
@@ -462,11 +516,13 @@ module axm_tb;
   endfunction
 
   task automatic set_modcod(int terminal, int modcod);
+    /*verilator no_inline_task*/
     commit_host(terminal, with_modcod(host_now(terminal), modcod));
   endtask
 
   // Capture and compare with every version the window may have seen
   task automatic capture_check(int terminal, output logic [255:0] word);
+    /*verilator no_inline_task*/
     axm_history h = history[terminal];
     realtime t_request, t_ack;
     bit host_ok = 0, data_ok = 0;
@@ -518,6 +574,7 @@ module axm_tb;
   end
 
   function automatic axm_output expected_output(axm_expected entry, logic [175:0] host);
+    /*verilator no_inline_task*/
     logic [255:0] word = {80'h0, host};
     return demodulate(entry.burst, entry.estimate, word, n_taps, entry.kp, entry.ki);
   endfunction
@@ -525,6 +582,7 @@ module axm_tb;
   // Host versions whose taps the burst may have read
   function automatic void tap_candidates(axm_expected entry, realtime t_first,
                                          ref logic [175:0] candidates [$]);
+    /*verilator no_inline_task*/
     axm_history h = entry.history;
     int last = h.host_bits.size() - 1;
     candidates.delete();
@@ -539,6 +597,7 @@ module axm_tb;
 
   // Number of leading received words that match; full match gives the size
   function automatic int match_words(axm_output out, int count);
+    /*verilator no_inline_task*/
     for (int w = 0; w < count; w++) begin
       if (w >= out.llr.size()) return w;
       if (rx_llr[w] !== out.llr[w] || rx_desc[w] !== out.desc[w]) return w;
@@ -547,6 +606,7 @@ module axm_tb;
   endfunction
 
   function automatic void report_mismatch(axm_expected entry, axm_output out, realtime t_first);
+    /*verilator no_inline_task*/
     int w = match_words(out, rx_llr.size());
     string where = $sformatf("burst %0d (terminal %0d, modcod %0d, length %0d, delivered %0d)",
                              entry.serial, entry.burst.terminal, entry.burst.modcod,
@@ -778,6 +838,7 @@ module axm_tb;
   // Wide constructor arguments go through a variable: Verilator drops a
   // function result passed to new() directly.
   function automatic void core_state_reset();
+    /*verilator no_inline_task*/
     logic [255:0] word = default_context(n_taps);
     model.reset();
     framing.clear();
@@ -790,6 +851,7 @@ module axm_tb;
   endfunction
 
   task automatic power_up();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     rst_core_n = 0;
     rst_dec_n = 0;
@@ -815,12 +877,14 @@ module axm_tb;
   endtask
 
   task automatic check_thresholds(string when);
+    /*verilator no_inline_task*/
     for (int m = 0; m < 16; m++)
       reg_check(ADDR_THR + m, 32'(model.threshold[m]), 32'h0000_FFFF,
                 $sformatf("THR[%0d] %s", m, when));
   endtask
 
   task automatic check_defaults();
+    /*verilator no_inline_task*/
     reg_check(ADDR_STATUS, 32'h0004_0003, STATUS_MASK, "STATUS");
     reg_check(ADDR_TRACK_GAIN, 32'h0000_0803, 32'h0000_1F1F, "TRACK_GAIN");
     reg_check(ADDR_SNR_FILTER, 32'h0008_0003, 32'hFFFF_000F, "SNR_FILTER");
@@ -834,6 +898,7 @@ module axm_tb;
   endtask
 
   task automatic set_snr_filter(int alpha, int hysteresis);
+    /*verilator no_inline_task*/
     reg_write(ADDR_SNR_FILTER, 32'((hysteresis << 16) | alpha));
     model.alpha = alpha;
     model.hysteresis = hysteresis;
@@ -841,17 +906,20 @@ module axm_tb;
   endtask
 
   task automatic set_track_gain(int kp, int ki);
+    /*verilator no_inline_task*/
     reg_write(ADDR_TRACK_GAIN, 32'((ki << 8) | kp));
     track_kp = kp;
     track_ki = ki;
   endtask
 
   task automatic wait_settled();
+    /*verilator no_inline_task*/
     while ($realtime < last_eob_time + lag_ns) #(period_a);
   endtask
 
   // Every non-lost expected burst delivered, then STATUS.IDLE
   task automatic drain(int limit_us = 400);
+    /*verilator no_inline_task*/
     realtime start = $realtime;
     wait_channel_empty();
     wait_settled();
@@ -874,6 +942,7 @@ module axm_tb;
   endtask
 
   task automatic check_last_registers();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     if (last_burst == null) return;
     value = '0;
@@ -894,6 +963,7 @@ module axm_tb;
 
   // Counters of the channelizer port, with the outcomes the documents leave open
   task automatic check_framing_counters(int flushed = 0);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     int aborted = framing.abort_restart + framing.abort_long + framing.drop_short;
     reg_check_either(ADDR_BURSTS_IN, 32'(framing.bursts_complete),
@@ -911,6 +981,7 @@ module axm_tb;
   endtask
 
   task automatic check_request_status();
+    /*verilator no_inline_task*/
     logic [31:0] value = '0;
     int count = model.queue_entry.size();
     value[2]   = (count != 0);
@@ -921,6 +992,7 @@ module axm_tb;
 
   // Pop the whole queue and compare every entry
   task automatic pop_all();
+    /*verilator no_inline_task*/
     logic [31:0] entry;
     int count = model.queue_entry.size();
     check_request_status();
@@ -939,6 +1011,7 @@ module axm_tb;
 
   // Compare every listed terminal's context with the model, once settled
   task automatic check_contexts(int terminals [$]);
+    /*verilator no_inline_task*/
     logic [255:0] word;
     wait_settled();
     foreach (terminals[i]) begin
@@ -950,6 +1023,7 @@ module axm_tb;
   endtask
 
   task automatic finish_checks(int terminals [$]);
+    /*verilator no_inline_task*/
     drain();
     check_last_registers();
     check_framing_counters();
@@ -959,6 +1033,7 @@ module axm_tb;
 
   // Bursts at the sustained rate: each followed by as many idle cycles as symbols
   task automatic sustained(int terminals [$], int count, int low, int high);
+    /*verilator no_inline_task*/
     for (int i = 0; i < count; i++) begin
       int length = random.range(low, high);
       void'(push_burst(terminals[random.range(0, terminals.size() - 1)], random.range(0, 7),
@@ -972,6 +1047,7 @@ module axm_tb;
 
   // Ten and more 1,024-symbol bursts, one every 2,048 cycles
   task automatic test_workload();
+    /*verilator no_inline_task*/
     int terminals [$] = '{17, 99, 256, 511};
     int modcods [4] = '{2, 6, 9, 15};
     int bursts = 12, symbols = 0;
@@ -989,6 +1065,7 @@ module axm_tb;
   // 64-symbol bursts at the mean rate, none dropped, with a faster SNR
   // filter and a wider hysteresis than the defaults
   task automatic test_short_bursts();
+    /*verilator no_inline_task*/
     int terminals [$];
     set_snr_filter(1, 20);
     for (int t = 0; t < 12; t++) terminals.push_back(40 + 7 * t);
@@ -1001,6 +1078,7 @@ module axm_tb;
   // Every modulation, mixed lengths, long then short bursts, back-to-back
   // bursts and one terminal in back-to-back bursts
   task automatic test_modulations();
+    /*verilator no_inline_task*/
     int terminals [$];
     for (int m = 0; m < 16; m++) begin
       terminals.push_back(300 + 11 * m);
@@ -1030,6 +1108,7 @@ module axm_tb;
   // NCO phases in every quadrant, sparse data with a negative blind X, and
   // APSK bursts at low SNR, whose LLRs mostly stay below saturation
   task automatic estimator_corners(int terminals [$]);
+    /*verilator no_inline_task*/
     int modcods [6] = '{1, 6, 9, 11, 14, 15};
     for (int q = 0; q < 8; q++) begin
       void'(push_channel_burst(terminals[modcods[q % 6]], q, 768, 0.4 + 0.785398 * q, 17.0, 0, 0));
@@ -1081,6 +1160,7 @@ module axm_tb;
   // within the model check's tolerances of the channel, and the block's
   // estimates are read back after each long burst.
   task automatic test_frequency_offsets();
+    /*verilator no_inline_task*/
     int  terminals [$];
     real offsets [8] = '{-0.012, -0.0098, -0.0061, -0.002, 0.002, 0.0043, 0.0078, 0.012};
     real lowest_snr [4] = '{12.0, 17.0, 21.0, 25.0};
@@ -1101,7 +1181,7 @@ module axm_tb;
         burst = generator.make(terminals[m], f, int'(host[CTX_MODCOD_LSB +: 4]), length);
         push_symbols(burst, 0, length, 1, 1);
         push_idle(length);
-        estimate = estimate_burst(burst);
+        estimate = model_estimate(burst);
         generator.estimate_misses(estimate, burst.modcod, length, misses);
         foreach (misses[i]) fail($sformatf("model against the channel: %s", misses[i]));
         if (length == 1024) begin
@@ -1115,6 +1195,7 @@ module axm_tb;
 
   // Malformed framing and every counter
   task automatic test_framing();
+    /*verilator no_inline_task*/
     int terminals [$] = '{5, 6};
     axm_burst burst;
     logic [255:0] word;
@@ -1210,10 +1291,12 @@ module axm_tb;
   // scan_clk runs with scan_en low, so that all three domains run their own
   // logic on it, and the decoder takes words on random cycles
   task automatic wait_clocks_low();
+    /*verilator no_inline_task*/
     do #(0.1); while (clk_a || clk_b || dec_clk || reg_clk || scan_clk);
   endtask
 
   task automatic scan_capture(int cycles, int percent);
+    /*verilator no_inline_task*/
     int mode = ready_mode;
     int taken = 0;
     if (dec_valid !== 1'b1) fail("bench: no word waiting at the decoder port for the scan capture");
@@ -1242,6 +1325,7 @@ module axm_tb;
 
   // Decoder back-pressure every cycle, then a stall that fills the FIFO
   task automatic test_backpressure();
+    /*verilator no_inline_task*/
     int terminals [$] = '{12, 13, 14, 15};
     logic [31:0] status, dropped;
     set_modcod(12, 15);
@@ -1288,6 +1372,7 @@ module axm_tb;
 
   // Host tap updates racing the terminal's bursts
   task automatic test_tap_race();
+    /*verilator no_inline_task*/
     int terminals [$] = '{77};
     logic [175:0] old_host, new_host, loud_host;
     int commits = 0;
@@ -1332,6 +1417,7 @@ module axm_tb;
 
   // Host captures and commits meeting the datapath's write-backs
   task automatic test_capture_race();
+    /*verilator no_inline_task*/
     int terminals [$] = '{130, 131};
     logic [255:0] word;
     logic [175:0] host;
@@ -1352,6 +1438,7 @@ module axm_tb;
 
   // Full request queue, refusal, and the answer protocol
   task automatic test_requests();
+    /*verilator no_inline_task*/
     int terminals [$];
     logic [255:0] word;
     logic [175:0] host;
@@ -1418,6 +1505,7 @@ module axm_tb;
 
   // Traffic that wraps the output FIFO in plan B
   task automatic reset_prologue(int terminals [$]);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     switch_plan(1);
     set_modcod(terminals[0], 15);
@@ -1428,6 +1516,7 @@ module axm_tb;
 
   // Place a reset while the decoder is inside a burst and the channel is idle
   task automatic wait_mid_burst();
+    /*verilator no_inline_task*/
     realtime start = $realtime;
     while (!(in_burst && rx_llr.size() > 4 && ch_queue.size() > 1000 && !ch_queue[0].valid)) begin
       #(period_dec);
@@ -1439,6 +1528,7 @@ module axm_tb;
   endtask
 
   task automatic test_reset_core();
+    /*verilator no_inline_task*/
     int terminals [$] = '{20, 21, 22};
     logic [31:0] data;
     logic [255:0] word;
@@ -1483,6 +1573,7 @@ module axm_tb;
   // forwarded access. A write acknowledged more than four reg_clk cycles
   // after the reset must stand, and one acknowledged before it is cleared.
   task automatic reset_sweeps();
+    /*verilator no_inline_task*/
     logic [31:0] value, data;
     realtime     t_reset, t_request, t_ack;
     for (int gap = 20; gap <= 200; gap += 10) begin
@@ -1528,6 +1619,7 @@ module axm_tb;
   endtask
 
   task automatic test_reset_dec();
+    /*verilator no_inline_task*/
     int terminals [$] = '{30, 31, 32};
     logic [31:0] data, flushed, irq;
     int lost_before, delivered_before;
@@ -1580,6 +1672,7 @@ module axm_tb;
   endtask
 
   task automatic test_reset_reg();
+    /*verilator no_inline_task*/
     int terminals [$] = '{40, 41, 42};
     logic [31:0] data;
     logic [255:0] word;
@@ -1638,6 +1731,7 @@ module axm_tb;
   // meets is withdrawn by the host, as the port drops it.
   task automatic window_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata,
                                output bit done);
+    /*verilator no_inline_task*/
     int cycles = 0;
     done = 0;
     rdata = '0;
@@ -1670,6 +1764,7 @@ module axm_tb;
 
   // Queue filled by first bursts of terminals with no request pending
   task automatic window_fill_queue(int entries);
+    /*verilator no_inline_task*/
     while (model.queue_entry.size() < entries) begin
       void'(push_burst(window_terminal, window_terminal % 8, 64, 64));
       window_terminal++;
@@ -1678,6 +1773,7 @@ module axm_tb;
   endtask
 
   task automatic window_reset(string name, int width_ns);
+    /*verilator no_inline_task*/
     #(period_reg / 4.0);
     window_reset_time = $realtime;
     case (name)
@@ -1704,6 +1800,7 @@ module axm_tb;
   // One access of a kind started at cycle start, and a reset asserted a
   // quarter cycle into cycle 0, then the outcome that the interface states
   task automatic window_trial(string name, int width_ns, int kind, int start);
+    /*verilator no_inline_task*/
     logic [175:0] host, staged;
     logic [31:0]  data, rdata, head, value, previous;
     bit           done, late, early;
@@ -1841,6 +1938,7 @@ module axm_tb;
   // before it. rst_reg_n is met only by accesses started before it, as the
   // host starts none while the port is in reset.
   task automatic test_reset_windows();
+    /*verilator no_inline_task*/
     int terminals [$];
     for (int kind = 0; kind < 4; kind++) begin
       for (int start = -8; start <= 4; start++) window_trial("core", 20, kind, start);
@@ -1860,6 +1958,7 @@ module axm_tb;
   endtask
 
   task automatic switch_plan(bit to_b);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     realtime start = $realtime;
     poll_status(STATUS_IDLE, 100, "IDLE before the plan switch");
@@ -1877,6 +1976,7 @@ module axm_tb;
   endtask
 
   task automatic test_plan_switch();
+    /*verilator no_inline_task*/
     int terminals [$] = '{60, 61, 62, 63};
     set_modcod(61, 6);
     set_modcod(62, 14);
