@@ -145,9 +145,8 @@ section 3.
 
 Each Liberty view is written with only its own corner loaded, so that the
 fast view carries only the fast corner's delays, and without driving cells on
-the ports, because the chip times its own drivers. A Liberty view keeps no
-path exception that ends at a named object, so the bound of one core period
-on ``scan_out`` and its hold exception are the chip's to set. The flow's
+the ports, because the chip times its own drivers. Outside shift
+``scan_out`` is held low by ``scan_mode`` and needs no constraint. The flow's
 extraction rules hold one model, so the three SPEF files carry the same
 wiring figures, apart from a few nets (86 of 3.9 million lines in one
 layout) that the extraction resolves differently from one run to the next.
@@ -157,3 +156,22 @@ timing summary (Axminster-DEMOD burst demodulator: timing summary), which
 ``make timing-summary`` writes from the same parasitics. ``make
 handoff-sdc-check`` confirms that the hand-off SDC times the block as the
 project's constraints do, within 2 ps in every mode and corner.
+
+7 Metal fill
+============
+
+The block is delivered without fill on any layer. Its DRC runs the kit's
+rules without the density rules, which apply to the chip. The chip's fill
+step must also cover the block's area, so that the die meets the kit's
+density rules, which are listed below. TopMetal2 carries no shape of the
+block, so the chip's grid and fill on it are free.
+
+=========================== ============== ================================
+Layer                       Global density Any 800 x 800 um window
+=========================== ============== ================================
+Activ                       35% to 55%     25% to 65%
+GatPoly                     at least 15%
+Metal1 to Metal5            35% to 60%     25% to 75%, fill included
+TopMetal1 and TopMetal2     25% to 70%
+=========================== ============== ================================
+
