@@ -31,6 +31,12 @@ sdc  = ["constraints/plan_b.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Hand-off views (LEF, Liberty, SDC), committed as make handoff builds them
+# from the layout
+[[rebuilt]]
+committed = "views/*"
+built     = "build/axm_demod/handoff/views/*"
+
 # The kit's main rules; its extra rules are left to the release run, as the
 # command allows for blocks of over 10,000 cells.
 [decks]
