@@ -306,6 +306,23 @@ module axm_tb;
     return burst;
   endfunction
 
+  // Burst at no offset or phase with noiseless UW and pilots, so that every
+  // lag product of a ring is the same real value
+  function automatic axm_burst push_still_burst(int terminal, int carrier, int length, real radius);
+    /*verilator no_inline_task*/
+    int modcod = int'(history[terminal].host_bits[$][CTX_MODCOD_LSB +: 4]);
+    axm_burst burst;
+    generator.randomize_channel((modcod >> 2) & 3);
+    generator.frequency = 0.0;
+    generator.phase = 0.0;
+    generator.outer_radius = radius;
+    generator.clean_known = 1;
+    burst = generator.make(terminal, carrier, modcod, length);
+    generator.clean_known = 0;
+    push_symbols(burst, 0, length, 1, 1);
+    return burst;
+  endfunction
+
   task automatic wait_channel_empty();
     /*verilator no_inline_task*/
     while (ch_queue.size() != 0) #(period_a);
@@ -1110,6 +1127,8 @@ module axm_tb;
   task automatic estimator_corners(int terminals [$]);
     /*verilator no_inline_task*/
     int modcods [6] = '{1, 6, 9, 11, 14, 15};
+    int square_lengths [4] = '{64, 128, 64, 128};
+    real square_radii [4] = '{652.0, 1024.0, 659.0, 950.0};
     for (int q = 0; q < 8; q++) begin
       void'(push_channel_burst(terminals[modcods[q % 6]], q, 768, 0.4 + 0.785398 * q, 17.0, 0, 0));
       drain();
@@ -1148,6 +1167,14 @@ module axm_tb;
     // radii come out small and the demapper's scaled symbols saturate
     for (int i = 0; i < 2; i++) begin
       void'(push_channel_burst(terminals[i ? 15 : 0], i, 400, 0.2, 20.0, 0, 0, 1200.0, 8));
+      drain();
+      check_last_registers();
+    end
+
+    // ring 1 power just under a square, where the least error in the
+    // vectoring of the ring 1 lag sum moves the radius
+    foreach (square_radii[i]) begin
+      void'(push_still_burst(terminals[i < 2 ? 9 : 14], i, square_lengths[i], square_radii[i]));
       drain();
       check_last_registers();
     end
