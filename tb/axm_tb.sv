@@ -1069,9 +1069,17 @@ module axm_tb;
     int modcods [4] = '{2, 6, 9, 15};
     int bursts = 12, symbols = 0;
     real cycles;
+    int first = burst_sequence;
     foreach (terminals[i]) set_modcod(terminals[i], modcods[i]);
     for (int i = 0; i < bursts; i++)
       void'(push_burst(terminals[i % 4], i % 8, 1024, 1024));
+
+    // each burst's estimates, read back before the next burst ends
+    for (int i = 0; i < bursts; i++) begin
+      while (burst_sequence <= first + i) #(period_a);
+      wait_core_cycles(400);
+      check_last_registers();
+    end
     finish_checks(terminals);
     if (received_time.size() < bursts) return;
     for (int i = 2; i < bursts; i++) symbols += 1024;
