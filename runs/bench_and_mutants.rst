@@ -152,11 +152,131 @@ from the accumulator's capture until the next burst's capture at least 64
 cycles later. At cycle 48 the register therefore holds the same ring 2 shift
 in both versions.
 
-4 Not checked
+4 Survivors after the estimator rewrite
+======================================
+
+The estimator was rewritten with lag products and a two-stage finalization,
+and the mutant check on commit bc0c57d then caught 29 of 30 over all
+modules and 16 of 20 in control logic. The draw moved with the rewritten
+modules, so most numbers below differ from those of section 3.
+
+======= ======================================== ============================
+Mutant  Change                                   Outcome
+======= ======================================== ============================
+0       bit 1 of the y update cleared in the     caught, modulations run
+        third vectoring unit when y >= 0
+92      operand mode register without reset      equivalent (3.3, 4.4)
+104     phi2 loaded in every cycle of the angle  equivalent (4.2)
+        stage
+107     back4_i_q of the pilot correlator        equivalent (4.3)
+        loaded only when no pilot arrives
+109     built_q reloaded during a table build    equivalent (3.4, 4.4)
+======= ======================================== ============================
+
+4.1 Ring 1 vectoring
+--------------------
+
+The third vectoring unit gives the magnitude of the ring 1 lag sum and the
+angle of the ring 1 cross product. Clearing bit 1 of y moves both by a few
+units. The angle reaches the demapper only through the top nine bits of
+each point's angle, and the magnitude reaches the radius only through an
+integer square root, so random bursts rarely show either. In a model of the
+unit about 3% of random ring 1 sums gave another radius, and no burst of
+the twelve runs did.
+
+The modulations run now ends its estimator corners with four bursts at no
+frequency offset or phase, with noiseless UW and pilots, so that every ring
+1 lag product is the same real value. Their outer radii (652 and 1,024 for
+16APSK at 64 and 128 symbols, 659 and 950 for 32APSK) put the ring 1 power
+just under a perfect square, where a magnitude one step high raises the
+radius by one. Each burst is drained and its LAST registers are compared
+with the model. With the mutant selected, all four fail::
+
+  BENCH FAIL @1132582.9 ns register LAST_RADII (0x053): expected 028b00ed got 028c00ed (mask 1fff1fff)
+  BENCH FAIL @1140982.9 ns register LAST_RADII (0x053): expected 03ff0173 got 04000173 (mask 1fff1fff)
+  BENCH FAIL @1147742.9 ns register LAST_RADII (0x053): expected 0162007c got 0163007c (mask 1fff1fff)
+  BENCH FAIL @1156262.9 ns register LAST_RADII (0x053): expected 01ff00b3 got 020000b3 (mask 1fff1fff)
+
+The workload run also reads the LAST registers back 400 core cycles after
+each of its twelve bursts, well inside the 2,048 cycles to the next burst's
+end, so that every estimate of the run is compared with the model and not
+only the last. This does not catch mutant 0, but two estimator mutants that
+the framing run caught before (a UW pair sum bit and a divisor bit) now
+also fail the workload run at its first read-backs.
+
+4.2 Ring 2 phase register
+-------------------------
+
+The phi2 register of the angle stage is read only by the radius stage,
+which copies it when the angle stage signals done at cycle 52. Its inputs
+hold from cycle 32 to cycle 52. Vectoring unit B starts only at cycles 0
+and 16, and its last rotation is at cycle 31. f20 loads at cycle 16 and the
+MODCOD at the start. Loaded on every edge, the register therefore holds the
+cycle-32 value at the copy. The next start comes at least 64 cycles after
+the last, because captures are a burst apart and the shortest burst is 64
+symbols at one symbol a cycle (the stage's assertion that start never meets
+busy also checks this). Values that the register takes after the copy are
+never read.
+
+4.3 Lag-4 pilot register
+------------------------
+
+In the mutant back4_i_q takes history_i[3] in every cycle without a pilot
+instead of in the pilot's cycle. The register is read only at the first
+product step, the cycle after a pilot. It then holds history_i[3] as it was
+in the cycle before the pilot, and the history shifts only on pilots, so
+this is the value that the design takes in the pilot's cycle. The
+difference would need pilots in two cycles running. Pilots are the symbols
+with k mod 8 = 7, the burst writer numbers consecutive symbols k and k + 1
+(or 0 at a start flag), and the UW of a new burst comes before its first
+pilot, so no two pilots are ever adjacent.
+
+4.4 Mutants drawn again
+-----------------------
+
+Mutants 92 and 109 are the operand mode and built_q changes of sections 3.3
+and 3.4, drawn again. In the rewritten angle stage the shared sum is loaded
+at cycles 2, 10 and 35, and each load comes before the sum is next read (at
+cycles 10, 15 and 39). A stale mode after a reset in scan mode therefore
+still changes nothing that is read.
+
+For mutant 109, eq_params changes only when the equalizer pops a parameter
+set. A pop needs the newest burst's second symbol out of the equalizer, and
+a burst starts 104 cycles after its pop, so pops are more than 104 cycles
+apart. A build pass takes about 20 cycles. The rescale pass at a burst's
+first tracker output can stop it once, and the build then runs again after
+the rescale, so a build ends within about 65 cycles of its request, before
+the next pop.
+
+4.5 Figures
+-----------
+
+The sign-off command's lock, design, bench, coverage and mutant checks were
+run with twelve jobs before and after the two bench changes.
+
+============================= ================ ================ ==========
+Figure                        bc0c57d          489e750          Bar
+============================= ================ ================ ==========
+Bench runs passing            12 of 12         12 of 12         all
+Simulation time, all runs     29.0 s           23.5 s           40 s
+Line coverage                 100%             100%             90%
+Branch coverage               99.9%            99.9%            90%
+Mutants caught, all modules   29 of 30 (97%)   30 of 30 (100%)  85%
+Mutants caught, control       16 of 20 (80%)   16 of 20 (80%)   70%
+============================= ================ ================ ==========
+
+The same draw came back. Mutant 0 was caught by the modulations run, and
+the four control survivors survived again. The simulation time is the sum
+of the twelve runs' CPU time and follows the machine's load. The
+modulations run, which gained the four bursts, took 6.4 s in the first run
+and 4.2 s in the second.
+
+5 Not checked
 =============
 
-The build of the bench takes ten to twenty minutes in the simulator's C++
-compile, once for the bench and once for the mutants. Coverage was not run.
-The scan capture has run on the RTL only. Gate-level simulation of the
-netlists, where scan_en low makes every scan flop take its functional
-input, was not repeated.
+The equivalence of mutants 92, 104, 107 and 109 rests on the reasoning of
+sections 3.3, 3.4 and 4.2 to 4.4, since the mutant check's proof did not
+finish for any of them. The scan capture has run on the RTL only.
+Gate-level simulation of the netlists, where scan_en low makes every scan
+flop take its functional input, was not repeated after these bench
+changes.
