@@ -361,13 +361,13 @@ $(FLOORPLAN_DEF): $(FLOORPLAN)
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	$(call CHECK_ENV,$(FLOORPLAN_DEF),floorplan) $(call PNR,$(LOGS)/check_floorplan_floorplan.log,scripts/check_floorplan.tcl) \
-	    | grep -E '^(FAIL|NOTE) |passed, .* failed' | sed 's/^/floorplan: /'
+	    | grep -E '^(FAIL|OPEN|NOTE) |passed, .* failed' | sed 's/^/floorplan: /'
 	$(call CHECK_ENV,$(PLACE_DEF),place) $(call PNR,$(LOGS)/check_floorplan_place.log,scripts/check_floorplan.tcl) \
-	    | grep -E '^(FAIL|NOTE) |passed, .* failed' | sed 's/^/place: /'
+	    | grep -E '^(FAIL|OPEN|NOTE) |passed, .* failed' | sed 's/^/place: /'
 
 # The check must fail on a bad floorplan: misturned and unfixed macros, a
 # missing keep-out, pins on the wrong edge or layer, split plan clocks.
-check-floorplan-fails:
+check-floorplan-fails: $(PLACE_DEF)
 	@mkdir -p $(LOGS)
 	@if $(call CHECK_ENV,tests/cases/floorplan_bad.def,place) \
 	    $(call PNR,$(LOGS)/check_floorplan_bad.log,scripts/check_floorplan.tcl) > /dev/null; then \
@@ -377,6 +377,13 @@ check-floorplan-fails:
 	    grep -q "^FAIL .*$$item" $(LOGS)/check_floorplan_bad.log || \
 	        { echo "Error: the floorplan check missed: $$item"; exit 1; }; done
 	@echo "floorplan check fails on tests/cases/floorplan_bad.def as it should"
+	@echo 'check-floorplan/utilization-place  a stale row' > $(LOGS)/pending_stale
+	@if CHECK_PENDING=$(LOGS)/pending_stale $(call CHECK_ENV,$(PLACE_DEF),place) \
+	    $(call PNR,$(LOGS)/check_floorplan_stale.log,scripts/check_floorplan.tcl) > /dev/null; then \
+	    echo "Error: the floorplan check kept a pending row whose item passes"; exit 1; fi
+	@grep -q '^FAIL .*still lists check-floorplan/utilization-place' $(LOGS)/check_floorplan_stale.log || \
+	    { echo "Error: the floorplan check missed the stale pending row"; exit 1; }
+	@echo "floorplan check fails on a pending row whose item passes, as it should"
 
 EQUIV_DIR    := $(BUILD)/equivalence
 
@@ -497,7 +504,7 @@ ci-scan-shift: $(PLACE_NETLIST)
 .PHONY: ci-four-state ci-plan-switch ci-scan-shift
 
 # Stages ahead of each step
-AFTER_PLACE := timing-place equivalence early check-floorplan ci-plan-switch ci-scan-shift clock-report-fails
+AFTER_PLACE := timing-place equivalence early check-floorplan check-floorplan-fails ci-plan-switch ci-scan-shift clock-report-fails
 
 $(CI_DIR)/floorplan.verdict: $(CI_DIR)/synth.verdict
 $(CI_DIR)/place.verdict: $(CI_DIR)/floorplan.verdict

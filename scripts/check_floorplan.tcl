@@ -25,13 +25,39 @@ set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# Listed misses: rows of signoff/pending whose key names an item of this
+# check. Such an item is still run and printed, as OPEN, and a row whose item
+# passes must be removed.
+set pending [dict create]
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+    set pending_file $::env(CHECK_PENDING)
+}
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(check-floorplan/\S+)\s+(.+)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $file
+}
+
 set passed 0
 set failed 0
-proc item {ok text} {
-    global passed failed
-    if {$ok} {
+set open   0
+proc item {ok text {key ""}} {
+    global passed failed open pending pending_file
+    set listed [expr {$key ne "" && [dict exists $pending $key]}]
+    if {$ok && $listed} {
+        incr failed
+        puts "FAIL  $text, but $pending_file still lists $key"
+    } elseif {$ok} {
         incr passed
         puts "PASS  $text"
+    } elseif {$listed} {
+        incr open
+        puts "OPEN  $text (pending: [dict get $pending $key])"
     } else {
         incr failed
         puts "FAIL  $text"
@@ -61,7 +87,8 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$area / $core_area}]
 lassign $utilization_range($stage) least most
 item [expr {$utilization >= $least && $utilization <= $most}] \
-    [format "utilization %.3f within %.2f to %.2f at %s" $utilization $least $most $stage]
+    [format "utilization %.3f within %.2f to %.2f at %s" $utilization $least $most $stage] \
+    check-floorplan/utilization-$stage
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -208,6 +235,47 @@ proc loads_through_buffers {net} {
     return $loads
 }
 
+# A net driven by the named port, through buffers
+proc driven_by_port {net port} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# The stitch's gate between a chain's last flop and its scan_out, with
+# scan_mode on its other input
+proc reaches_scan_out {load index} {
+    global scan_gate_cell scan_mode_port
+    set gate [$load getInst]
+    if {[[$gate getMaster] getName] ne $scan_gate_cell || [[$load getMTerm] getName] ne "A"} {
+        return 0
+    }
+    if {![driven_by_port [[$gate findITerm B] getNet] $scan_mode_port]} {
+        return 0
+    }
+    foreach out [loads_through_buffers [[$gate findITerm X] getNet]] {
+        if {[string match *dbBTerm* $out] && [$out getName] eq "scan_out\[$index\]"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set chains 0
 set expected [dict create]
 foreach {domain indices} $scan_chains {
@@ -234,6 +302,8 @@ dict for {index domain} $expected {
                 if {[$load getName] eq "scan_out\[$index\]"} {
                     set ending "scan_out"
                 }
+            } elseif {[reaches_scan_out $load $index]} {
+                set ending "scan_out"
             } elseif {[[$load getMTerm] getName] eq "SCD"} {
                 set next [$load getInst]
             }
@@ -260,5 +330,5 @@ dict for {index domain} $expected {
     item [expr {$foreign == 0}] "chain $index keeps to $domain ($foreign flops of another domain)"
 }
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open open"
 exit [expr {$failed > 0}]
