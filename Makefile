@@ -422,8 +422,31 @@ CHECK_JOBS    ?= 4
 CHECK_THREADS ?= 4
 PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-state-rtl four-state-fails \
                   plan-switch plan-switch-rtl plan-switch-fails plan-switch-timed-slow plan-switch-timed-fast \
-                  plan-switch-timed-fails clock-report clock-report-fails
+                  plan-switch-timed-fails clock-report clock-report-fails route-drc route-drc-fails
 CHECK_DIR     := $(LOGS)/checks
+
+# The router's own DRC of the routed block stands in for the sign-off
+# command's routing check while signoff/pending lists that check.
+# $(call route_drc_clean,REPORT)
+define route_drc_clean
+	@test -f $(1) || { echo "Error: $(1) not found"; exit 1; }
+	@if grep -q 'violation type' $(1); then \
+	    echo "Error: the router's DRC found $$(grep -c 'violation type' $(1)) violations, see $(1)"; exit 1; fi
+	@echo "router DRC: no violation in $(1)"
+endef
+
+route-drc: $(ECO)
+	$(call route_drc_clean,$(BUILD)/eco/eco_plan_a_drc.rpt)
+
+route-drc-report:
+	$(call route_drc_clean,$(ROUTE_DRC_REPORT))
+
+route-drc-fails:
+	@if $(MAKE) --no-print-directory route-drc-report ROUTE_DRC_REPORT=tests/cases/route_drc_bad.rpt > /dev/null 2>&1; then \
+	    echo "Error: the router DRC check passed a report with violations"; exit 1; fi
+	@echo "router DRC check fails on tests/cases/route_drc_bad.rpt as it should"
+
+.PHONY: route-drc route-drc-report route-drc-fails
 
 # The four-state run on the routed netlist too
 four-state-routed: $(FINAL)
