@@ -30,4 +30,6 @@ route-5      c5307f3 route +0.630   0.000    +0.050   18       0      2,505,887 
 bench-scan   9dff458 bench --       --       --       --       --     --            bench_and_mutants.rst
 route-6      4267421 route +0.663   0.000    +0.056   6        0      2,519,769     band_density.rst
 bench-timed  7353db5 bench --       --       --       --       --     --            plan_switch_timed.rst
+route-7      a72ee2c route +0.929   0.000    +0.055   32       0      2,705,638     final_rtl.rst
+signoff-C    a72ee2c route +0.661   0.000    +0.049   --       --     2,705,638     final_rtl.rst
 ============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
