@@ -914,7 +914,9 @@ Every register of the three functional domains is a scan flip-flop, except
 the synchronizer stages and the plan mux's own registers, which run on clk_a
 and clk_b. The registers are stitched into eight chains by location after
 placement, none crossing a domain, and ``scan_en`` reaches them through a
-buffer tree. Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``.
+buffer tree. Each chain starts at ``scan_in[i]`` and ends on a register with
+a reset, whose output reaches ``scan_out[i]`` through an AND gate with
+``scan_mode``, so that every ``scan_out`` is low in functional mode.
 
 ======== ========= ============================================
 Chains   Domain    Registers
