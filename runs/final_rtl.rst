@@ -148,8 +148,11 @@ lines of the runs are listed below::
     PASS  clocks       27 of 27 items passed, 1548 s
     PASS  sdc          33 of 33 items passed, 1549 s
 
-    signoff-C2 (routing, power, ir, lvs, gatesim) and signoff-C3 (drc)
-    had printed no line when this record was written.
+    signoff-C2 (routing, power, ir, lvs, gatesim)
+    PASS  gatesim      24 of 24 items passed, 3984 s
+
+    signoff-C2's routing, power, IR drop and LVS, and signoff-C3 (drc), had
+    printed no line when this record was written.
 
 Setup, hold, slew, capacitance and fanout pass in every mode at every corner.
 The worst paths by the sign-off command's own extraction and port budgets are
