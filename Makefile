@@ -418,6 +418,9 @@ tool-versions:
 # verdict of its own. Every check runs, the verdicts are printed in list
 # order once all have ended, and the last line counts the failures.
 SIGNOFF_CORES ?= 12
+# --record writes the run's figures to runs/signoff.csv; make release runs
+# the release bars instead, which compare the run with that record
+SIGNOFF_FLAGS ?= --record
 CHECK_JOBS    ?= 4
 CHECK_THREADS ?= 4
 PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-state-rtl four-state-fails \
@@ -475,7 +478,7 @@ signoff: $(FINAL) handoff $(SDF_FILES)
 	@$(CHECKS_MAKE) $(foreach check,$(TIMED_CHECKS) $(filter-out $(TIMED_CHECKS),$(PROJECT_CHECKS)),$(CHECK_DIR)/$(check).verdict) \
 	    > $(LOGS)/signoff_checks.log 2>&1 & checks=$$!; \
 	failed=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || true; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || true; \
 	tail -1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || failed=$$((failed + 1)); \
 	wait $$checks || true; \
 	for step in $(PROJECT_CHECKS); do \
@@ -486,7 +489,12 @@ signoff: $(FINAL) handoff $(SDF_FILES)
 	echo "sign-off: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: signoff
+# The release run: the sign-off command with its release bars, under which
+# nothing may be pending, and every project check
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+.PHONY: signoff release
 
 # Supply feed points under the chip's TopMetal2 straps, included by the
 # sign-off configuration
