@@ -428,8 +428,8 @@ PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-
                   plan-switch-timed-fails clock-report clock-report-fails route-drc route-drc-fails
 CHECK_DIR     := $(LOGS)/checks
 
-# The router's own DRC of the routed block stands in for the sign-off
-# command's routing check while signoff/pending lists that check.
+# The router's own DRC of the routed block, a project check beside the
+# sign-off command's routing check.
 # $(call route_drc_clean,REPORT)
 define route_drc_clean
 	@test -f $(1) || { echo "Error: $(1) not found"; exit 1; }
