@@ -147,13 +147,24 @@ module plan_switch_tb;
   // delays (LAYOUT_DELAYS) the cells of the clock path rise and fall after
   // different delays, so clk_a's phases differ from pin to pin in every cycle.
   // There a phase after the first switch fails where it is shorter than the
-  // shortest phase of its level that the same pin showed on plan A before
-  // that switch, or its probe's where the pin showed none. The low limit of a
-  // pin is at most clk_a's period less its high phase, because behind a clock
-  // gate the low phases on plan A may all span several cycles. Static timing
-  // holds the pulse width that the cells need.
+  // shortest phase of its level that the same pin showed on plan A, or its
+  // probe's where the pin showed none. The low limit of a pin is at most
+  // clk_a's period less its high phase, because behind a clock gate the low
+  // phases on plan A may all span several cycles. Static timing holds the
+  // pulse width that the cells need.
   //
-  // The plan A phases are only as good as the run before the first switch,
+  // A pin learns its plan A phases before the first switch, and a pin behind
+  // a clock gate that had not opened by then learns them in the first steady
+  // plan A window after a switch back to plan A (steady_a): from the end of
+  // that switch, seen in PLAN and 20 clk_b periods later, to the start of the
+  // next. Until it has learned them, a pin is held against its probe. Every
+  // other phase after the first switch is checked, in the switch windows and
+  // on plan B, and so is every phase of a pin that has learned its own.
+  // core_clk at the plan mux learns before the first switch and is checked in
+  // every window after it, so a glitch of the mux in a steady window fails
+  // there even where it reaches a pin that is still learning.
+  //
+  // The plan A phases before the first switch are only as good as that run,
   // so until then like edges at a pin must lie a whole number of clk_a
   // periods apart, which a glitch breaks.
   localparam int PROBE_CORE = 0, PROBE_CTX = 1, PROBE_REGISTER = 2;
@@ -164,6 +175,7 @@ module plan_switch_tb;
 
   bit      clock_armed = 0;
   bit      switched = 0;
+  bit      steady_a = 0;
   realtime period_a = 0.0;
   realtime plan_a_high [3] = '{1.0e9, 1.0e9, 1.0e9};
   realtime plan_a_low  [3] = '{1.0e9, 1.0e9, 1.0e9};
@@ -176,6 +188,7 @@ module plan_switch_tb;
   realtime pin_low  [PINS];
   realtime pin_rise [PINS];
   realtime pin_fall [PINS];
+  bit      pin_late [PINS];
 
   initial
     for (int pin = 0; pin < PINS; pin++) begin
@@ -183,12 +196,14 @@ module plan_switch_tb;
       pin_low[pin]  = 1.0e9;
       pin_rise[pin] = -1.0;
       pin_fall[pin] = -1.0;
+      pin_late[pin] = 0;
     end
 
   // level is the pin's new level, so the phase that ended is high if it is 0
   function automatic void check_phase(int probe, int pin, string name, logic level, realtime phase);
     realtime limit, last, offset;
     int      periods;
+    bit      learning;
 
     // shortest phases
     if (level) begin
@@ -199,7 +214,8 @@ module plan_switch_tb;
 
     // phase limit
 `ifdef LAYOUT_DELAYS
-    if (!switched)
+    learning = !switched || (steady_a && pin_high[pin] > 1.0e8);
+    if (learning)
       limit = 0.0;
     else if (pin_high[pin] > 1.0e8)
       limit = level ? plan_a_low[probe] : plan_a_high[probe];
@@ -210,19 +226,28 @@ module plan_switch_tb;
       if (pin_low[pin] < limit) limit = pin_low[pin];
     end
 `else
+    learning = !switched;
     limit = MIN_PHASE;
 `endif
     if (switched && phase - limit < least_margin[probe]) least_margin[probe] = phase - limit;
     if (phase < limit - TOLERANCE)
       fail($sformatf("%s %s phase of %0.4f ns", name, level ? "low" : "high", phase));
-    if (switched) return;
+    if (!learning) return;
 
-    // plan A phases and periods
+    // plan A phases of the pin; of the probe and periods before the first
+    // switch only
     if (level) begin
       if (phase < pin_low[pin]) pin_low[pin] = phase;
-      if (phase < plan_a_low[probe]) plan_a_low[probe] = phase;
     end else begin
       if (phase < pin_high[pin]) pin_high[pin] = phase;
+    end
+    if (switched) begin
+      pin_late[pin] = 1;
+      return;
+    end
+    if (level) begin
+      if (phase < plan_a_low[probe]) plan_a_low[probe] = phase;
+    end else begin
       if (phase < plan_a_high[probe]) plan_a_high[probe] = phase;
     end
     last = level ? pin_rise[pin] : pin_fall[pin];
@@ -459,6 +484,7 @@ module plan_switch_tb;
     realtime start;
     drain();
     switched = 1;
+    steady_a = 0;
     reg_write(ADDR_PLAN, 32'(to_b));
     start = $realtime;
     if (index >= 0) commit(index, "during");
@@ -475,6 +501,7 @@ module plan_switch_tb;
     if (last_period < (to_b ? PERIOD_B : PERIOD_A) - 0.002
         || last_period > (to_b ? PERIOD_B : PERIOD_A) + 0.002)
       fail($sformatf("core_clk period %0.4f ns on plan %s", last_period, to_b ? "B" : "A"));
+    steady_a = !to_b;
   endtask
 
   // Four clk_b cycles span five of clk_a, so the rising edges of clk_b fall
@@ -521,7 +548,7 @@ module plan_switch_tb;
   initial begin : main
     realtime offset;
     logic [31:0] data;
-    int own_pins;
+    int own_pins, late_pins;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("shift_b=%f", shift_step));
@@ -618,8 +645,14 @@ module plan_switch_tb;
     end
 `ifdef LAYOUT_DELAYS
     own_pins = 0;
-    for (int pin = 0; pin < PINS; pin++) if (pin_high[pin] < 1.0e8 && pin_low[pin] < 1.0e8) own_pins++;
-    $display("pins with plan A phases of their own: %0d of %0d", own_pins, PINS);
+    late_pins = 0;
+    for (int pin = 0; pin < PINS; pin++)
+      if (pin_high[pin] < 1.0e8 && pin_low[pin] < 1.0e8) begin
+        own_pins++;
+        if (pin_late[pin]) late_pins++;
+      end
+    $display("pins with plan A phases of their own: %0d of %0d, %0d of them learned after a switch", own_pins,
+             PINS, late_pins);
 `endif
     $display("context: %0d commits, %0d bursts, write cycles CTX0..3 %0d %0d %0d %0d", commits,
              bursts_sent, ctx_writes[0], ctx_writes[1], ctx_writes[2], ctx_writes[3]);
