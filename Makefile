@@ -349,7 +349,19 @@ $(SDF_FILES): $(BUILD)/final/$(TOP)_%.sdf: $(FINAL) flow/lib/sdf.tcl
 
 sdf: $(SDF_FILES)
 
-.PHONY: sdf
+# Plan A clock phases at every core_clk register clock pin, from static
+# timing on the parasitics of the SDF files, without derates
+CLOCK_PHASES := $(foreach corner,$(SDF_CORNERS),$(BUILD)/final/clock_phases_$(corner).tsv)
+
+$(CLOCK_PHASES): $(BUILD)/final/clock_phases_%.tsv: $(FINAL) scripts/clock_phases.tcl
+	@mkdir -p $(LOGS)
+	$(call FLOW_ENV,final) STAGE_INPUT=$(FINAL) STAGE_SPEF=$(BUILD)/final/$(TOP).spef FLOW_CORNERS=$* \
+	    PHASES_OUT=$@ $(call PNR,$(LOGS)/clock_phases_$*.log,scripts/clock_phases.tcl) > /dev/null
+	@grep '^clock phases:' $(LOGS)/clock_phases_$*.log
+
+clock-phases: $(CLOCK_PHASES)
+
+.PHONY: sdf clock-phases
 
 # ---------------------------------------------------------------------------
 # Checks on the placed design
