@@ -175,5 +175,93 @@ beside the sign-off command. That was tried with a stand-in for the command
 and the eleven checks other than the timed runs, which all passed in 75 s,
 but a full sign-off run of it has not been made.
 
-The figures belong to the layout of commit 7b0b3ce and will be measured again
-on the release layout.
+The figures above belong to the layout of commit 7b0b3ce. Section 6 gives
+them on the final layout.
+
+6 Final layout (runs signoff-D and bench-timed-2)
+=================================================
+
+6.1 Failure in signoff-D
+------------------------
+
+The full sign-off run signoff-D (commit 3d2b3bf, the routed block of run
+route-7) ran both timed runs beside the sign-off command. Both failed, each
+with seven errors at one moment of switch pair 2, all at registers of entry 9
+of the estimator's parameter FIFO::
+
+    error @167223.826 ns: register u_estimator/u_param_fifo/g_entry[9].entry_q[157]$_DFF_P_ clock high phase of 4.2630 ns
+    after the first switch, register clock pins: shortest margin to the limit -0.0210 ns
+    pins with plan A phases of their own: 8640 of 11946
+    FAIL plan_switch: register u_estimator/u_param_fifo/g_entry[9].entry_q[157]$_DFF_P_ clock high phase of 4.2630 ns (7 errors)
+
+At the fast corner the phase was 4.259 ns and the margin -0.011 ns. The
+clock gate of entry 9 had not opened before the first switch, so these pins
+had no plan A phase of their own and were held against the shortest plan A
+high phase of the register pins that had one, 4.283 ns (slow) and 4.270 ns
+(fast).
+
+6.2 Cause
+---------
+
+The phase is entry 9's own plan A phase, not one that a switch cut. The
+router's static timing on the same parasitics, without derates as in the
+SDF files (``make clock-phases``), gives these pins the shortest high phase
+of all 11,983 core_clk register clock pins: 4.265 ns at the slow corner and
+4.261 ns at the fast one, against 4.323 ns and more at entries 0 to 8 and
+10 to 15. The simulated phases at these pins lie within 2.5 ps of these, the simulator's
+rounding of each delay to 1 ps. The failing pulses came while traffic ran
+on plan A after a switch back, which the host starts only once the switch
+has completed. The bench's fallback to the probe's shortest phase was
+therefore too strict for a pin whose own clk_a phase is shorter than those of
+the pins that had opened; the specification's limit is the phase of clk_a at
+the same pin.
+
+6.3 Change to the bench
+-----------------------
+
+A pin that has no plan A phase of its own by the first switch now learns it
+in the first steady plan A window after a switch back: from 20 clk_b periods
+after the bench has read the completed switch in PLAN to the start of the
+next switch. Until then the pin is still held against its probe, and every
+phase after the first switch is checked: in the switch windows, on plan B,
+and at every pin once it has learned its own phases. The plan mux output
+learns only before the first switch and is checked in every window after it,
+so a glitch of the mux in a steady window still fails there. Nothing else in
+the bench changed.
+
+6.4 Results (run bench-timed-2)
+-------------------------------
+
+The changed bench (commit 8976d0f) ran on the same routed block: the DEF
+equals that of signoff-D byte for byte, and its SDF files were written again
+by ``make sdf``. Both timed runs passed, at the slow corner in 2,372 s and at
+the fast corner in 2,387 s, side by side with the bad cases at four simulator
+threads each. Of the 11,946 pins, 10,544 had plan A phases of their own,
+1,904 of them learned after a switch. The shortest phases, in ns, are:
+
+======================= ========== ========== ========== ==========
+Probe                   Slow, high Slow, low  Fast, high Fast, low
+======================= ========== ========== ========== ==========
+Plan mux                4.312      4.198      4.277      4.233
+Context SRAMs           4.355      4.142      4.302      4.205
+Registers               4.262      4.130      4.259      4.199
+======================= ========== ========== ========== ==========
+
+At every probe and corner the shortest margin to the limit after the first
+switch was 0.000 ns. The shortest core_clk phase at the registers is
+therefore 4.262 ns high and 4.130 ns low at the slow corner, and 4.259 ns
+high and 4.199 ns low at the fast one, against clk_a's 4.255 ns without
+delays; each is clk_a's own phase at its pin. The other checks passed as in
+section 3 (24 commits, 24 bursts, write cycles of CTX0 to CTX3 536, 536, 560
+and 536), and the longest stop of core_clk was 38.3 ns at the slow corner
+and 38.4 ns at the fast one.
+
+The bad cases were caught as before: the glitch after the first switch at
+the mux and at the register pins (19,494 errors, 555 s), and the glitch on
+plan A by the period rule (25,992 errors, 204 s). ``make plan-switch-rtl``,
+``make plan-switch`` on the routed netlist and ``make plan-switch-fails``
+passed with the changed bench.
+
+The open items of section 5 stand. The 1,402 pins that never showed a plan A
+phase of their own stay held against their probe's shortest phase, which
+can be stricter or looser than their own.
