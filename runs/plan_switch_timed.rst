@@ -204,17 +204,17 @@ high phase of the register pins that had one, 4.283 ns (slow) and 4.270 ns
 ---------
 
 The phase is entry 9's own plan A phase, not one that a switch cut. The
-router's static timing on the same parasitics, without derates as in the
-SDF files (``make clock-phases``), gives these pins the shortest high phase
-of all 11,983 core_clk register clock pins: 4.265 ns at the slow corner and
-4.261 ns at the fast one, against 4.323 ns and more at entries 0 to 8 and
-10 to 15. The simulated phases at these pins lie within 2.5 ps of these, the simulator's
-rounding of each delay to 1 ps. The failing pulses came while traffic ran
-on plan A after a switch back, which the host starts only once the switch
-has completed. The bench's fallback to the probe's shortest phase was
-therefore too strict for a pin whose own clk_a phase is shorter than those of
-the pins that had opened; the specification's limit is the phase of clk_a at
-the same pin.
+router's static timing on the same parasitics, without derates as in the SDF
+files (``make clock-phases``), gives these pins the shortest high phase of all
+11,983 core_clk register clock pins: 4.265 ns at the slow corner and 4.261 ns
+at the fast one, against 4.323 ns and more at entries 0 to 8 and 10 to 15. The
+simulated phases at these pins lie within 2.5 ps of these, the simulator's
+rounding of each delay to 1 ps. The failing pulses came while traffic ran on
+plan A after a switch back, which the host starts only once the switch has
+completed. The bench's fallback to the probe's shortest phase was therefore
+too strict for a pin whose own clk_a phase is shorter than those of the pins
+that had opened; the specification's limit is the phase of clk_a at the same
+pin.
 
 6.3 Change to the bench
 -----------------------
