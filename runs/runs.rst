@@ -12,24 +12,28 @@ the router's count after detailed routing, or the sign-off command's where a
 sign-off run is named. Figures of routed runs come from the flow's own
 extraction unless a sign-off run is named.
 
-============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
-Run          Commit  Stage WNS plan TNS plan Hold WNS Overflow DRC    Area (um2,    Record
-                           A (ns)   A (ns)   (ns)                     cells+macros)
-============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
-synth-first  (tree)  synth --       --       --       --       --     2,455,980     first_synthesis.rst
-synth-ntaps5 0f9e984 synth --       --       --       --       --     2,381,022     first_synthesis.rst
-place-1      0f9e984 place +0.692   0.000    -0.779   35       --     2,337,869     first_placement.rst
-place-2      775ba72 place +1.085   0.000    -0.780   13       --     2,236,203     clock_gates.rst
-bench-ci     46c6634 bench --       --       --       --       --     --            bench_and_mutants.rst
-cts-trunk    901f6e1 cts   --       --       --       --       --     --            clock_trees.rst
-route-1      901f6e1 route +1.190   0.000    -0.445   22       0      2,500,616     clock_trees.rst
-route-2      445860f route +0.764   0.000    +0.022   22       22,500 2,516,659     clock_trees.rst
-route-3      19c96ee route +0.833   0.000    +0.056   22       0      2,538,854     first_signoff.rst
-route-4      1c1538a route +0.780   0.000    +0.060   26       0      2,510,412     full_signoff.rst
-route-5      c5307f3 route +0.630   0.000    +0.050   18       0      2,505,887     unit_regions.rst
-bench-scan   9dff458 bench --       --       --       --       --     --            bench_and_mutants.rst
-route-6      4267421 route +0.663   0.000    +0.056   6        0      2,519,769     band_density.rst
-bench-timed  7353db5 bench --       --       --       --       --     --            plan_switch_timed.rst
-route-7      a72ee2c route +0.929   0.000    +0.055   32       0      2,705,638     final_rtl.rst
-signoff-C    a72ee2c route +0.661   0.000    +0.049   --       --     2,705,638     final_rtl.rst
-============ ======= ===== ======== ======== ======== ======== ====== ============= =====================
+============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
+Run           Commit  Stage WNS plan TNS plan Hold WNS Overflow DRC    Area (um2,    Record
+                            A (ns)   A (ns)   (ns)                     cells+macros)
+============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
+synth-first   (tree)  synth --       --       --       --       --     2,455,980     first_synthesis.rst
+synth-ntaps5  0f9e984 synth --       --       --       --       --     2,381,022     first_synthesis.rst
+place-1       0f9e984 place +0.692   0.000    -0.779   35       --     2,337,869     first_placement.rst
+place-2       775ba72 place +1.085   0.000    -0.780   13       --     2,236,203     clock_gates.rst
+bench-ci      46c6634 bench --       --       --       --       --     --            bench_and_mutants.rst
+cts-trunk     901f6e1 cts   --       --       --       --       --     --            clock_trees.rst
+route-1       901f6e1 route +1.190   0.000    -0.445   22       0      2,500,616     clock_trees.rst
+route-2       445860f route +0.764   0.000    +0.022   22       22,500 2,516,659     clock_trees.rst
+route-3       19c96ee route +0.833   0.000    +0.056   22       0      2,538,854     first_signoff.rst
+route-4       1c1538a route +0.780   0.000    +0.060   26       0      2,510,412     full_signoff.rst
+route-5       c5307f3 route +0.630   0.000    +0.050   18       0      2,505,887     unit_regions.rst
+bench-scan    9dff458 bench --       --       --       --       --     --            bench_and_mutants.rst
+route-6       4267421 route +0.663   0.000    +0.056   6        0      2,519,769     band_density.rst
+bench-timed   7353db5 bench --       --       --       --       --     --            plan_switch_timed.rst
+route-7       a72ee2c route +0.929   0.000    +0.055   32       0      2,705,638     final_rtl.rst
+signoff-C     a72ee2c route +0.661   0.000    +0.049   --       --     2,705,638     final_rtl.rst
+routing-retry 3d2b3bf route --       --       --       --       0      --            final_signoff.rst
+signoff-D     3d2b3bf route +0.661   0.000    +0.049   --       0      2,705,638     final_signoff.rst
+bench-timed-2 8976d0f bench --       --       --       --       --     --            plan_switch_timed.rst
+drc-extra     3d2b3bf route --       --       --       --       --     --            final_signoff.rst
+============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
