@@ -19,6 +19,9 @@ between units carries a plain name.
 2 Clocks and resets
 ===================
 
+2.1 Clock pins
+--------------
+
 clk_a and clk_b come from the two plan references on the board and enter the
 block side by side on the west edge; route them from the pads with matched
 buffers, because the block's insertion delay at its port registers may differ
@@ -26,11 +29,67 @@ between plans by 0.2 ns at most. dec_clk comes from the decoder and reg_clk
 from the control processor; both are asynchronous to every other clock.
 scan_clk is used in shift only, with ``scan_mode`` high.
 
-At power-up, assert ``rst_core_n`` and ``rst_reg_n`` together: only that
-combination returns the plan select to plan A. Each reset may afterwards be
-asserted alone; the block specification (section 11) gives its effect. After
-a core reset the block sweeps its context memory for 512 core cycles, and
-STATUS.READY shows when it has finished.
+The insertion delay of each clock pin in each plan is listed below: the late
+latency from the edge at the block's pin to the clock pins of the registers
+and SRAMs that it reaches, at the slow corner on the routed block's own
+extraction. The figures are those of ``make clock-report`` in run signoff-D,
+the full sign-off run of commit 3d2b3bf. For core_clk they count from clk_a in
+plan A and from clk_b in plan B, through the plan mux; clk_a and clk_b
+themselves reach only the plan mux's own registers. The Liberty views (section
+6) carry each corner's latencies for the chip's timing.
+
+========= ======= ====== ========== ========== ========== ==================
+Pin       Plan    Sinks  Earliest   Latest     Spread     Port registers,
+                         (ns)       (ns)       (ns)       mean (ns)
+========= ======= ====== ========== ========== ========== ==================
+clk_a     A, B    5      0.127      0.127      0.000      --
+clk_b     A, B    7      0.132      0.132      0.000      --
+core_clk  A       11,993 2.162      2.521      0.358      2.377 (39 ports)
+core_clk  B       11,993 2.163      2.522      0.358      2.378 (39 ports)
+dec_clk   A, B    421    0.936      1.145      0.209      1.098 (49 ports)
+reg_clk   A, B    148    0.664      0.675      0.010      0.667 (80 ports)
+========= ======= ====== ========== ========== ========== ==================
+
+The core_clk sinks include the ten SRAMs. The port registers of the
+channelizer port see the same insertion in both plans to within 0.001 ns. In
+shift, scan_clk reaches every chain through the test muxes at the clock roots,
+and the shift mode's SDC and Liberty views time it; its insertion is not
+listed here.
+
+2.2 Resets
+----------
+
+The block has three active-low resets, one for each functional domain:
+``rst_core_n``, ``rst_dec_n`` and ``rst_reg_n``. The rules for the chip are
+these.
+
+- Each reset is asserted asynchronously and released inside the block
+  through a two-register synchronizer in its own domain. The chip need not
+  align either edge with a clock, but the domain's clock must run while the
+  reset is released, and core_clk (clk_a or clk_b) must run through every
+  reset.
+- At power-up, assert ``rst_core_n`` and ``rst_reg_n`` together: only that
+  combination returns the plan select to plan A. ``rst_dec_n`` may be
+  asserted with them.
+- Afterwards each reset may be asserted alone. Its effect on the other
+  domains is given in the block specification (section 11): a core reset
+  sweeps the context memory for 512 core cycles (STATUS.READY shows the end)
+  and flushes the output FIFO, closing a burst that the decoder has begun
+  with one word that carries LAST and ABORT; a decoder reset flushes the
+  output FIFO; a register port reset leaves the core untouched.
+- A register access may start in the first reg_clk cycle after
+  ``rst_reg_n`` is released. An access forwarded to the core across a core
+  reset is withdrawn and raised again once the reset has ended, and takes
+  effect once (interface document, register port).
+- Every mode's SDC times the reset ports by a set_max_delay of 8 ns from the
+  pin, without clock latency, and leaves their hold untimed. The Liberty
+  views give them setup arcs against the clocks of the registers that they
+  reach; the 8 ns bound has no form in Liberty, so the chip takes it from
+  the SDC.
+- In shift the SDC holds all three resets high: the chip keeps them released
+  while the chains shift.
+- The bench asserts resets for three to twenty cycles of the domain's clock;
+  shorter pulses were not simulated.
 
 3 Ports and budgets
 ===================
@@ -54,6 +113,36 @@ register port  reg_clk    20 ns each way  four-phase handshake
 Inputs are assumed driven by ``sg13g2_buf_2`` (data) and ``sg13g2_buf_8``
 (clocks and resets). Outputs are specified into 20 fF (channelizer, decoder,
 scan) and 50 fF (register port).
+
+As the neighbours see them, the budgets come to the times below, counted from
+the clock edge at the reference point that the hand-off SDC names. For the
+channelizer and the register port that point is the clock pin of one named
+port register, near the mean arrival of its clock (section 2.1 gives the
+insertion from the block's pin: about 2.38 ns for core_clk and 0.67 ns for
+reg_clk at the slow corner). For the decoder it is the block's dec_clk pin,
+because the decoder supplies dec_clk.
+
+============== ================================ ===============================
+Neighbour      Drives the block                 Receives from the block
+============== ================================ ===============================
+channelizer    ch_* valid within 3.8 ns of the  --
+               edge, held 0 ns after it; the
+               rest of the 8.511 ns (plan A) or
+               10.638 ns (plan B) cycle is the
+               block's
+decoder        dec_ready valid within 4.5 ns    dec_* valid 5.5 ns after the
+               of the edge at the dec_clk pin,  edge at the dec_clk pin (4.5
+               held 0 ns after it               ns of the 10 ns cycle left to
+                                                the decoder), not changing
+                                                before the edge
+register port  reg_req, reg_we, reg_addr and    reg_ack, reg_irq and reg_rdata
+               reg_wdata valid within 20 ns of  valid 20 ns after the edge,
+               the edge, held 0 ns after it     not changing before it
+============== ================================ ===============================
+
+The channelizer's budget holds in both plans, because the port registers'
+insertion differs between plans by 0.001 ns (section 2.1). The scan ports are
+timed in shift only (section 5).
 
 4 Host software
 ===============
@@ -99,6 +188,15 @@ every 100 um for each net (specification, power grid). A chip grid that
 lands otherwise moves the block's drop, and the 3% per rail is shared
 between the chip's grid and the block's.
 
+The feed points are listed in the sign-off configuration's feed file, which
+``make feed-points`` writes from the routed block: 618 for VDD and 628 for
+VSS, where a TopMetal1 strap of the block crosses a TopMetal2 strap of the
+same net. With ideal supplies at those points, the block's own static drop
+on the workload's activity (64.1 mW in plan A at the typical corner) is
+0.039% on VDD (0.46 mV) and 0.046% on VSS (0.56 mV), in run signoff-D. The
+block thus takes under 0.05% of each rail's 3%, and the rest is the chip's
+for its grid above the feed points.
+
 Scan has eight chains, six in core_clk and one each in dec_clk and reg_clk,
 with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge, stitched in
 layout. The chip must hold ``scan_in`` low outside shift, since the
@@ -108,6 +206,27 @@ functional operation and known from reset on. The plan mux's
 own flip-flops on clk_a and clk_b and the synchronizer stages are not
 scanned. ``scan_en`` also drives the test pins of the 133 clock gates on
 core_clk, and must be held low in functional operation.
+
+The chains are listed below, from the scan chain list that the flow writes
+with the routed block (run signoff-D). A load or unload takes as many
+scan_clk cycles as the longest chain, 1,991, which is 79.6 us at the shift
+mode's 40 ns period. The shift mode's SDC times every port against scan_clk
+with 8 ns outside, from a named register's clock pin.
+
+====== ========== ========= ==================================================
+Chain  Clock      Registers Ports
+====== ========== ========= ==================================================
+0 to 4 core_clk   1,990     ``scan_in[0..4]`` to ``scan_out[0..4]``, each
+5      core_clk   1,991     ``scan_in[5]`` to ``scan_out[5]``
+6      dec_clk    381       ``scan_in[6]`` to ``scan_out[6]``
+7      reg_clk    132       ``scan_in[7]`` to ``scan_out[7]``
+====== ========== ========= ==================================================
+
+In shift (``scan_mode`` and ``scan_en`` high) the test muxes at the clock
+roots give every chain scan_clk. ``make scan-shift`` flushes all eight chains
+through the routed netlist in ``make signoff`` (through the placed one in
+CI). The chip's test program and ATPG patterns are not part of this
+hand-off, and no fault coverage has been measured.
 
 6 Hand-off views
 ================
@@ -175,3 +294,40 @@ Metal1 to Metal5            35% to 60%     25% to 75%, fill included
 TopMetal1 and TopMetal2     25% to 70%
 =========================== ============== ================================
 
+
+8 What was not checked
+======================
+
+The checks below were left out of the block's sign-off, or ran with a
+limit that the chip must know. Each is also in the README's list of
+weaknesses where it is the project's own.
+
+- Metal density: the block has no fill, and the kit's density rules were
+  not run on it (section 7).
+- The kit's extra DRC rules: of their six parts, four ended with no marker
+  (latch-up rules LU.a, LU.d and LU.d1, and the metal, via and fill rules
+  of the back end); the front-end part (181 rules) and the LU.c rules had
+  not ended when run drc-extra was stopped.
+- Timing with crosstalk: the router's timer and the sign-off command's time
+  without coupling, on one extraction model for all three corners, so the
+  three SPEF files carry the same wiring figures.
+- Dynamic supply drop and electromigration of the grid: the drop is static,
+  on the workload's average activity, from ideal feed points (section 5).
+  Power leaves out glitches, because its activity comes from a simulation
+  without cell delays.
+- Gate-level simulation with delays: only the plan switch ran with the
+  layout's delays (SDF at the slow and fast corners); every other
+  gate-level run has none.
+- Equivalence of the routed netlist with the RTL was proved with
+  ``scan_en`` at 0 only; the chains themselves are checked by the scan shift
+  run.
+- The sign-off command's register-by-register check against the RTL proved
+  every output, clock, reset and macro input, and 11,981 of 12,547
+  registers' next states; the other 566 compare points (the demapper's
+  distance registers among them) rest on 64 random runs of 20,000 cycles
+  (run signoff-D).
+- Scan: no ATPG and no fault coverage; the synchronizer stages and the plan
+  mux's own registers (106) are on no chain.
+- The starting utilization: the floorplan holds 56.2% of its core, against
+  the specification's 52%, because the outline was kept when the estimator
+  grew (README, targets).
