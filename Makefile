@@ -508,6 +508,23 @@ release:
 
 .PHONY: signoff release
 
+# The kit's extra DRC rules, which the command leaves out of every run of a
+# block over 10,000 cells: a copy of the configuration with extra_rules set,
+# judged by the DRC check alone in a folder of its own. Most of its time is
+# the command's own preparation of the layout (about 4.5 hours here).
+EXTRA_CONFIG := $(BUILD)/$(TOP)_extra.toml
+EXTRA_OUT    := $(BUILD)/signoff_extra
+EXTRA_CORES  ?= 8
+
+drc-extra: $(FINAL)
+	@mkdir -p $(LOGS)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(EXTRA_CONFIG) || { echo "Error: extra_rules not set in $(EXTRA_CONFIG)"; exit 1; }
+	signoff run $(EXTRA_CONFIG) --only drc -j $(EXTRA_CORES) --out $(EXTRA_OUT) 2>&1 | tee $(LOGS)/drc_extra.log
+	@tail -1 $(LOGS)/drc_extra.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(LOGS)/drc_extra.log
+
+.PHONY: drc-extra
+
 # Supply feed points under the chip's TopMetal2 straps, included by the
 # sign-off configuration
 FEED_POINTS  := signoff/$(TOP).feed.toml

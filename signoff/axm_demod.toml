@@ -37,8 +37,10 @@ sdc  = ["constraints/shift.sdc"]
 committed = "views/*"
 built     = "build/axm_demod/handoff/views/*"
 
-# The kit's main rules; its extra rules are left to the release run, as the
-# command allows for blocks of over 10,000 cells.
+# The kit's main rules. The command leaves the extra rules out of every run
+# of a block over 10,000 cells, the release run too, so they run on their own
+# from a copy of this file with extra_rules set (run record of the final
+# sign-off).
 [decks]
 extra_rules = false
 
