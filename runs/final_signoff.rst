@@ -18,11 +18,17 @@ bench-timed-2            8976d0f the timed plan switch runs again, with the
 drc-extra                3d2b3bf the kit's extra DRC rules, ``--only drc`` with
                                  ``decks.extra_rules = true`` in a copy of the
                                  configuration, in a folder of its own
+signoff-E                a86dad2 ``make signoff`` from a clean checkout, with
+                                 ``--record``, on a commit with the corrected
+                                 plan switch bench
+drc-extra-2              a86dad2 the extra DRC rules again, beside signoff-E,
+                                 on eight cores (now ``make drc-extra``)
 ======================== ======= ==================================================
 
-Every run used the routed block of commit 3d2b3bf, which a clean checkout
-builds again byte for byte: its DEF, final netlist and GDS equal those of run
-route-7 (commit a72ee2c's RTL, commit f800715's constraints). signoff-D
+Every run used the same routed block, which a clean checkout of commit
+3d2b3bf or a86dad2 builds again byte for byte: its DEF, final netlist and GDS
+equal those of run route-7 (commit a72ee2c's RTL, commit f800715's
+constraints). signoff-D
 started with the flow from an empty build folder, which took 3.5 minutes to
 GDS and 1 more for the hand-off views and SDF files, and ran the sign-off
 command on 12 cores beside the project's checks, four at a time at four
@@ -226,12 +232,50 @@ The well check of the run also ended with no marker. The extra rules are
 therefore not fully checked on this layout: parts extra0 and extra4 need a
 run of their own that is let finish, about 1.5 hours or more at this size.
 
-7 What was not run
+7 Whole sign-off with the corrected bench (signoff-E)
+=====================================================
+
+``make signoff`` ran from a clean checkout of commit a86dad2, with
+``--record``, in an empty build folder. The flow rebuilt the same layout
+(DEF, netlist and GDS equal to route-7's), and the sign-off command ended in
+SIGNOFF PASS with the same 30 checks as signoff-D. It took 5 h 19 min
+(19,165 s), against 4 h 42 min for signoff-D: the command's own preparation
+of the layout before LVS and DRC ran 4 h 48 min beside the extra DRC run.
+Apart from their order and times, its lines equal signoff-D's, except that
+the routing check no longer notes a pending row, which was removed. The end
+of the run is::
+
+    PASS  mutants      2 of 2 items passed, 11326 s
+    PASS  power        6 of 6 items passed, 12516 s
+    PASS  routing      6 of 6 items passed, 13955 s
+    PASS  ir           2 of 2 items passed, 18533 s
+    PASS  rtl          7 of 7 items passed, 18703 s
+            note: not a full proof: 566 of 40104 compare points rest on 20000 random cycles (u_demapper.distance[100], u_demapper.distance[101], u_demapper.distance[106] and 563 more)
+    PASS  lvs          12 of 12 items passed, 18992 s
+    PASS  drc          3 of 3 items passed, 19165 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS axm_demod: 30 passed; not applicable: frozen, levels, faults, record
+
+The mutant draw and its four control survivors (92, 104, 107 and 109) are
+those of signoff-D. The 14 figures written to ``runs/signoff.csv`` equal
+signoff-D's byte for byte, so the committed file is unchanged. Every one of
+the 16 project checks passed, and ``make signoff`` ended with
+``sign-off: 0 failed``. The timed plan switch runs printed the same phases
+as run bench-timed-2::
+
+    register clock pins (11941): shortest high 4.2620 ns, shortest low 4.1300 ns
+    after the first switch, register clock pins: shortest margin to the limit 0.0000 ns
+    pins with plan A phases of their own: 10544 of 11946, 1904 of them learned after a switch
+
+8 What was not run
 ==================
 
-- A whole ``make signoff`` of a commit with the corrected plan switch bench,
-  and a release run (``make release``), which compares a run with
-  ``runs/signoff.csv`` and allows no pending row.
+- A release run (``make release``), which compares a run with
+  ``runs/signoff.csv`` and allows no pending row. The utilization row in
+  ``signoff/pending`` stands, so the release bars would fail on it.
 - Metal density: the block ships without fill (integration notes, metal
   fill).
 - Only 566 of 40,104 compare points of the register check rest on random

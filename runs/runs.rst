@@ -36,4 +36,6 @@ routing-retry 3d2b3bf route --       --       --       --       0      --       
 signoff-D     3d2b3bf route +0.661   0.000    +0.049   --       0      2,705,638     final_signoff.rst
 bench-timed-2 8976d0f bench --       --       --       --       --     --            plan_switch_timed.rst
 drc-extra     3d2b3bf route --       --       --       --       --     --            final_signoff.rst
+signoff-E     a86dad2 route +0.661   0.000    +0.049   --       0      2,705,638     final_signoff.rst
+drc-extra-2   a86dad2 route --       --       --       --       --     --            final_signoff.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
