@@ -307,7 +307,8 @@ weaknesses where it is the project's own.
 - The kit's extra DRC rules: of their six parts, four ended with no marker
   (latch-up rules LU.a, LU.d and LU.d1, and the metal, via and fill rules
   of the back end); the front-end part (181 rules) and the LU.c rules had
-  not ended when run drc-extra was stopped.
+  not ended when runs drc-extra and drc-extra-2 were stopped, after about
+  an hour of deck time each.
 - Timing with crosstalk: the router's timer and the sign-off command's time
   without coupling, on one extraction model for all three corners, so the
   three SPEF files carry the same wiring figures.

@@ -228,9 +228,21 @@ extra4    LU.c, LU.c1                                    not ended    --
                                                          (67 min)
 ========= ============================================== ============ =======
 
-The well check of the run also ended with no marker. The extra rules are
-therefore not fully checked on this layout: parts extra0 and extra4 need a
-run of their own that is let finish, about 1.5 hours or more at this size.
+The well check of the run also ended with no marker.
+
+Run drc-extra-2 repeated it beside signoff-E, on eight cores, from the copy
+of the configuration that ``make drc-extra`` now writes. The command's
+preparation took 4 h 48 min (decks from 03:05), and the parts again ran four
+at a time on one core each. LU.a (17 min), LU.d (34 min), the metal, via
+and fill part extra5 (20 min) and the well check again ended with no
+marker. Parts extra0 and extra4 had run for 65 minutes, and extra3 (LU.d1)
+for 12, when the run was stopped at landing, so the command again gave no
+verdict.
+
+The front-end part (181 rules) and LU.c have therefore not ended in either
+run. With about 4.5 hours of the command's preparation before the decks,
+and the front-end part on one core for over an hour after it, they need a
+run that starts first in a working session and is let finish.
 
 7 Whole sign-off with the corrected bench (signoff-E)
 =====================================================
