@@ -212,9 +212,18 @@ HANDOFF_LIBS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$
 HANDOFF_LEF   := $(HANDOFF_VIEWS)/$(TOP).lef
 HANDOFF_ENV    = $(call FLOW_ENV,handoff) STAGE_INPUT=$(FINAL) SPEF_DIR=$(HANDOFF)
 
-$(HANDOFF)/$(TOP)_%.spef: $(FINAL) flow/lib/extract.tcl
+# One extraction on the flow's nominal model gives the typical corner. The
+# slow and fast corners take its capacitance times 1.12 and 0.88, the factors
+# at which the sign-off command times those corners (its corners check's note).
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_fast := 0.88
+
+$(HANDOFF)/$(TOP)_typ.spef: $(FINAL) flow/lib/extract.tcl
 	@mkdir -p $(LOGS)
-	$(HANDOFF_ENV) FLOW_CORNERS=$* $(call PNR,$(LOGS)/extract_$*.log,flow/lib/extract.tcl) > /dev/null
+	$(HANDOFF_ENV) FLOW_CORNERS=typ $(call PNR,$(LOGS)/extract_typ.log,flow/lib/extract.tcl) > /dev/null
+
+$(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_typ.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $(SPEF_SCALE_$*) $@ $*
 
 # Each mode's constraints with every corner loaded, so that a port budget's
 # register lies near the mean arrival at all of them

@@ -243,7 +243,7 @@ axm_demod.gds              layout, with the SRAMs' cells
 axm_demod.v                routed netlist
 axm_demod_supplies.v       routed netlist with the VDD and VSS connections, for
                            the chip's LVS
-axm_demod_CORNER.spef      parasitics at slow, typ and fast, one extraction each
+axm_demod_CORNER.spef      parasitics at slow, typ and fast (below)
 axm_demod.lef              abstract: signal pins on their edges with antenna
                            figures, Metal1 to Metal5 and TopMetal1 closed over
                            the die, TopMetal2 free
@@ -265,10 +265,19 @@ section 3.
 Each Liberty view is written with only its own corner loaded, so that the
 fast view carries only the fast corner's delays, and without driving cells on
 the ports, because the chip times its own drivers. Outside shift
-``scan_out`` is held low by ``scan_mode`` and needs no constraint. The flow's
-extraction rules hold one model, so the three SPEF files carry the same
-wiring figures, apart from a few nets (86 of 3.9 million lines in one
-layout) that the extraction resolves differently from one run to the next.
+``scan_out`` is held low by ``scan_mode`` and needs no constraint.
+
+The flow's extraction rules hold one nominal model. The typical SPEF is that
+extraction; the slow and fast SPEF are the same file with every capacitance,
+to ground and coupling, and each net's total multiplied by 1.12 and 0.88,
+the factors at which the sign-off command times the slow and fast corners
+(its corners check says so on every run). Resistance is the extraction's at
+all three corners. ``scripts/scale_spef.py`` writes the two corners, and
+stops on any capacitance line that it cannot read or on a net whose total
+does not equal the sum of its capacitances. On these parasitics the router's
+worst slack is +0.677 ns of setup in plan A at the slow corner and +0.048 ns
+of hold at the fast corner, beside the sign-off command's +0.661 and
++0.049 ns in run signoff-E.
 
 The slack of each mode and corner, with its worst paths, is given in the
 timing summary (Axminster-DEMOD burst demodulator: timing summary), which
@@ -310,8 +319,9 @@ weaknesses where it is the project's own.
   not ended when runs drc-extra and drc-extra-2 were stopped, after about
   an hour of deck time each.
 - Timing with crosstalk: the router's timer and the sign-off command's time
-  without coupling, on one extraction model for all three corners, so the
-  three SPEF files carry the same wiring figures.
+  coupling capacitance as if grounded, with no crosstalk delay or noise
+  analysis. The slow and fast corners scale the nominal extraction's
+  capacitance (section 6), and resistance is not cornered.
 - Dynamic supply drop and electromigration of the grid: the drop is static,
   on the workload's average activity, from ideal feed points (section 5).
   Power leaves out glitches, because its activity comes from a simulation

@@ -10,7 +10,8 @@ count of global-route cells over capacity, from the trial global route of
 the placed design and, for routed runs, from the flow's global route. DRC is
 the router's count after detailed routing, or the sign-off command's where a
 sign-off run is named. Figures of routed runs come from the flow's own
-extraction unless a sign-off run is named.
+extraction unless a sign-off run is named; run handoff-rc gives the router's
+timing on the hand-off parasitics.
 
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
 Run           Commit  Stage WNS plan TNS plan Hold WNS Overflow DRC    Area (um2,    Record
@@ -38,4 +39,5 @@ bench-timed-2 8976d0f bench --       --       --       --       --     --       
 drc-extra     3d2b3bf route --       --       --       --       --     --            final_signoff.rst
 signoff-E     a86dad2 route +0.661   0.000    +0.049   --       0      2,705,638     final_signoff.rst
 drc-extra-2   a86dad2 route --       --       --       --       --     --            final_signoff.rst
+handoff-rc    74cbb84 views +0.677   0.000    +0.048   --       --     --            handoff_parasitics.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================

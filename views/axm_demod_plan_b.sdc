@@ -61,11 +61,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_dec_n rst_reg_n}]
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
 
-# Counted from u_equalizer\/stage_index_q[0][7]$_DFF_P_/CLK, the core_clk
-# register nearest the mean arrival of 2.284 ns (slow), 1.479 ns (typ) and
-# 1.019 ns (fast).
-set_input_delay -clock core_clk -reference_pin [get_pins {u_equalizer\/stage_index_q[0][7]$_DFF_P_/CLK}] -max 3.8 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_equalizer\/stage_index_q[0][7]$_DFF_P_/CLK}] -min 0.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
+# Counted from u_estimator\/u_angle_snr\/f20[7]$_DFFE_PP_/CLK, the core_clk
+# register nearest the mean arrival of 2.352 ns (slow), 1.479 ns (typ) and
+# 0.989 ns (fast).
+set_input_delay -clock core_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/f20[7]$_DFFE_PP_/CLK}] -max 3.8 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/f20[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
 
 # ---------------------------------------------------------------------------
 # Decoder port on dec_clk
@@ -87,8 +87,8 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {reg_addr[*] reg_req r
 set_load 0.050 [get_ports {reg_ack reg_irq reg_rdata[*]}]
 
 # Counted from u_reg_port\/plan_select$_DFFE_PN0P_/CLK, the reg_clk register
-# nearest the mean arrival of 0.636 ns (slow), 0.403 ns (typ) and
-# 0.271 ns (fast).
+# nearest the mean arrival of 0.647 ns (slow), 0.403 ns (typ) and
+# 0.267 ns (fast).
 set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
 set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
 set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_ack reg_irq reg_rdata[*]}]
