@@ -446,7 +446,8 @@ CHECK_JOBS    ?= 4
 CHECK_THREADS ?= 4
 PROJECT_CHECKS := scan-shift scan-shift-fails four-state four-state-routed four-state-rtl four-state-fails \
                   plan-switch plan-switch-rtl plan-switch-fails plan-switch-timed-slow plan-switch-timed-fast \
-                  plan-switch-timed-fails clock-report clock-report-fails route-drc route-drc-fails
+                  plan-switch-timed-fails bench-timed-slow bench-timed-fast bench-timed-fails \
+                  clock-report clock-report-fails route-drc route-drc-fails
 CHECK_DIR     := $(LOGS)/checks
 
 # The router's own DRC of the routed block, a project check beside the
@@ -490,7 +491,7 @@ $(CHECK_DIR)/%.verdict: FORCE
 #
 # The checks' make is named through a variable, so that make -n prints the
 # recipe below instead of running it with the sign-off command.
-TIMED_CHECKS  := $(filter plan-switch-timed-%,$(PROJECT_CHECKS))
+TIMED_CHECKS  := $(filter plan-switch-timed-% bench-timed-%,$(PROJECT_CHECKS))
 CHECKS_MAKE    = $(MAKE) -j$(CHECK_JOBS) --no-print-directory
 
 signoff: $(FINAL) handoff $(SDF_FILES)

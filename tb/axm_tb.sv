@@ -120,9 +120,17 @@ module axm_tb;
   real period_dec = 10.0;
   real period_reg = 40.0;
   real period_scan = 40.0;
+  // Times after a rising edge of scan_clk at its pin at which the bench
+  // drives dec_ready and records the decoder port in scan capture: 1 ns
+  // without delays. Runs with the layout's delays give times within the shift
+  // mode's port budgets (+scan_drive_ns=, +scan_record_ns=).
+  real scan_drive = 1.0;
+  real scan_record = 1.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_a));
+    void'($value$plusargs("scan_drive_ns=%f", scan_drive));
+    void'($value$plusargs("scan_record_ns=%f", scan_record));
     fork
       forever #(period_a / 2.0) clk_a = ~clk_a;
       forever #(period_b / 2.0) clk_b = ~clk_b;
@@ -809,7 +817,7 @@ module axm_tb;
   end
 
   // In scan mode the port registers take scan_clk, so the port may change
-  // only just after a rising edge of it
+  // only within scan_record of a rising edge of it
   logic [48:0] port_after_edge;
   bit          port_recorded = 0;
 
@@ -819,7 +827,7 @@ module axm_tb;
         fail($sformatf("decoder port changed from %0b/%08h/%04h between rising edges of scan_clk",
                        port_after_edge[48], port_after_edge[47:16], port_after_edge[15:0]));
       sample_port();
-      #(1.0);
+      #(scan_record);
       port_after_edge = {dec_valid, dec_llr, dec_desc};
       port_recorded = 1;
     end
@@ -1343,9 +1351,9 @@ module axm_tb;
       #(period_scan / 2.0);
       if (dec_valid === 1'b1 && dec_ready) taken++;
       scan_clk = 1;
-      #(1.0);
+      #(scan_drive);
       dec_ready = line_random.chance(percent);
-      #(period_scan / 2.0 - 1.0);
+      #(period_scan / 2.0 - scan_drive);
       scan_clk = 0;
     end
     #(period_scan / 4.0);

@@ -178,6 +178,69 @@ plan-switch-timed-fails: $(TIMED_SDF)
 .PHONY: plan-switch-timed plan-switch-timed-slow plan-switch-timed-fast plan-switch-timed-fails
 
 # ---------------------------------------------------------------------------
+# Top bench with the layout's delays
+# ---------------------------------------------------------------------------
+# Tests of the top bench on the routed netlist with its cell and wire delays
+# at one corner (the SDF of the plan switch runs above), in one run, each
+# burst checked against the reference model as on the RTL: every modulation,
+# the decoder's back-pressure and the register port. In scan capture the
+# bench drives dec_ready 4 ns after the scan_clk edge at the pin and records
+# the decoder port 35 ns after it: within the shift mode's budgets of 0 to
+# 8 ns from the mean clock arrival for inputs and 8 ns before the next edge
+# for outputs, at arrivals of 0.9 ns (fast) to 2.1 ns (slow).
+BENCH_TIMED_TESTS  ?= modulations,backpressure,host
+BENCH_SCAN_TIMES   := +scan_drive_ns=4.0 +scan_record_ns=35.0
+BENCH_TIMED_DIR     = $(SIMS_DIR)/bench_timed_$(CORNER)
+BENCH_FILES         = model/axm_model_pkg.sv tb/axm_tb_pkg.sv tb/axm_tb.sv
+bench_timed_run     = $(call SIM_RUN,axm_tb,-DFUNCTIONAL -Itb $(call SIM_LIBRARY,$(SIM_MODELS)) -DGATE_LEVEL \
+                      $(call SIM_SDF,axm_tb.dut,$(TIMED_SDF)) $(SIM_PACKAGES) $(TIMED_NETLIST) $(BENCH_FILES) \
+                      +seed=$(SEED) $(BENCH_SCAN_TIMES) $(1)) 2>&1 | $(SIM_SDF_FILTER)
+
+# The bench's own verdict: BENCH PASS as the last line and no BENCH FAIL line
+# anywhere: $(call bench_pass,LOG,COMMAND)
+define bench_pass
+	@mkdir -p $(dir $(1))
+	@start=$$(date +%s); status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = 'BENCH PASS' ] && ! grep -q '^BENCH FAIL' $(1); then \
+	     echo "PASS bench ($(notdir $(1)), $$seconds s)"; \
+	 else \
+	     tail -25 $(1); echo "Error: the bench failed with status $$status, see $(1)"; exit 1; fi
+endef
+
+bench-timed: $(TIMED_SDF)
+	$(call sim_need,$(TIMED_NETLIST) $(TIMED_SDF))
+	$(call bench_pass,$(BENCH_TIMED_DIR)/bench.log,$(call bench_timed_run,+test=$(BENCH_TIMED_TESTS)))
+	@grep -E '^(test |delivered )' $(BENCH_TIMED_DIR)/bench.log
+
+bench-timed-slow bench-timed-fast: bench-timed-%:
+	@$(MAKE) --no-print-directory bench-timed CORNER=$*
+
+# The layout's delays must show: at the slow corner with clk_a at 6.0 ns,
+# shorter than the longest register paths, the decoder port must carry wrong
+# or unknown data, while the same netlist without delays passes at that
+# period.
+BENCH_SHORT_PERIOD := 6.0
+BENCH_SHORT_LOG    := $(SIMS_DIR)/bench_timed_short/bench.log
+bench-timed-short: CORNER = slow
+bench-timed-short: $(BUILD)/final/$(TOP)_slow.sdf
+	$(call bench_pass,$(BENCH_SHORT_LOG),$(call bench_timed_run,+test=modulations +period_ns=$(BENCH_SHORT_PERIOD)))
+
+bench-timed-fails: $(BUILD)/final/$(TOP)_slow.sdf
+	$(call sim_need,$(TIMED_NETLIST))
+	$(call bench_pass,$(SIMS_DIR)/bench_no_delays_short/bench.log,$(call SIM_RUN,axm_tb,$(call sim_design,$(TIMED_NETLIST)) \
+	    $(BENCH_FILES) +seed=$(SEED) +test=modulations +period_ns=$(BENCH_SHORT_PERIOD)))
+	@if $(MAKE) --no-print-directory bench-timed-short > /dev/null 2>&1; then \
+	     echo "Error: the bench passed with clk_a at $(BENCH_SHORT_PERIOD) ns and the slow corner's delays"; exit 1; fi
+	@first=$$(grep -m 1 '^BENCH FAIL' $(BENCH_SHORT_LOG)); \
+	 if echo "$$first" | grep -Eq '(unknown value at the decoder port|burst [0-9]+ .*(LLR word expected|descriptor expected|words received))$$'; then \
+	     echo "caught: $$first"; \
+	 else \
+	     tail -25 $(BENCH_SHORT_LOG); echo "Error: the bench failed, but not at the decoder port"; exit 1; fi
+
+.PHONY: bench-timed bench-timed-slow bench-timed-fast bench-timed-short bench-timed-fails
+
+# ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
 SCAN_TAG     = $(call sim_tag,$(SCAN_NETLIST))

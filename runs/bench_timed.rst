@@ -1,0 +1,84 @@
+==============================================
+Run record: the top bench with layout delays
+==============================================
+
+1 Purpose
+=========
+
+Every gate-level run of the top bench so far was without delays: the
+sign-off command's gate-level check runs the bench on the synthesized and
+the routed netlist with zero-delay cell models, and only the plan switch
+bench ran with the layout's delays. Run bench-timed puts the top bench on
+the routed netlist with its cell and wire delays from the SDF of the slow
+and fast corners (``make sdf``), with each burst held to the reference
+model as on the RTL.
+
+2 Runs
+======
+
+``make bench-timed CORNER=slow`` and ``CORNER=fast`` run three of the
+bench's tests in one simulation each: ``modulations`` (every modulation and
+code rate), ``backpressure`` (the decoder's ready at random, stalled and
+toggling, and a scan capture in which every domain runs on scan_clk) and
+``host`` (register accesses racing the taps and the capture). Timing checks
+are off, as in the timed plan switch runs (run record of the timed plan
+switch), because the simulator's cell models meet negative limits by
+delaying the clock inside the cells.
+
+The first trial, on the fast corner, failed in the scan capture of
+``backpressure``: 21 errors "decoder port changed ... between rising edges
+of scan_clk". The bench recorded the decoder port 1 ns after the scan_clk
+edge at the pin and drove dec_ready at the same time, which holds only
+without delays: with the layout's delays the port changes after the clock's
+insertion and the registers' clock-to-output, so at 1 ns it still showed the
+previous word. The design was not at fault; the bench's times were not the
+shift mode's port budgets. The bench now takes both times as plusargs
+(``+scan_drive_ns``, ``+scan_record_ns``, 1 ns by default, so that every
+run without delays is unchanged), and the timed runs give 4 ns and 35 ns:
+within the shift mode's budgets of 0 to 8 ns after the mean clock arrival
+for inputs and 8 ns before the next edge for outputs, at mean scan_clk
+arrivals of 0.88 ns (fast) to 2.09 ns (slow) from the hand-off SDC.
+
+After that change, on the files of the commit that adds the runs, in a
+build of its own that gave the layout of run signoff-E again (the same SDF
+files byte for byte):
+
+======= ========== ======== ========================================= ======
+Corner  Verdict    Bursts   Scan capture                              Time
+======= ========== ======== ========================================= ======
+slow    BENCH PASS 162      41 words in 64 cycles of scan_clk         1107 s
+fast    BENCH PASS 162      41 words in 64 cycles of scan_clk         977 s
+======= ========== ======== ========================================= ======
+
+No burst was lost or closed by ABORT, and the register port's checks passed
+at both corners.
+
+3 Bad case
+==========
+
+``make bench-timed-fails`` shows that the runs carry the delays and that
+their verdict fails on a wrong port. With clk_a at 6.0 ns, shorter than the
+longest register paths at the slow corner, the same netlist without delays
+passes ``modulations`` (66 s), while with the slow corner's delays the
+bench fails at the decoder port: its first error is "unknown value at the
+decoder port" at 51,496 ns, and it stops after 20 errors. The target fails
+if the short-period run passes or if its first error is not at the decoder
+port.
+
+4 Sign-off command on the changed bench
+=======================================
+
+The bench change keeps every run without the new plusargs as it was. The
+sign-off command's design, bench and coverage checks passed on it in a run
+of their own (``signoff run --only design,bench,coverage``: 14, 19 and 4
+items). Its mutant and gate-level checks were not run again on it; they run
+the bench without the new plusargs, whose times are those of run signoff-E.
+
+5 What stands
+=============
+
+The timed runs cover three of the bench's twelve runs. The other nine
+(workload, short bursts, framing, frequency offsets, requests, the three
+reset groups and the plan switch) have no timed run of the top bench; the
+plan switch has its own timed bench. The synthesized netlist has no timed
+run. Timing checks are off, so setup and hold rest on static timing.
