@@ -8,7 +8,7 @@ Run record: the top bench with layout delays
 Every gate-level run of the top bench so far was without delays: the
 sign-off command's gate-level check runs the bench on the synthesized and
 the routed netlist with zero-delay cell models, and only the plan switch
-bench ran with the layout's delays. Run bench-timed puts the top bench on
+bench ran with the layout's delays. Run bench-delays puts the top bench on
 the routed netlist with its cell and wire delays from the SDF of the slow
 and fast corners (``make sdf``), with each burst held to the reference
 model as on the RTL.
