@@ -326,12 +326,11 @@ weaknesses where it is the project's own.
   on the workload's average activity, from ideal feed points (section 5).
   Power leaves out glitches, because its activity comes from a simulation
   without cell delays.
-- Gate-level simulation with delays: the plan switch bench and three runs
-  of the top bench (every modulation, the decoder's back-pressure with a
-  scan capture, and the register port) ran on the routed netlist with the
-  layout's delays (SDF at the slow and fast corners, timing checks off);
-  the other nine runs of the top bench, and every run on the synthesized
-  netlist, have none.
+- Gate-level simulation with delays: the plan switch bench and all twelve
+  runs of the top bench ran on the routed netlist with the layout's delays
+  (SDF at the slow and fast corners) with the simulator's timing checks
+  off, so setup and hold rest on static timing; the synthesized netlist has
+  no run with delays.
 - Equivalence of the routed netlist with the RTL was proved with
   ``scan_en`` at 0 only; the chains themselves are checked by the scan shift
   run.

@@ -16,42 +16,62 @@ model as on the RTL.
 2 Runs
 ======
 
-``make bench-timed CORNER=slow`` and ``CORNER=fast`` run three of the
-bench's tests in one simulation each: ``modulations`` (every modulation and
-code rate), ``backpressure`` (the decoder's ready at random, stalled and
-toggling, and a scan capture in which every domain runs on scan_clk) and
-``host`` (register accesses racing the taps and the capture). Timing checks
-are off, as in the timed plan switch runs (run record of the timed plan
-switch), because the simulator's cell models meet negative limits by
-delaying the clock inside the cells.
+``make bench-timed CORNER=slow`` and ``CORNER=fast`` run each of the
+bench's twelve runs, as the sign-off configuration lists them, in a
+simulation of its own, with every burst checked against the reference model
+as on the RTL. Timing checks are off, as in the timed plan switch runs (run
+record of the timed plan switch), because the simulator's cell models meet
+negative limits by delaying the clock inside the cells.
 
-The first trial, on the fast corner, failed in the scan capture of
-``backpressure``: 21 errors "decoder port changed ... between rising edges
-of scan_clk". The bench recorded the decoder port 1 ns after the scan_clk
-edge at the pin and drove dec_ready at the same time, which holds only
-without delays: with the layout's delays the port changes after the clock's
-insertion and the registers' clock-to-output, so at 1 ns it still showed the
-previous word. The design was not at fault; the bench's times were not the
-shift mode's port budgets. The bench now takes both times as plusargs
-(``+scan_drive_ns``, ``+scan_record_ns``, 1 ns by default, so that every
-run without delays is unchanged), and the timed runs give 4 ns and 35 ns:
-within the shift mode's budgets of 0 to 8 ns after the mean clock arrival
-for inputs and 8 ns before the next edge for outputs, at mean scan_clk
-arrivals of 0.88 ns (fast) to 2.09 ns (slow) from the hand-off SDC.
+The first trial put three tests (``modulations``, ``backpressure`` and
+``host``) in one simulation at the fast corner, and failed in the scan
+capture of ``backpressure``: 21 errors "decoder port changed ... between
+rising edges of scan_clk". The bench recorded the decoder port 1 ns after
+the scan_clk edge at the pin and drove dec_ready at the same time, which
+holds only without delays: with the layout's delays the port changes after
+the clock's insertion and the registers' clock-to-output, so at 1 ns it
+still showed the previous word. The design was not at fault; the bench's
+times were not the shift mode's port budgets. The bench now takes both times
+as plusargs (``+scan_drive_ns``, ``+scan_record_ns``, 1 ns by default, so
+that every run without delays is unchanged), and the timed runs give 4 ns
+and 35 ns: within the shift mode's budgets of 0 to 8 ns after the mean clock
+arrival for inputs and 8 ns before the next edge for outputs, at mean
+scan_clk arrivals of 0.88 ns (fast) to 2.09 ns (slow) from the hand-off
+SDC. With these times the three tests passed in one simulation at both
+corners (162 bursts each).
 
-After that change, on the files of the commit that adds the runs, in a
-build of its own that gave the layout of run signoff-E again (the same SDF
-files byte for byte):
+A second trial put the other nine runs in one simulation and failed at both
+corners and on the RTL alike (BURSTS_OUT one short of the bench's count
+from the second test on), because the bench's tests expect a fresh start
+and may share a simulation only where the configuration joins them. The
+target therefore runs each of the twelve on its own.
 
-======= ========== ======== ========================================= ======
-Corner  Verdict    Bursts   Scan capture                              Time
-======= ========== ======== ========================================= ======
-slow    BENCH PASS 162      41 words in 64 cycles of scan_clk         1107 s
-fast    BENCH PASS 162      41 words in 64 cycles of scan_clk         977 s
-======= ========== ======== ========================================= ======
+The twelve runs, in a build of their own that gave the layout of run
+signoff-E again (the same SDF files byte for byte), on the files of the
+commit that adds this structure, three at a time per corner on two threads
+each:
 
-No burst was lost or closed by ABORT, and the register port's checks passed
-at both corners.
+========================== ================================ ====== ======
+Run                        Delivered, both corners          Slow   Fast
+========================== ================================ ====== ======
+workload                   12                               260 s  239 s
+short_bursts               90                               152 s  136 s
+modulations                88                               854 s  741 s
+framing                    6                                85 s   83 s
+backpressure               17, scan capture 45 words in 64  201 s  187 s
+host                       57                               133 s  132 s
+frequency_offsets          32                               391 s  363 s
+requests                   21                               116 s  102 s
+reset_core                 6, 2 lost to resets, 1 ABORT     146 s  136 s
+reset_dec                  13, 2 lost to resets             219 s  217 s
+reset_reg+reset_windows    99                               572 s  547 s
+plan_switch                14                               133 s  113 s
+========================== ================================ ====== ======
+
+Every run ended in BENCH PASS at both corners. The bursts lost to resets
+and closed by ABORT are those that the reset tests cut on purpose, as on the
+RTL. In ``make signoff`` the runs of a corner follow one another, about an
+hour per corner beside the sign-off command.
 
 3 Bad case
 ==========
@@ -77,8 +97,5 @@ the bench without the new plusargs, whose times are those of run signoff-E.
 5 What stands
 =============
 
-The timed runs cover three of the bench's twelve runs. The other nine
-(workload, short bursts, framing, frequency offsets, requests, the three
-reset groups and the plan switch) have no timed run of the top bench; the
-plan switch has its own timed bench. The synthesized netlist has no timed
-run. Timing checks are off, so setup and hold rest on static timing.
+Each run uses one seed. The synthesized netlist has no timed run. Timing
+checks are off, so setup and hold rest on static timing.

@@ -180,15 +180,19 @@ plan-switch-timed-fails: $(TIMED_SDF)
 # ---------------------------------------------------------------------------
 # Top bench with the layout's delays
 # ---------------------------------------------------------------------------
-# Tests of the top bench on the routed netlist with its cell and wire delays
-# at one corner (the SDF of the plan switch runs above), in one run, each
-# burst checked against the reference model as on the RTL: every modulation,
-# the decoder's back-pressure and the register port. In scan capture the
-# bench drives dec_ready 4 ns after the scan_clk edge at the pin and records
-# the decoder port 35 ns after it: within the shift mode's budgets of 0 to
-# 8 ns from the mean clock arrival for inputs and 8 ns before the next edge
-# for outputs, at arrivals of 0.9 ns (fast) to 2.1 ns (slow).
-BENCH_TIMED_TESTS  ?= modulations,backpressure,host
+# The top bench on the routed netlist with its cell and wire delays at one
+# corner (the SDF of the plan switch runs above): each of the bench's runs
+# as the sign-off configuration lists them, one simulation each, every burst
+# checked against the reference model as on the RTL. A plus joins tests that
+# run in one simulation. In scan capture the bench drives dec_ready 4 ns
+# after the scan_clk edge at the pin and records the decoder port 35 ns after
+# it: within the shift mode's budgets of 0 to 8 ns from the mean clock
+# arrival for inputs and 8 ns before the next edge for outputs, at arrivals
+# of 0.9 ns (fast) to 2.1 ns (slow).
+comma              := ,
+BENCH_TIMED_RUNS   ?= workload short_bursts modulations framing backpressure host frequency_offsets \
+                      requests reset_core reset_dec reset_reg+reset_windows plan_switch
+BENCH_TIMED_JOBS   ?= 1
 BENCH_SCAN_TIMES   := +scan_drive_ns=4.0 +scan_record_ns=35.0
 BENCH_TIMED_DIR     = $(SIMS_DIR)/bench_timed_$(CORNER)
 BENCH_FILES         = model/axm_model_pkg.sv tb/axm_tb_pkg.sv tb/axm_tb.sv
@@ -208,10 +212,18 @@ define bench_pass
 	     tail -25 $(1); echo "Error: the bench failed with status $$status, see $(1)"; exit 1; fi
 endef
 
+bench-timed-one-%: $(TIMED_SDF)
+	$(call bench_pass,$(BENCH_TIMED_DIR)/$*.log,$(call bench_timed_run,+test=$(subst +,$(comma),$*)))
+
+# Every run, each to its end, then a line of each run's deliveries
 bench-timed: $(TIMED_SDF)
 	$(call sim_need,$(TIMED_NETLIST) $(TIMED_SDF))
-	$(call bench_pass,$(BENCH_TIMED_DIR)/bench.log,$(call bench_timed_run,+test=$(BENCH_TIMED_TESTS)))
-	@grep -E '^(test |delivered )' $(BENCH_TIMED_DIR)/bench.log
+	@status=0; $(MAKE) --no-print-directory -k -j$(BENCH_TIMED_JOBS) CORNER=$(CORNER) \
+	    $(addprefix bench-timed-one-,$(BENCH_TIMED_RUNS)) || status=1; \
+	 for run in $(BENCH_TIMED_RUNS); do \
+	     printf '%-26s %s\n' $$run "$$(grep -h '^delivered ' $(BENCH_TIMED_DIR)/$$run.log 2>/dev/null || echo 'no result')"; \
+	 done; \
+	 exit $$status
 
 bench-timed-slow bench-timed-fast: bench-timed-%:
 	@$(MAKE) --no-print-directory bench-timed CORNER=$*
