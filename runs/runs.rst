@@ -41,5 +41,5 @@ signoff-E     a86dad2 route +0.661   0.000    +0.049   --       0      2,705,638
 drc-extra-2   a86dad2 route --       --       --       --       --     --            final_signoff.rst
 handoff-rc    74cbb84 views +0.677   0.000    +0.048   --       --     --            handoff_parasitics.rst
 outline-52    74cbb84 route +1.020   0.000    +0.056   14       0      2,717,254     outline_52.rst
-bench-delays  4397368 bench --       --       --       --       --     --            bench_timed.rst
+bench-delays  03b723e bench --       --       --       --       --     --            bench_timed.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
