@@ -317,7 +317,8 @@ weaknesses where it is the project's own.
   (latch-up rules LU.a, LU.d and LU.d1, and the metal, via and fill rules
   of the back end); the front-end part (181 rules) and the LU.c rules had
   not ended when runs drc-extra and drc-extra-2 were stopped, after about
-  an hour of deck time each.
+  an hour of deck time each, nor in run drc-extra-3, whose preparation took
+  5 h 17 min.
 - Timing with crosstalk: the router's timer and the sign-off command's time
   coupling capacitance as if grounded, with no crosstalk delay or noise
   analysis. The slow and fast corners scale the nominal extraction's

@@ -239,7 +239,17 @@ marker. Parts extra0 and extra4 had run for 65 minutes, and extra3 (LU.d1)
 for 12, when the run was stopped at landing, so the command again gave no
 verdict.
 
-The front-end part (181 rules) and LU.c have therefore not ended in either
+Run drc-extra-3 started ``make drc-extra`` first in a session, on a build
+folder rebuilt from the committed files of commit e2f028c (DEF and GDS equal
+byte for byte to those of the whole sign-off run signoff-F, built beside it
+from a clean checkout of the same commit). The command's preparation took
+5 h 17 min (09:55 to 15:12), beside signoff-F. The parts then started four
+at a time on one core each (extra0, extra1, extra2 and extra4 first). The
+run was left running when this record was written, 13 minutes into the
+decks, and the session had to land before its parts could end, so the
+command gave no verdict in this run either.
+
+The front-end part (181 rules) and LU.c have therefore not ended in any
 run. With about 4.5 hours of the command's preparation before the decks,
 and the front-end part on one core for over an hour after it, they need a
 run that starts first in a working session and is let finish.
@@ -282,7 +292,32 @@ as run bench-timed-2::
     after the first switch, register clock pins: shortest margin to the limit 0.0000 ns
     pins with plan A phases of their own: 10544 of 11946, 1904 of them learned after a switch
 
-8 What was not run
+8 Whole sign-off on the commit with the timed top bench (signoff-F)
+====================================================================
+
+``make signoff`` ran from a clean checkout of commit e2f028c, whose bench
+takes the scan port times as plusargs and whose project checks include the
+top bench with the layout's delays at both corners (run record of the top
+bench with layout delays), in an empty build folder, from 11:22. The flow
+rebuilt the layout (DEF and GDS equal byte for byte to the build of
+drc-extra-3), and the command's ``rebuilt`` check held the committed views
+equal to those built from it. Every one of the 19 project checks passed,
+the timed top bench at slow and fast among them (all twelve runs at each
+corner, 12:32 and 12:41), and its bad case was caught ("unknown value at the
+decoder port" with clk_a at 6.0 ns).
+
+At 15:25, when this record was written, the command had passed 25 checks
+and failed none: lock, rebuilt, design, size, bench (19 of 19), structure,
+placement, grid, antenna, parasitics, electrical, slack (57 of 57),
+corners, coverage, equiv, macros, crossings, gatesim (24 of 24),
+exceptions, constrained, clocks, sdc, power, mutants (the same four control
+survivors 92, 104, 107 and 109 as signoff-D and signoff-E) and routing. The
+register check against the RTL, IR drop, LVS, DRC, goals and record had not
+ended, and the session had to land first, so the run has no verdict and
+wrote no record. Its layout is that of signoff-E by the rebuilt check, and
+signoff-E's SIGNOFF PASS stands for it.
+
+9 What was not run
 ==================
 
 - A release run (``make release``), which compares a run with

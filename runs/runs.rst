@@ -42,4 +42,6 @@ drc-extra-2   a86dad2 route --       --       --       --       --     --       
 handoff-rc    74cbb84 views +0.677   0.000    +0.048   --       --     --            handoff_parasitics.rst
 outline-52    74cbb84 route +1.020   0.000    +0.056   14       0      2,717,254     outline_52.rst
 bench-delays  03b723e bench --       --       --       --       --     --            bench_timed.rst
+drc-extra-3   e2f028c route --       --       --       --       --     --            final_signoff.rst
+signoff-F     e2f028c route --       --       --       --       --     --            final_signoff.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
