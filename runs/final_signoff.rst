@@ -244,10 +244,14 @@ folder rebuilt from the committed files of commit e2f028c (DEF and GDS equal
 byte for byte to those of the whole sign-off run signoff-F, built beside it
 from a clean checkout of the same commit). The command's preparation took
 5 h 17 min (09:55 to 15:12), beside signoff-F. The parts then started four
-at a time on one core each (extra0, extra1, extra2 and extra4 first). The
-run was left running when this record was written, 13 minutes into the
-decks, and the session had to land before its parts could end, so the
-command gave no verdict in this run either.
+at a time on one core each (extra0, extra1, extra2 and extra4 first). LU.a
+(18 min), LU.d (36 min), the metal, via and fill part extra5 (21 min) and
+the well check ended with no marker, as in the two runs before. Parts
+extra0 and extra4 had run for 73 minutes, and extra3 (LU.d1) for 18, when
+the run was stopped at landing, so the command gave no verdict in this run
+either. (The first version of this paragraph was written 13 minutes into
+the decks; the part results above were read from the run's log before it
+was stopped.)
 
 The front-end part (181 rules) and LU.c have therefore not ended in any
 run. With about 4.5 hours of the command's preparation before the decks,
