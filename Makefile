@@ -521,7 +521,7 @@ release:
 # The kit's extra DRC rules, which the command leaves out of every run of a
 # block over 10,000 cells: a copy of the configuration with extra_rules set,
 # judged by the DRC check alone in a folder of its own. Most of its time is
-# the command's own preparation of the layout (about 4.5 hours here).
+# the command's own preparation of the layout (1.6 to 5.3 hours here).
 EXTRA_CONFIG := $(BUILD)/$(TOP)_extra.toml
 EXTRA_OUT    := $(BUILD)/signoff_extra
 EXTRA_CORES  ?= 8
