@@ -313,12 +313,11 @@ weaknesses where it is the project's own.
 
 - Metal density: the block has no fill, and the kit's density rules were
   not run on it (section 7).
-- The kit's extra DRC rules: of their six parts, four ended with no marker
-  (latch-up rules LU.a, LU.d and LU.d1, and the metal, via and fill rules
-  of the back end); the front-end part (181 rules) and the LU.c rules had
-  not ended when runs drc-extra and drc-extra-2 were stopped, after about
-  an hour of deck time each, nor in run drc-extra-3, whose preparation took
-  5 h 17 min.
+- The kit's extra DRC rules: the sign-off run leaves them out, as the
+  sign-off command does above 10,000 cells. They ran on the final layout in
+  a run of their own (drc-extra-4), all 272 of them, with no marker.
+- The kit's memories: every DRC run takes them as black boxes, checking
+  spacing and shorts to their metal but not their insides.
 - Timing with crosstalk: the router's timer and the sign-off command's time
   coupling capacitance as if grounded, with no crosstalk delay or noise
   analysis. The slow and fast corners scale the nominal extraction's

@@ -23,6 +23,11 @@ signoff-E                a86dad2 ``make signoff`` from a clean checkout, with
                                  plan switch bench
 drc-extra-2              a86dad2 the extra DRC rules again, beside signoff-E,
                                  on eight cores (now ``make drc-extra``)
+drc-extra-3              e2f028c the extra DRC rules, beside signoff-F
+signoff-F                e2f028c ``make signoff`` from a clean checkout, on the
+                                 commit with the timed top bench
+drc-extra-4              af6d6ee the extra DRC rules, first in a session and with
+                                 no sign-off run beside it
 ======================== ======= ==================================================
 
 Every run used the same routed block, which a clean checkout of commit
@@ -253,10 +258,46 @@ either. (The first version of this paragraph was written 13 minutes into
 the decks; the part results above were read from the run's log before it
 was stopped.)
 
-The front-end part (181 rules) and LU.c have therefore not ended in any
-run. With about 4.5 hours of the command's preparation before the decks,
-and the front-end part on one core for over an hour after it, they need a
-run that starts first in a working session and is let finish.
+Run drc-extra-4 ended. ``make drc-extra`` started first in a session, on a
+build folder rebuilt from the committed files of commit af6d6ee, whose
+layout is that of signoff-E and signoff-F (DEF equal byte for byte; the
+commits after a86dad2 change the bench, the project's checks and documents
+only). With no whole sign-off run beside it, the command's preparation took
+1 h 38 min (17:00 to 18:38), against 4.3 to 5.3 hours in the three runs
+before, each of which shared the machine with a whole sign-off run. The
+parts then ran on one core each, in about half the times of the earlier
+runs:
+
+========= ========================================== ====== ========= =======
+Part      Rules                                      Rules  Time      Markers
+                                                     in log
+========= ========================================== ====== ========= =======
+extra0    front end: NWell, PWell block, NBL, Activ,    194 67 min    0
+          GatPoly, pSD, front-end fill and others
+extra1    LU.a                                            1 7 min     0
+extra2    LU.d                                            1 14 min    0
+extra3    LU.d1                                           1 14 min    0
+extra4    LU.c, LU.c1                                     2 40 min    0
+extra5    M1 to M5 .c, .c1, .d, metal fill, V1 to V4     93 8 min     0
+========= ========================================== ====== ========= =======
+
+The well check (5 min) and the main rules, on tiles (``front`` and
+``back``, 6 min each), found nothing either. The command's DRC check passed
+with 862 KLayout rules, the kit's 590 main rules and the extra deck's 272,
+and no marker. The end of its log is::
+
+    PASS  drc          3 of 3 items passed, 9926 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL axm_demod_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The check's items were ``gds/wires`` (0 shapes of the database missing from
+the GDS), ``gds/cells`` (0 cells differing) and ``deck`` (862 rules ran),
+and ``make drc-extra`` ended without error. The extra rules therefore have
+their verdict on the final layout: clean. As in every DRC run, the kit's
+memories are black boxes whose insides were not checked, and density was
+not checked, because the block ships without metal fill (integration notes,
+metal fill).
 
 7 Whole sign-off with the corrected bench (signoff-E)
 =====================================================

@@ -44,4 +44,5 @@ outline-52    74cbb84 route +1.020   0.000    +0.056   14       0      2,717,254
 bench-delays  03b723e bench --       --       --       --       --     --            bench_timed.rst
 drc-extra-3   e2f028c route --       --       --       --       --     --            final_signoff.rst
 signoff-F     e2f028c route --       --       --       --       --     --            final_signoff.rst
+drc-extra-4   af6d6ee route --       --       --       --       0      --            final_signoff.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
