@@ -28,6 +28,8 @@ signoff-F                e2f028c ``make signoff`` from a clean checkout, on the
                                  commit with the timed top bench
 drc-extra-4              af6d6ee the extra DRC rules, first in a session and with
                                  no sign-off run beside it
+signoff-G                335e478 ``make signoff`` from a clean checkout, with
+                                 ``--record``, on the closing commit
 ======================== ======= ==================================================
 
 Every run used the same routed block, which a clean checkout of commit
@@ -362,8 +364,42 @@ ended, and the session had to land first, so the run has no verdict and
 wrote no record. Its layout is that of signoff-E by the rebuilt check, and
 signoff-E's SIGNOFF PASS stands for it.
 
-9 What was not run
-==================
+9 Whole sign-off on the closing commit (signoff-G)
+===================================================
+
+``make signoff`` ran from a clean checkout of commit 335e478, with
+``--record``, in an empty build folder, from 20:01, after drc-extra-4 had
+ended. The commits after e2f028c change documents and a Makefile comment
+only. The flow rebuilt the same layout (DEF equal byte for byte to that of
+drc-extra-4 and signoff-F), and the whole run took 1 h 53 min, against
+5 h 19 min for signoff-E, most of which had been the command's preparation
+of the layout beside another run. All 19 project checks passed, and the
+command ended in SIGNOFF PASS with the same 30 checks as signoff-E. The end
+of its log is::
+
+    PASS  mutants      2 of 2 items passed, 4305 s
+    PASS  power        6 of 6 items passed, 4751 s
+    PASS  routing      6 of 6 items passed, 6183 s
+    PASS  ir           2 of 2 items passed, 6433 s
+    PASS  rtl          7 of 7 items passed, 6452 s
+            note: not a full proof: 566 of 40104 compare points rest on 20000 random cycles (u_demapper.distance[100], u_demapper.distance[101], u_demapper.distance[106] and 563 more)
+    PASS  lvs          12 of 12 items passed, 6565 s
+    PASS  drc          3 of 3 items passed, 6584 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS axm_demod: 30 passed; not applicable: frozen, levels, faults, record
+    ...
+    sign-off: 0 failed
+
+The mutant check kept the same four control survivors (92, 104, 107 and
+109), and the 14 figures written to ``runs/signoff.csv`` equal the committed
+ones byte for byte, so the file is unchanged. The extra DRC rules that this
+run leaves out passed on the same layout in run drc-extra-4 (section 6).
+
+10 What was not run
+===================
 
 - A release run (``make release``), which compares a run with
   ``runs/signoff.csv`` and allows no pending row. The utilization row in

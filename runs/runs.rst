@@ -45,4 +45,5 @@ bench-delays  03b723e bench --       --       --       --       --     --       
 drc-extra-3   e2f028c route --       --       --       --       --     --            final_signoff.rst
 signoff-F     e2f028c route --       --       --       --       --     --            final_signoff.rst
 drc-extra-4   af6d6ee route --       --       --       --       0      --            final_signoff.rst
+signoff-G     335e478 route +0.661   0.000    +0.049   --       0      2,705,638     final_signoff.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
