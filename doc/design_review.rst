@@ -56,9 +56,13 @@ R9   Seven taps written in six        medium   Context window with staging     b
      burst
 R10  Lost end flag holds a bank or    medium   Framing rules of spec 6.2, each bench run framing
      overruns it                               case counted
-R11  Locked cell ceiling of 64,000 is medium   Not changed: every count is an  synthesis count in the
-     three times the plan                      estimate; N_TAPS holds the      runs table and README
-                                               count near 32,000
+R11  Locked cell ceiling of 64,000 is medium   Not changed, because the limits synthesis count in the
+     three times the plan                      are locked and no tap count     runs table and README
+                                               from 3 to 7 comes near 32,000.
+                                               At N_TAPS = 3 the count is
+                                               68,855 logic cells, 2.15 times
+                                               the requirement, and the table
+                                               of targets lists it as missed
 C1   A 1,024-symbol burst followed by high     One 2,048-symbol ring over the  bench run modulations
      64-symbol bursts at the                   four SRAMs, interleaved by the  (long then short bursts)
      sustained rate finds no free              low address bits; a burst is

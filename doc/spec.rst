@@ -50,18 +50,19 @@ multiplier of the back end serves two products.
 1.1 Size
 --------
 
-The first plan put the block at about 32,000 logic cells with five equalizer
-taps. Synthesis of the RTL at ``N_TAPS = 3`` gives 68,855 logic cells, with
-buffers and ties aside, and the planned size is now that measured count. The
+The requirements put the block at about 32,000 cells, with the equalizer's
+tap count of 3 to 7 as the parameter that sizes it. Synthesis of the RTL at
+``N_TAPS = 3``, the smallest count, gives 68,855 logic cells with buffers and
+ties aside. That is 2.15 times the requirement, which the block misses. The
 count of each unit is taken from the synthesized netlist, whose cell names
 carry the unit's path (``scripts/unit_cells.py``). No unit is padded or cut
 to meet a figure.
 
-The planned cells of each unit are listed below beside the first plan's
-estimate.
+The measured count is broken down by unit below, beside the first plan's
+estimate of 33,250 cells at five taps.
 
 ============== ========== ======== ========= ===================================
-Unit           First plan Planned  Registers Reason for the difference
+Unit           First plan Measured Registers Reason for the difference
 ============== ========== ======== ========= ===================================
 estimator      7,000      28,540   6,191     16 parameter sets (2,450
                                              registers, section 4.5), pilot lag
