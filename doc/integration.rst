@@ -68,9 +68,9 @@ these.
   align either edge with a clock, but the domain's clock must run while the
   reset is released, and core_clk (clk_a or clk_b) must run through every
   reset.
-- At power-up, assert ``rst_core_n`` and ``rst_reg_n`` together: only that
-  combination returns the plan select to plan A. ``rst_dec_n`` may be
-  asserted with them.
+- At power-up, assert ``rst_core_n`` and ``rst_reg_n`` together. The plan
+  select returns to plan A whenever both are low at once, and only then.
+  ``rst_dec_n`` may be asserted with them.
 - Afterwards each reset may be asserted alone. Its effect on the other
   domains is given in the block specification (section 11): a core reset
   sweeps the context memory for 512 core cycles (STATUS.READY shows the end)
@@ -88,8 +88,8 @@ these.
   the SDC.
 - In shift the SDC holds all three resets high: the chip keeps them released
   while the chains shift.
-- The bench asserts resets for three to twenty cycles of the domain's clock;
-  shorter pulses were not simulated.
+- Hold each reset low for at least three cycles of its domain's clock. The
+  bench asserts resets for three to twenty cycles.
 
 3 Ports and budgets
 ===================

@@ -75,7 +75,9 @@ Case                                      Outcome
 ========================================= ====================================
 core register access while the core is in the access waits, and is performed
 reset or sweeping the context             once after the reset ends (context
-                                          window: after the sweep)
+                                          window registers CTX_TERMINAL,
+                                          CTX_COMMAND and CTX_STAGE: after
+                                          the sweep)
 core reset while a forwarded access waits the access is performed once after
 for its acknowledge                       the reset ends, unless its read data
                                           were already taken, in which case it
@@ -105,8 +107,8 @@ after it has been raised again.
 3.1 Map
 -------
 
-The registers are listed below. RO registers ignore writes. Counters are
-32-bit, wrap, and are cleared by a write of any value.
+The registers are listed below. RO registers ignore writes, and WO registers
+read zero. Counters are 32-bit, wrap, and are cleared by a write of any value.
 
 ======= ================ ==== ====================================================
 Address Name             Type Fields
@@ -151,6 +153,8 @@ Address Name             Type Fields
 ======= ================ ==== ====================================================
 
 The LAST registers describe the burst whose estimates were final last.
+STATUS.IDLE and STATUS.FIFO_EMPTY do not count a word waiting on the decoder
+port.
 ``reg_irq`` is ``(IRQ_ENABLE[0] and REQ_NONEMPTY) or (IRQ_ENABLE[1] and
 DROP)``. DROP is set by every event that counts in DROP_NO_SPACE, DROP_SHORT,
 ABORT_RESTART, ABORT_LONG or BURSTS_FLUSHED.

@@ -223,8 +223,8 @@ of an angle is its top nine bits (``A16 >> 7`` or ``A20 >> 11``).
 
 ``L(x)`` for ``x >= 1`` is ``((256 e + m) * 771) >> 12``, where
 ``e = floor(log2 x)`` and ``m = ((x << 8) >> e) mod 256``. ``L(0) = 0``.
-The result is in units of 1/16 dB with an error below 0.3 dB. An SNR is a
-signed 16-bit value in 1/16 dB.
+The result is in units of 1/16 dB with an error of at most 0.32 dB. An SNR is
+a signed 16-bit value in 1/16 dB.
 
 3.4 Root and quotient
 ---------------------
@@ -342,9 +342,13 @@ error grows as the burst shortens and the ring's own SNR falls, because a
 64-symbol burst gives one or two products for each ring.
 
 Because ``P`` is turned back by the estimated frequency, the data-aided SNR
-of section 4.4 and the LLR scale hold across the range. Only the turn within
-each pair of UW symbols remains, which limits ``snr_da`` without noise to
-``20 log10(cot(pi f))``: 44 dB at 0.002 cycles a symbol and 28.5 dB at 0.012.
+of section 4.4 and the LLR scale hold across the range. ``C`` and ``S`` have a
+gain of 2047/2048 (section 3.2), so ``|P|^2`` stays about 0.1% short of
+``32 T`` and the noise term never falls below about ``32 T / 1024``. Without
+noise ``snr_da`` is therefore capped at about 30 dB, and the turn within each
+pair of UW symbols lowers it further. Noiseless QPSK bursts with an outer
+radius of 1,400 read 30.0 dB at no offset, 29.4 dB at 0.002 cycles a symbol
+and 26.3 dB at 0.012.
 
 4.4 SNR and LLR scale
 ---------------------
@@ -457,7 +461,8 @@ For symbol ``m`` with NCO phase ``theta_m`` (20 bits) and index
 5. Phase error: ``e = sat((y'Q dI - y'I dQ) >>> pd_shift, -2048, 2047)``.
 6. Loop filter: ``E = 16 e``, ``I_n = I_(n-1) + (E >>> KI)`` and
    ``c_n = (E >>> KP) + I_n``, with ``KP`` and ``KI`` from the register
-   TRACK_GAIN.
+   TRACK_GAIN. A TRACK_GAIN write acts from the next symbol, also inside a
+   burst.
 7. NCO: ``theta_0 = theta0_20`` and ``theta_(m+1) = theta_m + f20 + c_(m-3)``.
 
 The loop is closed in seven cycles, registered ends included, so the decision
@@ -555,17 +560,19 @@ valid outside any burst              symbol ignored            OUTSIDE_SYMBOLS
 BURSTS_IN counts every burst accepted at its start flag, including those
 later aborted or dropped short. The symbols after a long abort up to the next
 start flag count as outside symbols; the 1,025th symbol itself does not. A
-dropped burst's symbols are not counted again. A burst that is
-aborted or dropped leaves no trace in the estimator, the context or the output.
+start flag on the 1,025th symbol of an open burst is a restart
+(ABORT_RESTART). A dropped burst's symbols are not counted again. A burst that
+is aborted or dropped leaves no trace in the estimator, the context or the
+output.
 
 6.3 Buffer
 ----------
 
 The buffer is one ring of 2,048 symbols interleaved over the four SRAMs by
-the two low address bits. The writer stores each accepted symbol at once, and
-the back end frees each entry as it reads it. A read that meets a write in
-the same SRAM waits one cycle; the reader runs ahead into a short queue, so
-this never slows the back end.
+the two low address bits. The writer stores each accepted symbol at once. A
+read that meets a write in the same SRAM waits one cycle; the reader runs
+ahead into a queue of five symbols, so this never slows the back end. An
+entry is free once it is in the queue.
 
 7 Context
 =========
@@ -586,7 +593,7 @@ Bits        Field    Owner    Meaning
 24t+12
 171:168     MODCOD   host     current MODCOD of the terminal
 172         ANSWER   host     toggled by the host to answer a request
-175:173     (zero)   host     reserved
+175:173     (zero)   host     reserved, stored as committed
 176         REQUEST  datapath toggled by the rate controller to raise a request
 177         SNR_OK   datapath the filtered SNR holds a value
 191:178     (zero)   datapath reserved
@@ -643,7 +650,8 @@ the terminal's word and the burst's snapshot (MODCOD ``mc``, ANSWER ``a``).
    ``mc < 15`` and ``F >= THR[mc+1] + HYST``, the target is the highest ``m``
    with ``THR[m] + HYST <= F``. If ``F < THR[mc] - HYST``, the target is the
    highest ``m < mc`` with ``THR[m] <= F``, or 0. Otherwise, and at
-   MODCOD 0 when the SNR falls, there is none.
+   MODCOD 0 when the SNR falls, there is none. The rising test is made
+   first, and the sums ``THR[m] + HYST`` and ``THR[m] - HYST`` are exact.
 3. Request: a target is queued only if no request is pending
    (``REQUEST = a``). If the 16-entry queue accepts it, REQUEST is set to
    ``not a``; if the queue is full, REQ_REFUSED counts it and REQUEST is
@@ -759,7 +767,9 @@ shift   scan_mode 1, scan_en 1           scan_clk              1.2 / 0.05 ns
 The plan is switched with traffic drained. The host waits until STATUS.IDLE is
 set (no burst held or open, back end empty, output FIFO empty, no context
 access pending), then writes PLAN. core_clk stops, and resumes on the new
-clock within 12 cycles of the slower one. The host writes PLAN again only
+clock within 12 cycles of the slower one. PLAN.A_ON and PLAN.B_ON show the
+new branch alone within 12 cycles of the slower clock and three reg_clk
+cycles after the PLAN write is acknowledged. The host writes PLAN again only
 after PLAN.A_ON and PLAN.B_ON show the previous switch complete, since a
 reversal in mid-switch can enable both branches for a moment. No core state is reset, and no
 context write is lost or repeated.
@@ -770,8 +780,8 @@ context write is lost or repeated.
 Each functional domain has its own reset, asserted asynchronously and released
 through a synchronizer in the domain. A reset of one domain alone has the
 effects listed below. The plan select is reset only when ``rst_core_n`` and
-``rst_reg_n`` are asserted together (power-up), and core_clk runs through
-every reset.
+``rst_reg_n`` are asserted together, that is whenever both are low at once
+(power-up). core_clk runs through every reset.
 
 =========== ==================================================================
 Reset       Effect
@@ -780,9 +790,11 @@ rst_core_n  All core state is cleared: open burst, buffer, estimator,
             parameter sets, back end, counters, request queue and core
             registers. The context is swept to its defaults (512 cycles).
             Until the sweep ends, the channelizer port ignores every symbol
-            and the host's context window waits. The output FIFO is flushed:
-            if the decoder has taken the first word of a burst and not its
-            last, it then receives one closing word with LAST and ABORT set.
+            and the host's context window (CTX_TERMINAL, CTX_COMMAND and
+            CTX_STAGE) waits. The output FIFO is flushed: if the decoder has
+            taken the first word of a burst and not its last, it then
+            receives one closing word with LAST and ABORT set. A word
+            already on the decoder port is delivered before the closing word.
             A register access to the core waits until the reset ends.
 rst_dec_n   The decoder port and read side are cleared, and ``dec_valid`` is
             low until the reset ends. The output FIFO is flushed, which loses
