@@ -268,6 +268,7 @@ module axm_demod
     .core_ack           (core_ack),
     .core_rdata         (core_rdata),
     .port_core_running  (core_running_reg),
+    .port_in_reset      (reg_in_reset_core),
     .irq_core           (irq_core),
     .inc_bursts_in      (inc_bursts_in),
     .inc_bursts_out     (inc_bursts_out),

@@ -15,6 +15,7 @@ module csr #(
   output logic               core_ack,
   output logic [31:0]        core_rdata,
   input  logic               port_core_running,
+  input  logic               port_in_reset,
   output logic               irq_core,
   input  logic               inc_bursts_in,
   input  logic               inc_bursts_out,
@@ -94,7 +95,9 @@ module csr #(
     ST_EXECUTE   = 3'd2,
     ST_CONTEXT   = 3'd3,
     ST_ACK       = 3'd4,
-    ST_WAIT_PORT = 3'd5
+    ST_WAIT_PORT = 3'd5,
+    ST_RELEASE   = 3'd6,
+    ST_DROP      = 3'd7
   } state_t;
 
   state_t      state;
@@ -172,12 +175,20 @@ module csr #(
   assign window_access   = (access_addr == ADDR_CTX_TERMINAL) || (access_addr == ADDR_CTX_COMMAND)
                            || (access_addr[11:3] == ADDR_CTX_STAGE[11:3]);
   assign context_command = access_we && (access_addr == ADDR_CTX_COMMAND) && (access_wdata[1:0] != 2'b00);
-  assign perform         = (state == ST_EXECUTE) && (ctx_ready || !window_access) && !context_command;
+  assign perform         = (state == ST_EXECUTE) && !port_in_reset && (ctx_ready || !window_access)
+                           && !context_command;
   assign write           = perform && access_we;
   assign read            = perform && !access_we;
 
   // Address and data are held while the request is high, so they are
   // registered once the synchronized request is seen.
+  //
+  // A register port reset cuts the access in hand. The acknowledge then rises,
+  // or stays high, until the reset has ended and the access has been dropped,
+  // because the port raises no request after its reset until it has seen the
+  // acknowledge low. The core sees the reset within four cycles, before the
+  // port first samples the acknowledge two reg_clk cycles after the reset
+  // begins, which holds while core_clk runs at least twice as fast as reg_clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= ST_WAIT_PORT;
@@ -214,7 +225,10 @@ module csr #(
           end
         end
         ST_EXECUTE: begin
-          if (perform) begin
+          if (port_in_reset) begin
+            core_ack <= 1'b1;
+            state    <= ST_DROP;
+          end else if (perform) begin
             core_ack   <= 1'b1;
             core_rdata <= read ? read_data : 32'd0;
             state      <= ST_ACK;
@@ -225,6 +239,9 @@ module csr #(
             state           <= ST_CONTEXT;
           end
         end
+        // The context memory may already have granted the access, so a port
+        // reset lets it complete. The acknowledge rises at once and marks the
+        // access as cut.
         ST_CONTEXT: begin
           if (host_done) begin
             host_commit_req <= 1'b0;
@@ -232,11 +249,34 @@ module csr #(
             capture         <= 1'b0;
             core_ack        <= 1'b1;
             core_rdata      <= '0;
-            state           <= ST_ACK;
+            if (core_ack || port_in_reset) begin
+              state <= ST_DROP;
+            end else begin
+              state <= ST_ACK;
+            end
+          end else if (port_in_reset) begin
+            core_ack <= 1'b1;
+          end
+        end
+        ST_ACK: begin
+          if (!request_sync) begin
+            state <= ST_RELEASE;
+          end
+        end
+        // The port reset reaches this clock through two flops, as the
+        // request does, and may show one cycle after the request has fallen.
+        // A request that falls is therefore taken as completed only one
+        // cycle later, and only then is a read queue entry removed.
+        ST_RELEASE: begin
+          if (port_in_reset) begin
+            state <= ST_DROP;
+          end else begin
+            core_ack <= 1'b0;
+            state    <= ST_IDLE;
           end
         end
         default: begin
-          if (!request_sync) begin
+          if (!port_in_reset) begin
             core_ack <= 1'b0;
             state    <= ST_IDLE;
           end
@@ -366,7 +406,9 @@ module csr #(
   // Request queue
   // ---------------------------------------------------------------------------
 
-  assign req_pop = read && (access_addr == ADDR_REQ_POP) && req_nonempty;
+  // An entry leaves the queue only once the host has taken it
+  assign req_pop = (state == ST_RELEASE) && !port_in_reset && !access_we && (access_addr == ADDR_REQ_POP)
+                   && core_rdata[31];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -97,11 +97,13 @@ module reg_port (
     .q     (core_ack_sync)
   );
 
+  // Reset at power-up only, so that a read just after a reset of this port
+  // shows the plan mux's branches as they are.
   sync_2ff #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_n),
     .d     ({irq_core, branch_b_on, branch_a_on}),
     .q     ({irq_sync, branch_b_sync, branch_a_sync})
   );
@@ -149,9 +151,6 @@ module reg_port (
       ack_q        <= 1'b0;
       rdata_q      <= '0;
       core_req_q   <= 1'b0;
-      core_we_q    <= 1'b0;
-      core_addr_q  <= '0;
-      core_wdata_q <= '0;
     end else begin
       case (state)
         ST_IDLE: begin
@@ -160,15 +159,13 @@ module reg_port (
             rdata_q <= local_rdata;
             state   <= ST_ACK;
           end else if (req_q) begin
-            core_we_q    <= we_q;
-            core_addr_q  <= addr_q;
-            core_wdata_q <= wdata_q;
-            state        <= ST_HOLD;
+            state <= ST_HOLD;
           end
         end
 
         // The previous acknowledge must be seen low first, also after a
-        // reset of this port.
+        // reset of this port. The core holds it high from when it sees that
+        // reset until it has dropped the access that the reset cut.
         ST_HOLD: begin
           if (!core_in_reset && !core_ack_sync) begin
             core_req_q <= 1'b1;
@@ -214,6 +211,17 @@ module reg_port (
           state <= ST_IDLE;
         end
       endcase
+    end
+  end
+
+  // No reset, so that a reset of this port leaves them unchanged while the
+  // core may still sample them behind its synchronized request. They are
+  // loaded only in idle, a reg_clk cycle or more after the request fell.
+  always_ff @(posedge clk) begin
+    if ((state == ST_IDLE) && req_q && !local_access) begin
+      core_we_q    <= we_q;
+      core_addr_q  <= addr_q;
+      core_wdata_q <= wdata_q;
     end
   end
 

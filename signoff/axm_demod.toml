@@ -63,7 +63,7 @@ reason = "asynchronous reset pins, released through a reset synchronizer in each
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_clock_reset.u_core_reset_sync.stage_2", "u_clock_reset.u_dec_reset_sync.stage_2"]
+from   = ["u_clock_reset.u_core_reset_sync.stage_2", "u_clock_reset.u_dec_reset_sync.stage_2", "u_clock_reset.u_reg_reset_sync.stage_2"]
 reason = "a domain's own reset, caught in each neighbouring clock by a reset synchronizer for the in-reset status"
 
 [[crossing]]
@@ -74,7 +74,7 @@ reason = "plan select into each branch of the plan mux, branch enables between t
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.core_req_q", "u_csr.core_ack", "u_csr.irq_core"]
-reason = "four-phase register handshake and the interrupt level"
+reason = "four-phase register handshake, whose acknowledge also stays high while the core drops an access that a register port reset cut, and the interrupt level"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,7 +84,7 @@ reason = "the register port's view of the core reset, returned to the core regis
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.core_we_q", "u_reg_port.core_addr_q", "u_reg_port.core_wdata_q", "u_csr.core_rdata"]
-reason = "address, data and read data held while the synchronized request or acknowledge is high"
+reason = "write flag, address and data, which have no reset and are loaded only in idle, a reg_clk cycle or more after the request fell, and read data, loaded as the acknowledge rises and held until the next access"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -25,6 +25,7 @@ module csr_tb;
   logic               core_ack;
   logic [31:0]        core_rdata;
   logic               port_core_running;
+  logic               port_in_reset;
   logic               irq_core;
   logic [8:0]         increment = '0;
   logic               ctx_ready = 1'b0;
@@ -75,6 +76,7 @@ module csr_tb;
     .core_ack           (core_ack),
     .core_rdata         (core_rdata),
     .port_core_running  (port_core_running),
+    .port_in_reset      (port_in_reset),
     .irq_core           (irq_core),
     .inc_bursts_in      (increment[0]),
     .inc_bursts_out     (increment[1]),
@@ -126,21 +128,46 @@ module csr_tb;
   // ---------------------------------------------------------------------------
 
   // Caught in reg_clk with an asynchronous assert, then synchronized, as in
-  // the clock and reset unit. view_hold keeps the view in reset.
+  // the clock and reset unit. view_hold keeps the view in reset. The port's
+  // own reset clears the view's synchronizer.
   logic [1:0] catch_q = '0;
   logic [1:0] view_q = '0;
   bit         view_hold = 1'b0;
+  logic       port_rst_n = 1'b1;
 
   always @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) catch_q <= '0;
     else        catch_q <= {catch_q[0], 1'b1};
   end
 
-  always @(posedge reg_clk) begin
-    view_q <= {view_q[0], catch_q[1] && !view_hold};
+  always @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) view_q <= '0;
+    else             view_q <= {view_q[0], catch_q[1] && !view_hold};
   end
 
   assign port_core_running = view_q[1];
+
+  // ---------------------------------------------------------------------------
+  // Core's view of the register port reset
+  // ---------------------------------------------------------------------------
+
+  // Caught in core_clk and synchronized, as in the clock and reset unit.
+  // view_lag adds one cycle, as a synchronizer that resolves late would.
+  logic [1:0] port_catch_q = '0;
+  logic [2:0] port_view_q = '0;
+  bit         view_lag = 1'b0;
+
+  always @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) port_catch_q <= '0;
+    else             port_catch_q <= {port_catch_q[0], 1'b1};
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) port_view_q <= '0;
+    else        port_view_q <= {port_view_q[1:0], port_catch_q[1]};
+  end
+
+  assign port_in_reset = view_lag ? !port_view_q[2] : !port_view_q[1];
 
   // ---------------------------------------------------------------------------
   // Register model
@@ -167,7 +194,9 @@ module csr_tb;
   logic [31:0] access_wdata;
   logic [31:0] expected_rdata;
   int          performed = 0;
+  int          aborts = 0;
   int          pops = 0;
+  bit          pop_allowed = 1'b0;
   int          captures = 0;
   int          commits = 0;
   bit          ack_before = 1'b0;
@@ -227,9 +256,11 @@ module csr_tb;
 
   logic pop_sample;
   logic read_req_sample;
+  logic port_reset_sample;
   always @(posedge clk) begin
-    pop_sample      <= req_pop;
-    read_req_sample <= host_read_req;
+    pop_sample        <= req_pop;
+    read_req_sample   <= host_read_req;
+    port_reset_sample <= port_in_reset;
   end
 
   // Checks and model updates one step after each edge, from the values that
@@ -247,7 +278,10 @@ module csr_tb;
       irq_expected = (m_irq_enable[0] && (queue.size() != 0)) || (m_irq_enable[1] && m_drop);
       if (irq_core !== irq_expected) fail("irq_core");
 
-      performed_now = core_ack && !ack_before;
+      // An acknowledge that rises while the port reset is seen marks a cut
+      // access, not a performed one.
+      performed_now = core_ack && !ack_before && !port_reset_sample;
+      if (core_ack && !ack_before && port_reset_sample) aborts++;
       ack_before    = core_ack;
       drop_event    = |{increment[2], increment[3], increment[4], increment[5], increment[8]};
 
@@ -294,11 +328,10 @@ module csr_tb;
         endcase
       end
 
-      // Request queue pop
-      if (pop_sample !== (performed_now && !access_we && (access_addr == 12'h030) && (queue.size() != 0))) begin
-        fail("req_pop");
-      end
-      if (performed_now && !access_we && (access_addr == 12'h030) && (queue.size() != 0)) begin
+      // Request queue pop, only once the host has taken the entry
+      if (pop_sample) begin
+        if (!pop_allowed || (queue.size() == 0)) fail("req_pop without a completed REQ_POP read");
+        pop_allowed = 1'b0;
         m_req_snr = queue[0][35:20];
         void'(queue.pop_front());
         pops++;
@@ -389,7 +422,9 @@ module csr_tb;
   task automatic access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata);
     int count_before;
-    do @(posedge reg_clk); while (!port_core_running);
+    int pops_before;
+    bit pop_expected;
+    do @(posedge reg_clk); while (!port_core_running || core_ack);
     #2;
     access_we    = we;
     access_addr  = addr;
@@ -400,9 +435,12 @@ module csr_tb;
     core_wdata   = wdata;
     core_req     = 1'b1;
     count_before = performed;
+    pops_before  = pops;
     do @(posedge reg_clk); while (!core_ack);
     rdata = core_rdata;
     #2;
+    pop_expected = !we && (addr == 12'h030) && rdata[31];
+    pop_allowed  = pop_expected;
     core_req   = 1'b0;
     core_we    = 1'($urandom);
     core_addr  = 12'($urandom);
@@ -414,6 +452,61 @@ module csr_tb;
     if (!we && (rdata !== expected_rdata)) begin
       fail($sformatf("read %h: %h, expected %h", addr, rdata, expected_rdata));
     end
+    if (pops != pops_before + int'(pop_expected)) begin
+      fail($sformatf("REQ_POP read %h with %0d pops", rdata, pops - pops_before));
+    end
+  endtask
+
+  // An access that a port reset cuts, reset_delay core cycles after the
+  // request rises or, with after_ack, after the acknowledge. The port drops
+  // the request as its reset asserts, or request_lag cycles later as a late
+  // synchronizer would show it, and raises no new one until the acknowledge
+  // is low. done_first completes the handshake before the reset.
+  task automatic cut_access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
+                            input int reset_delay, input bit after_ack, input bit done_first,
+                            input bit request_lag, input int width, output int count);
+    int count_before;
+    do @(posedge reg_clk); while (!port_core_running || core_ack);
+    #2;
+    access_we    = we;
+    access_addr  = addr;
+    access_wdata = wdata;
+    access_on    = 1'b1;
+    core_we      = we;
+    core_addr    = addr;
+    core_wdata   = wdata;
+    core_req     = 1'b1;
+    count_before = performed;
+    if (after_ack || done_first) begin
+      do @(posedge clk); while (!core_ack);
+    end
+    if (done_first) begin
+      #1;
+      pop_allowed = !we && (addr == 12'h030) && core_rdata[31];
+      core_req = 1'b0;
+    end
+    repeat (reset_delay) @(posedge clk);
+    #1;
+    port_rst_n = 1'b0;
+    if (request_lag) begin
+      @(posedge clk);
+      #1;
+    end
+    core_req = 1'b0;
+    repeat (6) @(posedge clk);
+    #1;
+    // From four cycles on, the request has been taken
+    if (((reset_delay >= 4) || after_ack) && !done_first && !core_ack) begin
+      fail($sformatf("access %h cut by a port reset without an acknowledge", addr));
+    end
+    repeat (width) @(posedge reg_clk);
+    #2;
+    port_rst_n = 1'b1;
+    do @(posedge reg_clk); while (core_ack);
+    pop_allowed = 1'b0;
+    access_on   = 1'b0;
+    count = performed - count_before;
+    if (count > 1) fail($sformatf("access %h performed %0d times", addr, count));
   endtask
 
   task automatic write(input logic [11:0] addr, input logic [31:0] wdata);
@@ -602,6 +695,93 @@ module csr_tb;
       read(12'h006);
     end
 
+    // A window write cut by a port reset while it waits for the sweep is
+    // dropped, and the next access is answered at once
+    begin
+      int count;
+      logic [31:0] data;
+      ctx_ready = 1'b0;
+      fork
+        begin
+          repeat (1200) @(posedge clk);
+          @(negedge clk);
+          ctx_ready = 1'b1;
+        end
+      join_none
+      cut_access(1'b1, 12'h040, 32'h0000_0007, 100, 1'b0, 1'b0, 1'b0, 4, count);
+      if (count != 0) fail("window write cut by a port reset was performed");
+      access(1'b0, 12'h022, 32'd0, data);
+      if (!ctx_ready) begin
+        wait (ctx_ready);
+      end else begin
+        fail("read after a cut window access waited for the sweep");
+      end
+      write(12'h022, 32'h0000_1234);
+      read(12'h022);
+      read(12'h040);
+    end
+
+    // A REQ_POP read cut after its answer leaves the entry in the queue,
+    // whichever of the request and the port reset the core sees first
+    queue_on = 1'b1;
+    for (int trial = 0; trial < 16; trial++) begin
+      int count;
+      wait (queue.size() >= 2);
+      view_lag = trial[0];
+      cut_access(1'b0, 12'h030, 32'd0, trial / 4, 1'b1, 1'b0, trial[1], 3, count);
+      read(12'h030);
+    end
+
+    // A port reset just after a completed REQ_POP read: the entry is removed
+    // or read again, and never lost
+    for (int trial = 0; trial < 16; trial++) begin
+      int count;
+      wait (queue.size() >= 2);
+      view_lag = trial[0];
+      cut_access(1'b0, 12'h030, 32'd0, trial / 4, 1'b1, 1'b1, trial[1], 3, count);
+      read(12'h030);
+    end
+    view_lag = 1'b0;
+
+    // A context command cut by a port reset still completes, without an
+    // acknowledge that the next access could take
+    for (int trial = 0; trial < 4; trial++) begin
+      int count;
+      for (int w = 0; w < 8; w++) write(12'h048 + 12'(w), $urandom);
+      write(12'h040, $urandom);
+      host_wait = 40;
+      cut_access(1'b1, 12'h041, 32'(1 + trial % 2), 12, 1'b0, 1'b0, 1'b0, 4, count);
+      if (count != 0) fail("cut context command acknowledged as performed");
+      for (int w = 0; w < 8; w++) read(12'h048 + 12'(w));
+    end
+
+    // Port resets at random points of random accesses
+    repeat (120) begin
+      logic [11:0] addr;
+      logic        we;
+      logic [31:0] data;
+      int          count;
+      addr = random_address();
+      we   = 1'($urandom) || (addr == 12'h041);
+      data = (addr == 12'h041) ? 32'($urandom_range(3)) : $urandom;
+      view_lag = 1'($urandom);
+      if ($urandom_range(3) == 0) begin
+        ctx_ready = 1'b0;
+        fork
+          begin
+            repeat ($urandom_range(200, 20)) @(posedge clk);
+            @(negedge clk);
+            ctx_ready = 1'b1;
+          end
+        join_none
+      end
+      cut_access(we, addr, data, $urandom_range(30), 1'($urandom), 1'($urandom_range(3) == 0),
+                 1'($urandom), $urandom_range(3, 8), count);
+      read(addr);
+    end
+    view_lag = 1'b0;
+    wait (ctx_ready);
+
     repeat (100) begin
       logic [11:0] addr;
       addr = random_address();
@@ -609,10 +789,12 @@ module csr_tb;
       read(addr);
     end
 
-    if ((pops < 10) || (captures < 5) || (commits < 5)) begin
-      fail($sformatf("weak run: %0d pops, %0d captures, %0d commits", pops, captures, commits));
+    if ((pops < 10) || (captures < 5) || (commits < 5) || (aborts < 5)) begin
+      fail($sformatf("weak run: %0d pops, %0d captures, %0d commits, %0d cut", pops, captures, commits,
+                     aborts));
     end
-    $display("%0d accesses, %0d pops, %0d captures, %0d commits", performed, pops, captures, commits);
+    $display("%0d accesses, %0d cut by a port reset, %0d pops, %0d captures, %0d commits", performed, aborts,
+             pops, captures, commits);
     if (errors == 0) begin
       $display("UNIT PASS csr");
     end else begin

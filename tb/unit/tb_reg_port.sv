@@ -71,13 +71,35 @@ module tb_reg_port;
 
   assign core_in_reset = !core_running;
 
+  // The core's view of this port's reset, built as in the clock and reset unit
+  logic port_running_caught;
+  logic port_running;
+  logic port_in_reset;
+
+  reset_sync u_port_catch (
+    .clk         (core_clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (1'b0),
+    .sync_rst_n  (port_running_caught)
+  );
+
+  sync_2ff u_port_status (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (port_running_caught),
+    .q     (port_running)
+  );
+
+  assign port_in_reset = !port_running;
+
   // ----------------------------------------------------------------------------
   // Core side model
   // ----------------------------------------------------------------------------
 
   // A request still high when the core leaves reset is not new, and none is
-  // served until the port's view of the reset has fallen and risen. A request
-  // withdrawn before the access completes is finished without an acknowledge.
+  // served until the port's view of the reset has fallen and risen. A port
+  // reset drops the access in hand, and the acknowledge stays high from then
+  // until the reset has ended, as the core registers do.
   logic [31:0] core_mem [CORE_WORDS];
   int          performed [CORE_WORDS];
   logic        req_sync_1;
@@ -90,6 +112,8 @@ module tb_reg_port;
   int          delay;
   int          core_latency = 0;
   logic        ack_q;
+  logic        dropping;
+  int          dropped = 0;
   logic [31:0] rdata_q;
 
   function automatic logic [31:0] reset_word(input int address);
@@ -107,6 +131,7 @@ module tb_reg_port;
       busy       <= 1'b0;
       delay      <= 0;
       ack_q      <= 1'b0;
+      dropping   <= 1'b0;
       rdata_q    <= '0;
       for (int a = 0; a < CORE_WORDS; a++) begin
         core_mem[a]  <= reset_word(a);
@@ -123,18 +148,30 @@ module tb_reg_port;
       if (!req_sync_2 && view_fell && view_sync_2) begin
         armed <= 1'b1;
       end
-      if (ack_q && !req_sync_2) begin
+      if (port_in_reset && (busy || ack_q)) begin
+        busy     <= 1'b0;
+        ack_q    <= 1'b1;
+        dropping <= 1'b1;
+        if (busy) begin
+          dropped++;
+        end
+      end else if (dropping) begin
+        if (!port_in_reset) begin
+          ack_q    <= 1'b0;
+          dropping <= 1'b0;
+        end
+      end else if (ack_q && !req_sync_2) begin
         ack_q <= 1'b0;
       end
-      if (!busy && !ack_q && req_sync_2 && armed) begin
+      if (!busy && !ack_q && req_sync_2 && armed && !port_in_reset) begin
         armed <= 1'b0;
         busy  <= 1'b1;
         delay <= core_latency;
       end
-      if (busy && delay > 0) begin
+      if (busy && delay > 0 && !port_in_reset) begin
         delay <= delay - 1;
       end
-      if (busy && delay == 0) begin
+      if (busy && delay == 0 && !port_in_reset) begin
         busy <= 1'b0;
         performed[core_addr[5:0]] <= performed[core_addr[5:0]] + 1;
         if (core_we) begin
@@ -156,7 +193,6 @@ module tb_reg_port;
   // Protocol monitors
   // ----------------------------------------------------------------------------
 
-  logic        last_core_req = 1'b0;
   logic [44:0] last_core_fields = '0;
 
   always @(posedge core_req) begin
@@ -165,12 +201,16 @@ module tb_reg_port;
     end
   end
 
+  // The fields stay as they were while the core's synchronized request may
+  // still show the request, a port reset included
+  logic [2:0]  request_seen = '0;
+
   always @(posedge core_clk) begin
-    if (core_req && last_core_req && {core_we, core_addr, core_wdata} !== last_core_fields) begin
-      $display("ERROR %0t: core request fields changed while the request was high", $time);
+    if ((request_seen != 3'd0) && {core_we, core_addr, core_wdata} !== last_core_fields) begin
+      $display("ERROR %0t: core request fields changed while the core could sample them", $time);
       errors++;
     end
-    last_core_req    <= core_req;
+    request_seen     <= {request_seen[1:0], core_req};
     last_core_fields <= {core_we, core_addr, core_wdata};
   end
 
@@ -195,6 +235,12 @@ module tb_reg_port;
   task automatic access(input logic we, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] rdata);
     @(negedge clk);
+    access_now(we, address, data, rdata);
+  endtask
+
+  // An access raised at once, from a negedge of clk
+  task automatic access_now(input logic we, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata);
     reg_req   = 1'b1;
     reg_we    = we;
     reg_addr  = address;
@@ -395,6 +441,52 @@ module tb_reg_port;
       errors++;
     end
 
+    // PLAN read in the first cycle after a port reset, on either branch
+    for (int width = 1; width <= 6; width++) begin
+      branch_a_on = width[0];
+      branch_b_on = !width[0];
+      repeat (4) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (width) @(negedge clk);
+      rst_n = 1'b1;
+      access_now(1'b0, 12'h001, '0, rdata);
+      expect_word(rdata, width[0] ? 32'h00000010 : 32'h00000020, "PLAN at once after a port reset");
+    end
+    branch_a_on = 1'b1;
+    branch_b_on = 1'b0;
+
+    // port resets at each point of slow forwarded accesses, each followed by
+    // an access at once that must get its own answer
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [5:0] address;
+      address = 6'(2 + offset);
+      core_latency = 40;
+      shadow[address] = $urandom;
+      fork
+        begin
+          @(negedge clk);
+          reg_req   = 1'b1;
+          reg_we    = offset[0];
+          reg_addr  = {6'd0, address};
+          reg_wdata = ~shadow[address];
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          #3;
+          rst_n = 1'b0;
+          #5;
+          reg_req = 1'b0;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      core_latency = 2;
+      access_now(1'b1, {6'd0, address}, shadow[address], rdata);
+      access(1'b0, {6'd0, address}, '0, rdata);
+      expect_word(rdata, shadow[address], "access after a port reset");
+    end
+
     // port reset during a slow forwarded access, then an access at once
     core_latency = 30;
     fork
@@ -420,8 +512,12 @@ module tb_reg_port;
     access(1'b0, 12'h007, '0, rdata);
     expect_word(rdata, 32'h0BADF00D, "access after a port reset");
 
-    $display("%0d accesses, %0d core resets retried, %0d completed before the reset, %0d raised before the port saw the reset",
-             accesses, retried, late_resets, blind_raised);
+    if (dropped == 0) begin
+      $display("ERROR: no forwarded access was dropped by a port reset");
+      errors++;
+    end
+    $display("%0d accesses, %0d core resets retried, %0d completed before the reset, %0d raised before the port saw the reset, %0d dropped at a port reset",
+             accesses, retried, late_resets, blind_raised, dropped);
     if (errors != 0) begin
       $fatal(1, "FAIL tb_reg_port: %0d errors", errors);
     end
