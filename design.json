@@ -79,7 +79,7 @@
       "+test=host",
       "+test=frequency_offsets",
       "+test=requests",
-      "+test=reset_core",
+      "+test=reset_core,reset_port",
       "+test=reset_dec",
       "+test=reset_reg,reset_windows",
       "+test=plan_switch"

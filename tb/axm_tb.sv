@@ -2000,6 +2000,216 @@ module axm_tb;
     pop_all();
   endtask
 
+  // ===========================================================================
+  // Register port resets that cut forwarded accesses
+  // ===========================================================================
+
+  // rst_reg_n from the next negedge of reg_clk for the cycles given, released
+  // on a negedge, so that an access may start in the first cycle after it
+  task automatic port_reset(int cycles);
+    /*verilator no_inline_task*/
+    @(negedge reg_clk);
+    rst_reg_n = 0;
+    repeat (cycles) @(negedge reg_clk);
+    rst_reg_n = 1;
+  endtask
+
+  // PLAN read in the first cycle after each of a range of port resets
+  task automatic plan_after_port_reset(logic [31:0] expected);
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    bit done;
+    for (int cycles = 3; cycles <= 20; cycles += 3) begin
+      port_reset(cycles);
+      window_access(0, ADDR_PLAN, 32'h0, data, done);
+      if (!done || data !== expected)
+        fail($sformatf("PLAN %08h in the first cycle after a %0d-cycle rst_reg_n, %08h expected", data, cycles,
+                       expected));
+    end
+  endtask
+
+  // A CTX_TERMINAL write that waits for the sweep after a core reset is cut
+  // by rst_reg_n. An access to THR[2] in the first cycle after it gets its
+  // own answer at once, and the cut write never takes effect.
+  task automatic cut_during_sweep(bit write);
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    bit done;
+    realtime release_time;
+    rst_core_n = 0;
+    core_state_reset();
+    wait_core_cycles(5);
+    rst_core_n = 1;
+    repeat (12) @(negedge reg_clk);
+    fork
+      window_access(1, ADDR_CTX_TERMINAL, 32'h7, data, done);
+      begin
+        repeat (10) @(negedge reg_clk);
+        rst_reg_n = 0;
+        repeat (4) @(negedge reg_clk);
+        rst_reg_n = 1;
+      end
+    join
+    if (done) fail("CTX_TERMINAL write acknowledged during the sweep");
+    release_time = $realtime;
+    window_access(write, ADDR_THR + 2, write ? 32'h0000_1234 : 32'h0, data, done);
+    if (!done) fail("THR[2] access after rst_reg_n not acknowledged");
+    if (last_ack_time - release_time > 40 * period_reg)
+      fail($sformatf("THR[2] access after rst_reg_n acknowledged after %0.0f ns", last_ack_time - release_time));
+    if (write) begin
+      model.threshold[2] = 32'h1234;
+      reg_check(ADDR_THR + 2, 32'h0000_1234, 32'h0000_FFFF, "THR[2] written after rst_reg_n");
+    end else if (data !== 32'h0000_0010) begin
+      fail($sformatf("THR[2] read in the first cycle after rst_reg_n: %08h, 00000010 expected", data));
+    end
+    poll_status(STATUS_READY, 20, "READY after the sweep");
+    reg_check(ADDR_CTX_TERMINAL, 32'h0, '1, "CTX_TERMINAL after a cut write");
+  endtask
+
+  int commits_cut = 0;
+  int commits_kept = 0;
+
+  // A commit of terminal 230 cut by rst_reg_n asserted offset_ns after the
+  // request rose, across the points where the core holds it. The commit
+  // takes effect once or not at all, and a read in the first cycle after
+  // the reset gets its own answer.
+  task automatic cut_commit(int offset_ns);
+    /*verilator no_inline_task*/
+    logic [175:0] host, staged;
+    logic [255:0] word;
+    logic [31:0] data;
+    bit done;
+    host = host_now(230);
+    staged = host;
+    staged[CTX_ANSWER] = !host[CTX_ANSWER];
+    select_terminal(230);
+    stage_host(staged);
+    @(negedge reg_clk);
+    fork
+      window_access(1, ADDR_CTX_COMMAND, 32'h1, data, done);
+      begin
+        #(offset_ns * 1.0);
+        rst_reg_n = 0;
+        repeat (3) @(negedge reg_clk);
+        rst_reg_n = 1;
+      end
+    join
+    window_access(0, ADDR_CTX_TERMINAL, 32'h0, data, done);
+    if (!done || data !== 32'd230)
+      fail($sformatf("CTX_TERMINAL %08h in the first cycle after a commit cut %0d ns in", data, offset_ns));
+    reg_write(ADDR_CTX_COMMAND, 32'h2);
+    for (int w = 0; w < 8; w++) begin
+      reg_read(ADDR_CTX_STAGE + w, data);
+      word[32 * w +: 32] = data;
+      stage[w] = data;
+    end
+    if (word[175:0] === staged) begin
+      issue_record(230, staged);
+      commits_kept++;
+    end else if (word[175:0] === host) begin
+      commits_cut++;
+    end else begin
+      fail($sformatf("commit cut %0d ns in: terminal 230 holds %h", offset_ns, word[175:0]));
+    end
+  endtask
+
+  // Each received request answered as it stands, so that the terminal may ask again
+  task automatic answer_requests(int terminals [$]);
+    /*verilator no_inline_task*/
+    logic [175:0] host;
+    foreach (terminals[i]) begin
+      host = host_now(terminals[i]);
+      host[CTX_ANSWER] = model.context_word[terminals[i]][CTX_REQUEST];
+      commit_host(terminals[i], host);
+    end
+  endtask
+
+  int pops_cut = 0;
+  int pops_taken = 0;
+  int pops_again = 0;
+
+  // Three requests queued, then a REQ_POP read cut by rst_reg_n at a point
+  // of the handshake. No request may be lost: the cut read leaves its entry
+  // in the queue, and one that reached the host may be read again.
+  task automatic cut_pop(int round);
+    /*verilator no_inline_task*/
+    int terminals [$] = '{220, 221, 222};
+    int received [$];
+    int count;
+    int start = round % 9;
+    int cycles = 3 + (round * 7) % 18;
+    logic [31:0] data, entry, head;
+    bit done;
+    foreach (terminals[i]) void'(push_burst(terminals[i], i, 64, 64));
+    wait_channel_empty();
+    wait_settled();
+    if (model.queue_entry.size() != 3)
+      fail($sformatf("bench: %0d requests instead of 3 in round %0d", model.queue_entry.size(), round));
+    check_request_status();
+    head = model.queue_entry[0];
+    @(negedge reg_clk);
+    fork
+      window_access(0, ADDR_REQ_POP, 32'h0, entry, done);
+      begin
+        repeat (start) @(negedge reg_clk);
+        #(period_reg / 4.0);
+        rst_reg_n = 0;
+        repeat (cycles) @(negedge reg_clk);
+        rst_reg_n = 1;
+      end
+    join
+    if (done && entry !== head) fail($sformatf("cut REQ_POP read %08h, head %08h", entry, head));
+    reg_read(ADDR_STATUS, data);
+    count = int'(data[8:4]);
+    if (!done) pops_cut++;
+    else if (count == model.queue_entry.size()) pops_again++;
+    if (count == model.queue_entry.size() - 1 && done) begin
+      pops_taken++;
+      received.push_back(int'(head[8:0]));
+      void'(model.pop());
+    end else if (count != model.queue_entry.size()) begin
+      fail($sformatf("round %0d: REQ_POP cut %0d cycles after the request, %0d entries left of %0d", round, start,
+                     count, model.queue_entry.size()));
+      while (model.queue_entry.size() > count) void'(model.pop());
+    end
+    forever begin
+      logic [31:0] expected = model.pop();
+      reg_read(ADDR_REQ_POP, entry);
+      if (entry !== expected) fail($sformatf("round %0d: REQ_POP %08h, %08h expected", round, entry, expected));
+      if (!entry[31]) break;
+      received.push_back(int'(entry[8:0]));
+    end
+    if (round % 4 == 0) check_contexts('{220});
+    answer_requests(received);
+  endtask
+
+  task automatic test_reset_port();
+    /*verilator no_inline_task*/
+    int terminals [$] = '{220, 221, 222};
+    switch_plan(0);
+    plan_after_port_reset(32'h0000_0010);
+    switch_plan(1);
+    plan_after_port_reset(32'h0000_0021);
+    switch_plan(0);
+    cut_during_sweep(0);
+    cut_during_sweep(1);
+    for (int offset = 60; offset <= 200; offset += 4) cut_commit(offset);
+    $display("port resets: %0d commits dropped, %0d performed", commits_cut, commits_kept);
+    for (int m = 1; m < 16; m++) begin
+      model.threshold[m] = -3000;
+      reg_write(ADDR_THR + m, 32'(-3000));
+    end
+    for (int round = 0; round < 12; round++) cut_pop(round);
+    $display("port resets: %0d REQ_POP reads cut, %0d completed before the reset, %0d completed and read again",
+             pops_cut, pops_taken, pops_again);
+    if (pops_cut == 0) fail("bench: no REQ_POP read was cut");
+    void'(push_burst(220, 0, 64, 64));
+    wait_channel_empty();
+    wait_settled();
+    if (model.queue_entry.size() != 1) fail("bench: terminal 220 raised no request after its answer");
+    finish_checks(terminals);
+  endtask
+
   task automatic switch_plan(bit to_b);
     /*verilator no_inline_task*/
     logic [31:0] data;
@@ -2089,6 +2299,7 @@ module axm_tb;
             "reset_dec":     test_reset_dec();
             "reset_reg":     test_reset_reg();
             "reset_windows": test_reset_windows();
+            "reset_port":    test_reset_port();
             "plan_switch":   test_plan_switch();
             default:         fail($sformatf("unknown test %s", name));
           endcase
