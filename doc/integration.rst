@@ -80,7 +80,9 @@ these.
 - A register access may start in the first reg_clk cycle after
   ``rst_reg_n`` is released. An access forwarded to the core across a core
   reset is withdrawn and raised again once the reset has ended, and takes
-  effect once (interface document, register port).
+  effect once. An access that ``rst_reg_n`` cuts takes effect once or not
+  at all, so the host repeats it if it must take effect (interface
+  document, register port).
 - Every mode's SDC times the reset ports by a set_max_delay of 8 ns from the
   pin, without clock latency, and leaves their hold untimed. The Liberty
   views give them setup arcs against the clocks of the registers that they
@@ -169,7 +171,9 @@ reg_irq with IRQ_ENABLE bit 0 set signals a non-empty request queue. Read
 REQ_POP until VALID is clear. For each request, capture the terminal's word,
 write the new MODCOD (or keep the old one to decline) and set ANSWER equal to
 REQUEST, then commit. A request stays pending, and no new one is raised for
-the terminal, until ANSWER equals REQUEST.
+the terminal, until ANSWER equals REQUEST. An entry read just before a
+register port reset may be read again after it, and the host discards the
+repeat.
 
 4.4 Plan switch
 ---------------

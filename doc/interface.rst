@@ -82,12 +82,24 @@ for its acknowledge                       the reset ends, unless its read data
                                           stands as performed before the reset
 core reset starting within three reg_clk  the access is performed once after
 cycles before a forwarded request rises   the reset ends
-rst_reg_n asserted during an access       the access is dropped from the port;
-                                          a forwarded one may still complete
-                                          in the core
-access in the first cycle after           accepted; a forwarded one starts
-rst_reg_n ends                            once the core's previous acknowledge
-                                          has been seen low
+rst_reg_n asserted during an access       the access is dropped from the port.
+                                          A forwarded access that the core has
+                                          not yet performed when it sees the
+                                          reset is dropped there too, and one
+                                          that it has performed stands
+rst_reg_n asserted during a forwarded     the command completes in the core,
+context command whose memory access has   without an acknowledge
+begun
+rst_reg_n asserted during a REQ_POP read  the head entry stays in the queue
+                                          unless the core saw the access
+                                          complete first
+rst_reg_n asserted as a forwarded request the core takes the request with the
+rises                                     write flag, address and data that
+                                          the host gave, or not at all
+access in the first cycle after           accepted, and answered with its own
+rst_reg_n ends                            data. A forwarded one starts once
+                                          the core has dropped the access that
+                                          the reset cut
 rst_dec_n asserted during an access       none; the access is performed once
 ========================================= ====================================
 
@@ -98,6 +110,22 @@ port's view of the core reset to core_clk, and after their own reset they
 serve no request until that view has shown the reset begin and end. A request
 that the port raised before it saw the reset is therefore served only once,
 after it has been raised again.
+
+The core registers learn of a register port reset through a reset
+synchronizer and a synchronizer in core_clk, within four core_clk cycles.
+From then until the reset has ended and the cut access is gone, they hold
+the acknowledge high. The port raises no request after its reset until it
+has seen the acknowledge low, so every acknowledge answers the request that
+raised it. This needs core_clk to run at least twice as fast as reg_clk,
+which both plans do. The port's write flag, address and data have no reset,
+and change only in idle, a reg_clk cycle or more after the request has
+fallen.
+
+The port reset and the falling request reach the core registers through two
+flops each, and show at most one cycle apart. The core therefore removes a
+REQ_POP entry one cycle after the request falls, and only if the port reset
+has not shown by then. An entry whose read the host saw acknowledged just
+before a port reset may thus be read again after it, and no entry is lost.
 
 3 Registers
 ===========
@@ -134,9 +162,10 @@ Address Name             Type Fields
 0x010   BURSTS_FLUSHED   CNT  bursts cut by an output FIFO flush
 0x020+m THR[m]           RW   15:0 threshold of MODCOD m, signed, 1/16 dB
                               (reset ``-32 + 24 m``)
-0x030   REQ_POP          RO   read pops the queue head: 31 VALID; 19:16 TARGET;
-                              15:12 CURRENT; 11:9 CARRIER; 8:0 TERMINAL;
-                              an empty queue reads 0
+0x030   REQ_POP          RO   read returns the queue head, which leaves the queue
+                              once the access completes: 31 VALID;
+                              19:16 TARGET; 15:12 CURRENT; 11:9 CARRIER;
+                              8:0 TERMINAL; an empty queue reads 0
 0x031   REQ_SNR          RO   15:0 filtered SNR of the entry last popped
 0x040   CTX_TERMINAL     RW   8:0 terminal of the context window
 0x041   CTX_COMMAND      WO   0 COMMIT (host fields from the staging words);
@@ -179,9 +208,10 @@ terminal                                 when the capture is served; either
 tap read of a burst and a host commit    all taps old or all taps new
 counter increment and a clear by write   the clear wins; the counter reads 0
 DROP set and a W1C write in one cycle    the set wins
-REQ_POP read and a push in one cycle     the pop returns the old head; the
-                                         push is refused only if the queue was
-                                         full before the pop
+REQ_POP read and a push                  the read returns the old head; a
+                                         push in the cycle that the entry
+                                         leaves is refused only if the queue
+                                         was full before
 two bursts of one terminal               each final read sees the previous
                                          burst's write-back
 PLAN write while not idle                performed; the outcome for traffic in
