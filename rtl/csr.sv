@@ -186,9 +186,10 @@ module csr #(
   // A register port reset cuts the access in hand. The acknowledge then rises,
   // or stays high, until the reset has ended and the access has been dropped,
   // because the port raises no request after its reset until it has seen the
-  // acknowledge low. The core sees the reset within four cycles, before the
-  // port first samples the acknowledge two reg_clk cycles after the reset
-  // begins, which holds while core_clk runs at least twice as fast as reg_clk.
+  // acknowledge low. The acknowledge rises within four cycles of the reset,
+  // and the port samples it two reg_clk cycles or more after the reset
+  // begins, so this holds while core_clk runs at least twice as fast as
+  // reg_clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= ST_WAIT_PORT;
