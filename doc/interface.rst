@@ -112,7 +112,7 @@ that the port raised before it saw the reset is therefore served only once,
 after it has been raised again.
 
 The core registers learn of a register port reset through a reset
-synchronizer and a synchronizer in core_clk, within four core_clk cycles.
+synchronizer and a synchronizer in core_clk, within three core_clk cycles.
 From then until the reset has ended and the cut access is gone, they hold
 the acknowledge high. The port raises no request after its reset until it
 has seen the acknowledge low, so every acknowledge answers the request that
