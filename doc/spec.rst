@@ -449,8 +449,12 @@ For symbol ``m`` with NCO phase ``theta_m`` (20 bits) and index
 2. Ring decision: with ``a = max(|y'I|, |y'Q|) + (min(|y'I|, |y'Q|) >> 1)`` and
    thresholds ``t_i = ((rho_i + rho_(i+1)) * 17) >> 5`` for ``i < R - 1``, the
    ring is the number of thresholds with ``a >= t_i``.
-3. Sector decision: the point of that ring nearest to ``y'`` in angle, taken on
-   the nominal angles by the integer tests of section 5.4.
+3. Sector decision: ``z_i`` is computed like ``y'`` with the index
+   ``n_i = ((theta_m + 16 phi_i) mod 2^20) >> 11`` in place of ``n``, which
+   turns ``y'`` back by the phase offset of ring ``i``, and ``z_0 = y'``
+   since ``phi_0 = 0``. The sector is the point of the decided ring ``r``
+   nearest to ``z_r`` in nominal angle, found by the integer tests of
+   section 5.4, so it is decided against the rebuilt angles of that ring.
 4. Decision point: ``d`` is the burst's rebuilt point (section 5.5) for that
    ring and sector.
 5. Phase error: ``e = sat((y'Q dI - y'I dQ) >>> pd_shift, -2048, 2047)``.
@@ -469,9 +473,10 @@ burst, UW and pilots included, is decided and steers the loop.
 5.4 Sector tests
 ----------------
 
-The sector is found from the signs of ``y'I`` and ``y'Q`` and from integer
-comparisons of ``u = |y'I|`` and ``v = |y'Q|``, which fold the angle into the
-first quadrant. Within the quadrant the folded angle ``beta`` is then in one
+The sector is found from the signs of ``zI`` and ``zQ``, the components of
+``z_r`` for the decided ring ``r``, and from integer comparisons of
+``u = |zI|`` and ``v = |zQ|``, which fold the angle into the first
+quadrant. Within the quadrant the folded angle ``beta`` is then in one
 of the bands below; a band edge belongs to the band above it.
 
 ====================== ================================ ======================
@@ -491,8 +496,8 @@ Ring type              Band edges in the quadrant       Test for ``beta >= edge`
 The folded point nearest in the band is unfolded by the signs: the point at
 nominal angle ``beta`` in quadrant 0, ``180 - beta`` in quadrant 1,
 ``180 + beta`` in quadrant 2 and ``360 - beta`` in quadrant 3, where quadrant
-0 is ``y'I >= 0, y'Q >= 0``, 1 is ``y'I < 0, y'Q >= 0``, 2 is both negative
-and 3 is ``y'I >= 0, y'Q < 0``. A point on an axis (0, 90, 180 or 270
+0 is ``zI >= 0, zQ >= 0``, 1 is ``zI < 0, zQ >= 0``, 2 is both negative
+and 3 is ``zI >= 0, zQ < 0``. A point on an axis (0, 90, 180 or 270
 degrees) is the same from either side.
 
 5.5 Constellation rebuild
