@@ -403,7 +403,7 @@ package axm_model_pkg;
     return int'($signed(word[24 * tap + 12 +: 12]));
   endfunction
 
-  // Folded band of y' on a ring, in half degrees of nominal angle
+  // Folded band of z on a ring, in half degrees of nominal angle
   function automatic int nearest_point(int modulation, int ring, longint yi, longint yq);
     longint u = abs64(yi);
     longint v = abs64(yq);
@@ -456,6 +456,7 @@ package axm_model_pkg;
     longint acc_i, acc_q, xi, xq, hr, hi;
     longint correction;
     longint rot_i, rot_q, amplitude, larger, smaller, error, error_scaled, integrator;
+    longint turn_i, turn_q;
     int     theta, index, ring, point, angle, threshold;
     int     llr_count;
     logic [31:0] llr_word;
@@ -520,7 +521,12 @@ package axm_model_pkg;
         threshold = ((est.rho[r] + est.rho[r + 1]) * 17) >> 5;
         if (amplitude >= threshold) ring++;
       end
-      point = nearest_point(modulation, ring, rot_i, rot_q);
+      index = wrap20(longint'(theta) + 16 * longint'(est.phi[ring])) >> 11;
+      turn_i = sat((longint'(eq_i[m]) * cosine(index) + longint'(eq_q[m]) * sine(index)) >>> 11,
+                   -2048, 2047);
+      turn_q = sat((longint'(eq_q[m]) * cosine(index) - longint'(eq_i[m]) * sine(index)) >>> 11,
+                   -2048, 2047);
+      point = nearest_point(modulation, ring, turn_i, turn_q);
       out.rot_i[m] = int'(rot_i);
       out.rot_q[m] = int'(rot_q);
       out.decided_ring[m] = ring;
