@@ -62,13 +62,23 @@ module phase_tracker
   logic [13:0]              threshold_1_q;
   logic [1:0]               modulation_q;
   logic [4:0]               pd_shift_q;
+  logic [15:0]              phi_1_q;
+  logic [15:0]              phi_2_q;
   logic [21:0]              built_q;
   logic                     params_clk;
 
-  // Stage 0: rotation
+  // Stage 0: rotation, and the rotations of rings 1 and 2
   logic [19:0]              angle;
   logic signed [11:0]       cosine;
   logic signed [11:0]       sine;
+  logic [15:0]              phi_1;
+  logic [15:0]              phi_2;
+  logic [8:0]               index_1;
+  logic [8:0]               index_2;
+  logic signed [11:0]       cosine_1;
+  logic signed [11:0]       sine_1;
+  logic signed [11:0]       cosine_2;
+  logic signed [11:0]       sine_2;
 
   // Stage 1: derotation and NCO
   logic                     input_clk;
@@ -79,6 +89,14 @@ module phase_tracker
   logic signed [11:0]       sine_q;
   logic [19:0]              theta_q;
   logic [19:0]              correction;
+  logic signed [11:0]       cosine_1_q;
+  logic signed [11:0]       sine_1_q;
+  logic signed [11:0]       cosine_2_q;
+  logic signed [11:0]       sine_2_q;
+  logic signed [23:0]       turned_1_i_q;
+  logic signed [23:0]       turned_1_q_q;
+  logic signed [23:0]       turned_2_i_q;
+  logic signed [23:0]       turned_2_q_q;
 
   // Shared product sum, a * b - c * d
   logic signed [11:0]       shared_a;
@@ -95,8 +113,14 @@ module phase_tracker
   // Stage 2: saturation and slicer
   logic signed [11:0]       symbol_i;
   logic signed [11:0]       symbol_q;
+  logic signed [11:0]       symbol_1_i;
+  logic signed [11:0]       symbol_1_q;
+  logic signed [11:0]       symbol_2_i;
+  logic signed [11:0]       symbol_2_q;
   logic [1:0]               ring;
   logic [1:0]               quadrant;
+  logic [1:0]               quadrant_12;
+  logic [1:0]               quadrant_16;
   logic [1:0]               band_8;
   logic [1:0]               band_12;
   logic [2:0]               band_16;
@@ -104,6 +128,8 @@ module phase_tracker
   // Stage 3: point lookup
   logic [1:0]               ring_q;
   logic [1:0]               quadrant_q;
+  logic [1:0]               quadrant_12_q;
+  logic [1:0]               quadrant_16_q;
   logic [1:0]               band_8_q;
   logic [1:0]               band_12_q;
   logic [2:0]               band_16_q;
@@ -155,6 +181,8 @@ module phase_tracker
       threshold_1_q <= 14'(((19'(eq_params.rho1) + 19'(eq_params.rho2)) * 19'd17) >> 5);
       modulation_q  <= eq_params.modcod[3:2];
       pd_shift_q    <= eq_params.pd_shift;
+      phi_1_q       <= eq_params.phi1;
+      phi_2_q       <= eq_params.phi2;
     end
   end
 
@@ -194,6 +222,24 @@ module phase_tracker
     .sine   (sine)
   );
 
+  // Ring i turns by theta + 16 phi_i, so its sectors fall on nominal angles.
+  assign phi_1   = eq_first ? eq_params.phi1 : phi_1_q;
+  assign phi_2   = eq_first ? eq_params.phi2 : phi_2_q;
+  assign index_1 = 9'((angle + {phi_1, 4'd0}) >> 11);
+  assign index_2 = 9'((angle + {phi_2, 4'd0}) >> 11);
+
+  sine_cosine_table u_rotation_1 (
+    .index  (index_1),
+    .cosine (cosine_1),
+    .sine   (sine_1)
+  );
+
+  sine_cosine_table u_rotation_2 (
+    .index  (index_2),
+    .cosine (cosine_2),
+    .sine   (sine_2)
+  );
+
   clock_gate u_input_gate (
     .clk         (clk),
     .enable      (eq_valid),
@@ -207,6 +253,10 @@ module phase_tracker
     derotate_q_q <= eq_q;
     cosine_q     <= cosine;
     sine_q       <= sine;
+    cosine_1_q   <= cosine_1;
+    sine_1_q     <= sine_1;
+    cosine_2_q   <= cosine_2;
+    sine_2_q     <= sine_2;
   end
 
   always_ff @(posedge clk) begin
@@ -243,7 +293,11 @@ module phase_tracker
 
   always_ff @(posedge clk) begin
     if (valid_q[1]) begin
-      rotated_i_q <= product_ic + product_qs;
+      rotated_i_q  <= product_ic + product_qs;
+      turned_1_i_q <= (derotate_i_q * cosine_1_q) + (derotate_q_q * sine_1_q);
+      turned_1_q_q <= (derotate_q_q * cosine_1_q) - (derotate_i_q * sine_1_q);
+      turned_2_i_q <= (derotate_i_q * cosine_2_q) + (derotate_q_q * sine_2_q);
+      turned_2_q_q <= (derotate_q_q * cosine_2_q) - (derotate_i_q * sine_2_q);
     end
     if (valid_q[1] || valid_q[4]) begin
       shared_q <= 26'(shared_ab) - 26'(shared_cd);
@@ -281,14 +335,52 @@ module phase_tracker
     end
   end
 
+  // Rings 1 and 2 turned back by their phase offsets, saturated like y'
+  always_comb begin
+    if (turned_1_i_q > 24'sd4194303) begin
+      symbol_1_i = 12'sd2047;
+    end else if (turned_1_i_q < -24'sd4194304) begin
+      symbol_1_i = -12'sd2048;
+    end else begin
+      symbol_1_i = turned_1_i_q[22:11];
+    end
+    if (turned_1_q_q > 24'sd4194303) begin
+      symbol_1_q = 12'sd2047;
+    end else if (turned_1_q_q < -24'sd4194304) begin
+      symbol_1_q = -12'sd2048;
+    end else begin
+      symbol_1_q = turned_1_q_q[22:11];
+    end
+    if (turned_2_i_q > 24'sd4194303) begin
+      symbol_2_i = 12'sd2047;
+    end else if (turned_2_i_q < -24'sd4194304) begin
+      symbol_2_i = -12'sd2048;
+    end else begin
+      symbol_2_i = turned_2_i_q[22:11];
+    end
+    if (turned_2_q_q > 24'sd4194303) begin
+      symbol_2_q = 12'sd2047;
+    end else if (turned_2_q_q < -24'sd4194304) begin
+      symbol_2_q = -12'sd2048;
+    end else begin
+      symbol_2_q = turned_2_q_q[22:11];
+    end
+  end
+
   slicer u_slicer (
     .symbol_i    (symbol_i),
     .symbol_q    (symbol_q),
+    .symbol_1_i  (symbol_1_i),
+    .symbol_1_q  (symbol_1_q),
+    .symbol_2_i  (symbol_2_i),
+    .symbol_2_q  (symbol_2_q),
     .modulation  (modulation_q),
     .threshold_0 (threshold_0_q),
     .threshold_1 (threshold_1_q),
     .ring        (ring),
     .quadrant    (quadrant),
+    .quadrant_12 (quadrant_12),
+    .quadrant_16 (quadrant_16),
     .band_8      (band_8),
     .band_12     (band_12),
     .band_16     (band_16)
@@ -302,6 +394,8 @@ module phase_tracker
       tr_bank            <= tag_q[2];
       ring_q             <= ring;
       quadrant_q         <= quadrant;
+      quadrant_12_q      <= quadrant_12;
+      quadrant_16_q      <= quadrant_16;
       band_8_q           <= band_8;
       band_12_q          <= band_12;
       band_16_q          <= band_16;
@@ -332,14 +426,14 @@ module phase_tracker
   // Unfold the band into point m of the ring
   always_comb begin
     if (ring_q == 2'd2) begin
-      case (quadrant_q)
+      case (quadrant_16_q)
         2'd0:    sector = {1'b0, band_16_q};
         2'd1:    sector = 4'd8 - {1'b0, band_16_q};
         2'd2:    sector = 4'd8 + {1'b0, band_16_q};
         default: sector = 4'd0 - {1'b0, band_16_q};
       endcase
     end else if (ring_q == 2'd1) begin
-      case (quadrant_q)
+      case (quadrant_12_q)
         2'd0:    sector = {2'b0, band_12_q};
         2'd1:    sector = 4'd5 - {2'b0, band_12_q};
         2'd2:    sector = 4'd6 + {2'b0, band_12_q};
