@@ -189,6 +189,8 @@ module phase_tracker_tb;
   int            expect_eq_q  [MAX_BURSTS][MAX_LENGTH_TB];
   int            expect_tr_i  [MAX_BURSTS][MAX_LENGTH_TB];
   int            expect_tr_q  [MAX_BURSTS][MAX_LENGTH_TB];
+  int            expect_ring  [MAX_BURSTS][MAX_LENGTH_TB];
+  int            expect_sector [MAX_BURSTS][MAX_LENGTH_TB];
   int            point_i      [MAX_BURSTS][3][16];
   int            point_q      [MAX_BURSTS][3][16];
   int            bursts;
@@ -218,7 +220,7 @@ module phase_tracker_tb;
     int    f20;
     logic [167:0] taps;
 
-    modulation = random_range(0, 3);
+    modulation = (style == 4) ? random_range(2, 3) : random_range(0, 3);
     length     = ($urandom_range(3) == 0) ? random_range(64, 1024) : random_range(64, 200);
     if (directed_back_to_back) begin
       length = 64;
@@ -232,10 +234,14 @@ module phase_tracker_tb;
     phi[0]   = 0;
     phi[1]   = (modulation >= 2) ? random_range(-3000, 3000) : 0;
     phi[2]   = (modulation == 3) ? random_range(-3000, 3000) : 0;
+    if (style == 4) begin
+      phi[1] = random_range(-4600, 4600);
+      phi[2] = (modulation == 3) ? random_range(-4600, 4600) : 0;
+    end
     phase    = $itor(random_range(0, 65535)) * 2.0 * 3.14159265358979 / 65536.0;
     f20      = random_range(-8000, 8000);
     step     = $itor(f20) * 2.0 * 3.14159265358979 / 1048576.0;
-    noise    = $itor(random_range(0, 120));
+    noise    = $itor(random_range(0, (style == 4) ? 40 : 120));
     scale    = (style == 2) ? 3.0 : 1.0;
 
     burst_params[burst]           = '0;
@@ -394,6 +400,9 @@ module phase_tracker_tb;
     int amplitude;
     int threshold [2];
     int ring;
+    int phi;
+    int z_i;
+    int z_q;
     int sector;
     int error;
     int scaled;
@@ -418,7 +427,16 @@ module phase_tracker_tb;
       for (int boundary = 0; boundary < rings_of(modulation) - 1; boundary++) begin
         ring = ring + int'(amplitude >= threshold[boundary]);
       end
-      sector = sector_of(modulation, ring, y_i, y_q);
+      phi = (ring == 0) ? 0 : (ring == 1) ? int'(burst_params[burst].phi1)
+                                          : int'(burst_params[burst].phi2);
+      index = ((theta + 16 * phi) & 32'hFFFFF) >> 11;
+      z_i = sat((expect_eq_i[burst][m] * cos_table[index] + expect_eq_q[burst][m] * sin_table[index]) >>> 11,
+                -2048, 2047);
+      z_q = sat((expect_eq_q[burst][m] * cos_table[index] - expect_eq_i[burst][m] * sin_table[index]) >>> 11,
+                -2048, 2047);
+      sector = sector_of(modulation, ring, z_i, z_q);
+      expect_ring[burst][m]   = ring;
+      expect_sector[burst][m] = sector;
       error  = sat((y_q * point_i[burst][ring][sector] - y_i * point_q[burst][ring][sector])
                    >>> int'(burst_params[burst].pd_shift), -2048, 2047);
       scaled = 16 * error;
@@ -592,6 +610,14 @@ module phase_tracker_tb;
                    expect_tr_i[tr_burst][tr_symbol], expect_tr_q[tr_burst][tr_symbol]);
           errors++;
         end
+        // Point lookup as the symbol leaves
+        if ((int'(pt_ring) != expect_ring[tr_burst][tr_symbol])
+            || (int'(pt_sector) != expect_sector[tr_burst][tr_symbol])) begin
+          $display("ERROR: burst %0d tracker symbol %0d: ring %0d sector %0d, expected ring %0d sector %0d",
+                   tr_burst, tr_symbol, pt_ring, pt_sector, expect_ring[tr_burst][tr_symbol],
+                   expect_sector[tr_burst][tr_symbol]);
+          errors++;
+        end
         if (set_release != tr_last) begin
           $display("ERROR: release does not follow the last symbol");
           errors++;
@@ -700,6 +726,11 @@ module phase_tracker_tb;
     test_kp = random_range(0, 6);
     test_ki = random_range(4, 12);
     run_test(MAX_BURSTS, -1, 1'b0, 75);
+
+    // Rings 1 and 2 turned by up to 25 degrees against ring 0
+    test_kp = 6;
+    test_ki = 12;
+    run_test(16, 4, 1'b0, 80);
 
     // Saturating taps and symbols, extreme gains
     test_kp = 0;
