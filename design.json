@@ -77,7 +77,7 @@
       "+test=framing",
       "+test=backpressure",
       "+test=host",
-      "+test=frequency_offsets",
+      "+test=frequency_offsets,ring_offsets",
       "+test=requests",
       "+test=reset_core",
       "+test=reset_dec",

@@ -676,6 +676,39 @@ module axm_tb;
     end
   endfunction
 
+  // LLR signs of a delivered burst against the labels of the sent one,
+  // which the framing model's copy lacks. A zero LLR counts as wrong.
+  bit       sign_count_on = 0;
+  int       sign_bits = 0;
+  int       sign_errors = 0;
+  axm_burst sent_q [$];
+
+  function automatic void count_sign_errors(axm_burst delivered_burst);
+    /*verilator no_inline_task*/
+    axm_burst burst;
+    int bits = bits_per_symbol(delivered_burst.modulation());
+    int lane = 0;
+    logic signed [3:0] llr;
+    if (sent_q.size() == 0) begin
+      fail("bench: a delivered burst has no sent burst to count signs against");
+      return;
+    end
+    burst = sent_q.pop_front();
+    if (burst.sym_i != delivered_burst.sym_i || burst.sym_q != delivered_burst.sym_q) begin
+      fail("bench: a delivered burst is not the next sent burst");
+      return;
+    end
+    for (int k = 0; k < burst.length; k++) begin
+      if (burst.label[k] < 0) continue;
+      for (int b = bits - 1; b >= 0; b--) begin
+        llr = rx_llr[lane / 8][4 * (lane % 8) +: 4];
+        if (((burst.label[k] >> b) & 1) ? (llr >= 0) : (llr <= 0)) sign_errors++;
+        sign_bits++;
+        lane++;
+      end
+    end
+  endfunction
+
   // A whole burst arrived: match it with the next expected burst, skipping
   // only bursts that a reset may have lost
   function automatic void complete_burst(realtime t_first);
@@ -713,6 +746,7 @@ module axm_tb;
       void'(expected_q.pop_front());
       lost++;
     end
+    if (sign_count_on) count_sign_errors(expected_q[found].burst);
     void'(expected_q.pop_front());
     delivered++;
     delivered_time.push_back($realtime);
@@ -1233,6 +1267,60 @@ module axm_tb;
         end
       end
     end
+    finish_checks(terminals);
+  endtask
+
+  // 32APSK bursts whose rings 1 and 2 are turned against ring 0, data and
+  // pilots alike, as a transponder's AM/PM turns them. Each part spreads its
+  // bursts over carrier offsets from -0.01 to +0.01 cycles a symbol and
+  // bounds the share of LLR signs that disagree with the sent labels, in
+  // percent. The generator's SNR is that of ring 0, 12.31 dB below Es/N0.
+  task automatic ring_offset_part(int terminals [$], int count, real turn, real es_n0, int kp,
+                                  int ki, real bound);
+    /*verilator no_inline_task*/
+    real rate;
+    real energy = 0.0;
+    for (int r = 0; r < 3; r++) energy += ring_points(3, r) * generator.ring_ratio(3, r) ** 2;
+    set_track_gain(kp, ki);
+    sign_bits = 0;
+    sign_errors = 0;
+    sign_count_on = 1;
+    for (int i = 0; i < count; i++) begin
+      int terminal = terminals[i % terminals.size()];
+      logic [175:0] host = host_now(terminal);
+      axm_burst burst;
+      generator.randomize_channel(3);
+      generator.outer_radius = 1000.0;
+      generator.snr_db = es_n0 - 10.0 * $log10(energy / 32.0);
+      generator.frequency = -0.01 + 0.02 * i / (count - 1);
+      generator.ring_turn = '{0.0, turn, turn};
+      burst = generator.make(terminal, i % 8, int'(host[CTX_MODCOD_LSB +: 4]), 1024);
+      sent_q.push_back(burst);
+      push_symbols(burst, 0, 1024, 1, 1);
+      push_idle(1100);
+    end
+    drain();
+    sign_count_on = 0;
+    if (sent_q.size() != 0) fail($sformatf("%0d sent bursts were not delivered", sent_q.size()));
+    sent_q.delete();
+    generator.ring_turn = '{0.0, 0.0, 0.0};
+    rate = (sign_bits == 0) ? 100.0 : 100.0 * sign_errors / sign_bits;
+    $display("ring offsets %0.1f deg, Es/N0 %0.1f dB, KP %0d KI %0d: %0d of %0d LLR signs wrong (%0.3f%%)",
+             turn, es_n0, kp, ki, sign_errors, sign_bits, rate);
+    if (rate > bound)
+      fail($sformatf("ring offsets %0.1f deg at Es/N0 %0.1f dB, KP %0d KI %0d: %0.3f%% of LLR signs wrong, bound %0.2f%%",
+                     turn, es_n0, kp, ki, rate, bound));
+  endtask
+
+  task automatic test_ring_offsets();
+    /*verilator no_inline_task*/
+    int terminals [$] = '{460, 461, 462, 463};
+    foreach (terminals[i]) set_modcod(terminals[i], 12 + i);
+    ring_offset_part(terminals, 6, 12.0, 36.0, 6, 12, 0.5);
+    ring_offset_part(terminals, 4, 9.0, 36.0, int'(DEFAULT_KP), int'(DEFAULT_KI), 0.5);
+    ring_offset_part(terminals, 4, 5.0, 22.0, 6, 12, 0.5);
+    ring_offset_part(terminals, 4, 5.0, 22.0, int'(DEFAULT_KP), int'(DEFAULT_KI), 0.5);
+    set_track_gain(int'(DEFAULT_KP), int'(DEFAULT_KI));
     finish_checks(terminals);
   endtask
 
@@ -2090,6 +2178,7 @@ module axm_tb;
             "reset_reg":     test_reset_reg();
             "reset_windows": test_reset_windows();
             "plan_switch":   test_plan_switch();
+            "ring_offsets":  test_ring_offsets();
             default:         fail($sformatf("unknown test %s", name));
           endcase
         end
