@@ -51,7 +51,7 @@ multiplier of the back end serves two products.
 --------
 
 The first plan put the block at about 32,000 logic cells with five equalizer
-taps. Synthesis of the RTL at ``N_TAPS = 3`` gives 68,855 logic cells, with
+taps. Synthesis of the RTL at ``N_TAPS = 3`` gives 75,861 logic cells, with
 buffers and ties aside, and the planned size is now that measured count. The
 count of each unit is taken from the synthesized netlist, whose cell names
 carry the unit's path (``scripts/unit_cells.py``). No unit is padded or cut
@@ -63,7 +63,7 @@ estimate.
 ============== ========== ======== ========= ===================================
 Unit           First plan Planned  Registers Reason for the difference
 ============== ========== ======== ========= ===================================
-estimator      7,000      28,540   6,191     16 parameter sets (2,450
+estimator      7,000      28,471   6,245     16 parameter sets (2,450
                                              registers, section 4.5), pilot lag
                                              products on two multipliers into
                                              six complex accumulators (section
@@ -71,32 +71,35 @@ estimator      7,000      28,540   6,191     16 parameter sets (2,450
                                              three vectoring units, the UW turn
                                              and its own root and quotient
                                              units (section 4.6)
-demapper       5,000      13,564   1,370     16 distance units side by side and
+phase_tracker  3,500      14,147   663       four derotator and two detector
+                                             multipliers, eight more that turn
+                                             the symbol by the phase offsets of
+                                             rings 1 and 2, three sine and
+                                             cosine tables and the APSK ring
+                                             thresholds
+demapper       5,000      13,681   1,370     16 distance units side by side and
                                              their minimum search, so that a
                                              32APSK symbol takes two cycles
-phase_tracker  3,500      7,327    529       four derotator and two detector
-                                             multipliers, the sine and cosine
-                                             table and the APSK ring thresholds
-equalizer      10,500     7,142    673       three taps instead of five, near the
+equalizer      10,500     7,231    676       three taps instead of five, near the
                                              planned 2,100 cells a tap
-csr            1,200      4,284    1,065     register arrays: 16 MODCOD
+csr            1,200      4,213    1,065     register arrays: 16 MODCOD
                                              thresholds, nine counters, eight
                                              context staging words and the last
                                              burst's estimates
-rate_ctrl      1,800      2,808    745       request queue of 16 entries, each
+rate_ctrl      1,800      2,830    745       request queue of 16 entries, each
                                              with its terminal, MODCOD and SNR
-output_buffer  1,300      2,409    777       descriptor FIFO and the read
+output_buffer  1,300      2,482    777       descriptor FIFO and the read
                                              pipeline on dec_clk
-context_ctrl   1,200      923      570
-burst_buffer   300        804      327       one 2,048-symbol ring with its
+context_ctrl   1,200      933      570
+burst_buffer   300        824      327       one 2,048-symbol ring with its
                                              free count instead of four slots
-reg_port       400        377      140
-burst_writer   900        366      143
+reg_port       400        371      140
+burst_writer   900        363      143
 clock_reset    150        54       32
-top level                 257      0         inverters and gates that synthesis
+top level                 261      0         inverters and gates that synthesis
                                              moved out of the units at their
                                              borders
-total          33,250     68,855   12,562
+total          33,250     75,861   12,753
 ============== ========== ======== ========= ===================================
 
 2 Burst format
