@@ -64,7 +64,7 @@ estimate of 33,250 cells at five taps.
 ============== ========== ======== ========= ===================================
 Unit           First plan Measured Registers Reason for the difference
 ============== ========== ======== ========= ===================================
-estimator      7,000      28,540   6,191     16 parameter sets (2,450
+estimator      7,000      28,471   6,245     16 parameter sets (2,450
                                              registers, section 4.5), pilot lag
                                              products on two multipliers into
                                              six complex accumulators (section
@@ -72,32 +72,35 @@ estimator      7,000      28,540   6,191     16 parameter sets (2,450
                                              three vectoring units, the UW turn
                                              and its own root and quotient
                                              units (section 4.6)
-demapper       5,000      13,564   1,370     16 distance units side by side and
+phase_tracker  3,500      14,147   663       four derotator and two detector
+                                             multipliers, eight more that turn
+                                             the symbol by the phase offsets of
+                                             rings 1 and 2, three sine and
+                                             cosine tables and the APSK ring
+                                             thresholds
+demapper       5,000      13,681   1,370     16 distance units side by side and
                                              their minimum search, so that a
                                              32APSK symbol takes two cycles
-phase_tracker  3,500      7,327    529       four derotator and two detector
-                                             multipliers, the sine and cosine
-                                             table and the APSK ring thresholds
-equalizer      10,500     7,142    673       three taps instead of five, near the
+equalizer      10,500     7,231    676       three taps instead of five, near the
                                              planned 2,100 cells a tap
-csr            1,200      4,284    1,065     register arrays: 16 MODCOD
+csr            1,200      4,213    1,065     register arrays: 16 MODCOD
                                              thresholds, nine counters, eight
                                              context staging words and the last
                                              burst's estimates
-rate_ctrl      1,800      2,808    745       request queue of 16 entries, each
+rate_ctrl      1,800      2,830    745       request queue of 16 entries, each
                                              with its terminal, MODCOD and SNR
-output_buffer  1,300      2,409    777       descriptor FIFO and the read
+output_buffer  1,300      2,482    777       descriptor FIFO and the read
                                              pipeline on dec_clk
-context_ctrl   1,200      923      570
-burst_buffer   300        804      327       one 2,048-symbol ring with its
+context_ctrl   1,200      933      570
+burst_buffer   300        824      327       one 2,048-symbol ring with its
                                              free count instead of four slots
-reg_port       400        377      140
-burst_writer   900        366      143
+reg_port       400        371      140
+burst_writer   900        363      143
 clock_reset    150        54       32
-top level                 257      0         inverters and gates that synthesis
+top level                 261      0         inverters and gates that synthesis
                                              moved out of the units at their
                                              borders
-total          33,250     68,855   12,562
+total          33,250     75,861   12,753
 ============== ========== ======== ========= ===================================
 
 2 Burst format
@@ -454,8 +457,12 @@ For symbol ``m`` with NCO phase ``theta_m`` (20 bits) and index
 2. Ring decision: with ``a = max(|y'I|, |y'Q|) + (min(|y'I|, |y'Q|) >> 1)`` and
    thresholds ``t_i = ((rho_i + rho_(i+1)) * 17) >> 5`` for ``i < R - 1``, the
    ring is the number of thresholds with ``a >= t_i``.
-3. Sector decision: the point of that ring nearest to ``y'`` in angle, taken on
-   the nominal angles by the integer tests of section 5.4.
+3. Sector decision: ``z_i`` is computed like ``y'`` with the index
+   ``n_i = ((theta_m + 16 phi_i) mod 2^20) >> 11`` in place of ``n``, which
+   turns ``y'`` back by the phase offset of ring ``i``, and ``z_0 = y'``
+   since ``phi_0 = 0``. The sector is the point of the decided ring ``r``
+   nearest to ``z_r`` in nominal angle, found by the integer tests of
+   section 5.4, so it is decided against the rebuilt angles of that ring.
 4. Decision point: ``d`` is the burst's rebuilt point (section 5.5) for that
    ring and sector.
 5. Phase error: ``e = sat((y'Q dI - y'I dQ) >>> pd_shift, -2048, 2047)``.
@@ -475,9 +482,10 @@ burst, UW and pilots included, is decided and steers the loop.
 5.4 Sector tests
 ----------------
 
-The sector is found from the signs of ``y'I`` and ``y'Q`` and from integer
-comparisons of ``u = |y'I|`` and ``v = |y'Q|``, which fold the angle into the
-first quadrant. Within the quadrant the folded angle ``beta`` is then in one
+The sector is found from the signs of ``zI`` and ``zQ``, the components of
+``z_r`` for the decided ring ``r``, and from integer comparisons of
+``u = |zI|`` and ``v = |zQ|``, which fold the angle into the first
+quadrant. Within the quadrant the folded angle ``beta`` is then in one
 of the bands below; a band edge belongs to the band above it.
 
 ====================== ================================ ======================
@@ -497,8 +505,8 @@ Ring type              Band edges in the quadrant       Test for ``beta >= edge`
 The folded point nearest in the band is unfolded by the signs: the point at
 nominal angle ``beta`` in quadrant 0, ``180 - beta`` in quadrant 1,
 ``180 + beta`` in quadrant 2 and ``360 - beta`` in quadrant 3, where quadrant
-0 is ``y'I >= 0, y'Q >= 0``, 1 is ``y'I < 0, y'Q >= 0``, 2 is both negative
-and 3 is ``y'I >= 0, y'Q < 0``. A point on an axis (0, 90, 180 or 270
+0 is ``zI >= 0, zQ >= 0``, 1 is ``zI < 0, zQ >= 0``, 2 is both negative
+and 3 is ``zI >= 0, zQ < 0``. A point on an axis (0, 90, 180 or 270
 degrees) is the same from either side.
 
 5.5 Constellation rebuild
