@@ -60,7 +60,7 @@ R11  Locked cell ceiling of 64,000 is medium   Not changed, because the limits s
      three times the plan                      are locked and no tap count     runs table and README
                                                from 3 to 7 comes near 32,000.
                                                At N_TAPS = 3 the count is
-                                               68,855 logic cells, 2.15 times
+                                               76,951 logic cells, 2.40 times
                                                the requirement, and the table
                                                of targets lists it as missed
 C1   A 1,024-symbol burst followed by high     One 2,048-symbol ring over the  bench run modulations

@@ -52,8 +52,8 @@ multiplier of the back end serves two products.
 
 The requirements put the block at about 32,000 cells, with the equalizer's
 tap count of 3 to 7 as the parameter that sizes it. Synthesis of the RTL at
-``N_TAPS = 3``, the smallest count, gives 68,855 logic cells with buffers and
-ties aside. That is 2.15 times the requirement, which the block misses. The
+``N_TAPS = 3``, the smallest count, gives 76,951 logic cells with buffers and
+ties aside. That is 2.40 times the requirement, which the block misses. The
 count of each unit is taken from the synthesized netlist, whose cell names
 carry the unit's path (``scripts/unit_cells.py``). No unit is padded or cut
 to meet a figure.
@@ -64,7 +64,7 @@ estimate of 33,250 cells at five taps.
 ============== ========== ======== ========= ===================================
 Unit           First plan Measured Registers Reason for the difference
 ============== ========== ======== ========= ===================================
-estimator      7,000      28,471   6,245     16 parameter sets (2,450
+estimator      7,000      29,029   6,245     16 parameter sets (2,450
                                              registers, section 4.5), pilot lag
                                              products on two multipliers into
                                              six complex accumulators (section
@@ -72,35 +72,35 @@ estimator      7,000      28,471   6,245     16 parameter sets (2,450
                                              three vectoring units, the UW turn
                                              and its own root and quotient
                                              units (section 4.6)
-phase_tracker  3,500      14,147   663       four derotator and two detector
+phase_tracker  3,500      14,379   665       four derotator and two detector
                                              multipliers, eight more that turn
                                              the symbol by the phase offsets of
                                              rings 1 and 2, three sine and
                                              cosine tables and the APSK ring
                                              thresholds
-demapper       5,000      13,681   1,370     16 distance units side by side and
+demapper       5,000      13,919   1,370     16 distance units side by side and
                                              their minimum search, so that a
                                              32APSK symbol takes two cycles
-equalizer      10,500     7,231    676       three taps instead of five, near the
+equalizer      10,500     7,233    676       three taps instead of five, near the
                                              planned 2,100 cells a tap
-csr            1,200      4,213    1,065     register arrays: 16 MODCOD
+csr            1,200      4,365    1,065     register arrays: 16 MODCOD
                                              thresholds, nine counters, eight
                                              context staging words and the last
                                              burst's estimates
-rate_ctrl      1,800      2,830    745       request queue of 16 entries, each
+rate_ctrl      1,800      2,789    745       request queue of 16 entries, each
                                              with its terminal, MODCOD and SNR
-output_buffer  1,300      2,482    777       descriptor FIFO and the read
+output_buffer  1,300      2,481    777       descriptor FIFO and the read
                                              pipeline on dec_clk
-context_ctrl   1,200      933      570
-burst_buffer   300        824      327       one 2,048-symbol ring with its
+context_ctrl   1,200      913      570
+burst_buffer   300        820      327       one 2,048-symbol ring with its
                                              free count instead of four slots
-reg_port       400        371      140
-burst_writer   900        363      143
-clock_reset    150        54       32
-top level                 261      0         inverters and gates that synthesis
+reg_port       400        381      140
+burst_writer   900        365      143
+clock_reset    150        58       36
+top level                 219      0         inverters and gates that synthesis
                                              moved out of the units at their
                                              borders
-total          33,250     75,861   12,753
+total          33,250     76,951   12,759
 ============== ========== ======== ========= ===================================
 
 2 Burst format
