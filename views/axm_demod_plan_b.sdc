@@ -61,11 +61,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_dec_n rst_reg_n}]
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
 
-# Counted from u_estimator\/u_angle_snr\/f20[7]$_DFFE_PP_/CLK, the core_clk
-# register nearest the mean arrival of 2.352 ns (slow), 1.479 ns (typ) and
-# 0.989 ns (fast).
-set_input_delay -clock core_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/f20[7]$_DFFE_PP_/CLK}] -max 3.8 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/f20[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
+# Counted from u_estimator\/u_param_fifo\/g_entry[0].entry_q[55]$_DFF_P_/CLK,
+# the core_clk register nearest the mean arrival of 2.313 ns (slow),
+# 1.471 ns (typ) and 0.997 ns (fast).
+set_input_delay -clock core_clk -reference_pin [get_pins {u_estimator\/u_param_fifo\/g_entry[0].entry_q[55]$_DFF_P_/CLK}] -max 3.8 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_estimator\/u_param_fifo\/g_entry[0].entry_q[55]$_DFF_P_/CLK}] -min 0.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid}]
 
 # ---------------------------------------------------------------------------
 # Decoder port on dec_clk
@@ -86,13 +86,13 @@ set_output_delay -clock dec_clk -min 0.0 [get_ports {dec_desc[*] dec_llr[*] dec_
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
 set_load 0.050 [get_ports {reg_ack reg_irq reg_rdata[*]}]
 
-# Counted from u_reg_port\/plan_select$_DFFE_PN0P_/CLK, the reg_clk register
-# nearest the mean arrival of 0.647 ns (slow), 0.403 ns (typ) and
-# 0.267 ns (fast).
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_ack reg_irq reg_rdata[*]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/plan_select$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_ack reg_irq reg_rdata[*]}]
+# Counted from u_reg_port\/core_req_q$_DFFE_PN0P_/CLK, the reg_clk register
+# nearest the mean arrival of 0.662 ns (slow), 0.409 ns (typ) and
+# 0.268 ns (fast).
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/core_req_q$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/core_req_q$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/core_req_q$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_ack reg_irq reg_rdata[*]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port\/core_req_q$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_ack reg_irq reg_rdata[*]}]
 
 # ---------------------------------------------------------------------------
 # Scan ports, and every port in shift

@@ -72,13 +72,13 @@ set_load 0.050 [get_ports {reg_ack reg_irq reg_rdata[*]}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {scan_en scan_in[*] scan_mode}]
 set_load 0.020 [get_ports {scan_out[*]}]
 
-# Counted from u_estimator\/u_param_fifo\/g_entry[8].entry_q[81]$_DFF_P_/CLK,
-# the scan_clk register nearest the mean arrival of 2.091 ns (slow),
-# 1.312 ns (typ) and 0.880 ns (fast).
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_param_fifo\/g_entry[8].entry_q[81]$_DFF_P_/CLK}] -max 8.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid dec_ready reg_addr[*] reg_req reg_wdata[*] reg_we scan_in[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_param_fifo\/g_entry[8].entry_q[81]$_DFF_P_/CLK}] -min 0.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid dec_ready reg_addr[*] reg_req reg_wdata[*] reg_we scan_in[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_param_fifo\/g_entry[8].entry_q[81]$_DFF_P_/CLK}] -max 8.0 [get_ports {dec_desc[*] dec_llr[*] dec_valid reg_ack reg_irq reg_rdata[*] scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_param_fifo\/g_entry[8].entry_q[81]$_DFF_P_/CLK}] -min 0.0 [get_ports {dec_desc[*] dec_llr[*] dec_valid reg_ack reg_irq reg_rdata[*] scan_out[*]}]
+# Counted from u_estimator\/u_angle_snr\/operand_b_q[10]$_DFF_P_/CLK, the
+# scan_clk register nearest the mean arrival of 2.048 ns (slow),
+# 1.302 ns (typ) and 0.887 ns (fast).
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/operand_b_q[10]$_DFF_P_/CLK}] -max 8.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid dec_ready reg_addr[*] reg_req reg_wdata[*] reg_we scan_in[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/operand_b_q[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {ch_carrier[*] ch_data[*] ch_eob ch_sob ch_terminal[*] ch_valid dec_ready reg_addr[*] reg_req reg_wdata[*] reg_we scan_in[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/operand_b_q[10]$_DFF_P_/CLK}] -max 8.0 [get_ports {dec_desc[*] dec_llr[*] dec_valid reg_ack reg_irq reg_rdata[*] scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_estimator\/u_angle_snr\/operand_b_q[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {dec_desc[*] dec_llr[*] dec_valid reg_ack reg_irq reg_rdata[*] scan_out[*]}]
 
 # ---------------------------------------------------------------------------
 # Crossings between scan_clk and the plan references
