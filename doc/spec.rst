@@ -44,8 +44,9 @@ csr            core-side registers, counters and status               core_clk
 
 The front end (burst writer and estimator) accepts up to one symbol per cycle
 within a burst. The back end (equalizer, tracker, demapper and output packer)
-reads each held burst from the buffer at one symbol every two cycles, so every
-multiplier of the back end serves two products.
+reads each held burst from the buffer at one symbol every two cycles, so a
+multiplier of the back end can serve two products, one in each cycle of a
+symbol.
 
 1.1 Size
 --------
