@@ -27,7 +27,11 @@ block side by side on the west edge; route them from the pads with matched
 buffers, because the block's insertion delay at its port registers may differ
 between plans by 0.2 ns at most. dec_clk comes from the decoder and reg_clk
 from the control processor; both are asynchronous to every other clock.
-scan_clk is used in shift only, with ``scan_mode`` high.
+reg_clk must run at no more than half the frequency of core_clk in either
+plan (40 ns against 8.51 and 10.64 ns), because the core registers must see a
+register port reset before the port samples their acknowledge (interface
+document, accesses and resets). scan_clk is used in shift only, with
+``scan_mode`` high.
 
 The insertion delay of each clock pin in each plan is listed below: the late
 latency from the edge at the block's pin to the clock pins of the registers
