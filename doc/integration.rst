@@ -36,8 +36,8 @@ document, accesses and resets). scan_clk is used in shift only, with
 The insertion delay of each clock pin in each plan is listed below: the late
 latency from the edge at the block's pin to the clock pins of the registers
 and SRAMs that it reaches, at the slow corner on the routed block's own
-extraction. The figures are those of ``make clock-report`` in run signoff-D,
-the full sign-off run of commit 3d2b3bf. For core_clk they count from clk_a in
+extraction. The figures are those of ``make clock-report`` in run signoff-H,
+the full sign-off run of commit be5ca19. For core_clk they count from clk_a in
 plan A and from clk_b in plan B, through the plan mux; clk_a and clk_b
 themselves reach only the plan mux's own registers. The Liberty views (section
 6) carry each corner's latencies for the chip's timing.
@@ -46,12 +46,12 @@ themselves reach only the plan mux's own registers. The Liberty views (section
 Pin       Plan    Sinks  Earliest   Latest     Spread     Port registers,
                          (ns)       (ns)       (ns)       mean (ns)
 ========= ======= ====== ========== ========== ========== ==================
-clk_a     A, B    5      0.127      0.127      0.000      --
-clk_b     A, B    7      0.132      0.132      0.000      --
-core_clk  A       11,993 2.162      2.521      0.358      2.377 (39 ports)
-core_clk  B       11,993 2.163      2.522      0.358      2.378 (39 ports)
-dec_clk   A, B    421    0.936      1.145      0.209      1.098 (49 ports)
-reg_clk   A, B    148    0.664      0.675      0.010      0.667 (80 ports)
+clk_a     A, B    5      0.131      0.131      0.000      --
+clk_b     A, B    7      0.133      0.134      0.001      --
+core_clk  A       12,190 2.139      2.476      0.337      2.357 (39 ports)
+core_clk  B       12,190 2.138      2.475      0.337      2.357 (39 ports)
+dec_clk   A, B    421    0.855      1.062      0.206      1.010 (49 ports)
+reg_clk   A, B    148    0.680      0.684      0.004      0.681 (80 ports)
 ========= ======= ====== ========== ========== ========== ==================
 
 The core_clk sinks include the ten SRAMs. The port registers of the
@@ -200,9 +200,9 @@ The feed points are listed in the sign-off configuration's feed file, which
 ``make feed-points`` writes from the routed block: 618 for VDD and 628 for
 VSS, where a TopMetal1 strap of the block crosses a TopMetal2 strap of the
 same net. With ideal supplies at those points, the block's own static drop
-on the workload's activity (64.1 mW in plan A at the typical corner) is
-0.039% on VDD (0.46 mV) and 0.046% on VSS (0.56 mV), in run signoff-D. The
-block thus takes under 0.05% of each rail's 3%, and the rest is the chip's
+on the workload's activity (67.3 mW in plan A at the typical corner) is
+0.087% on VDD (1.04 mV) and 0.036% on VSS (0.43 mV), in run signoff-H. The
+block thus takes under 0.1% of each rail's 3%, and the rest is the chip's
 for its grid above the feed points.
 
 Scan has eight chains, six in core_clk and one each in dec_clk and reg_clk,
@@ -216,16 +216,18 @@ scanned. ``scan_en`` also drives the test pins of the 133 clock gates on
 core_clk, and must be held low in functional operation.
 
 The chains are listed below, from the scan chain list that the flow writes
-with the routed block (run signoff-D). A load or unload takes as many
-scan_clk cycles as the longest chain, 1,991, which is 79.6 us at the shift
+with the routed block (run signoff-H). A load or unload takes as many
+scan_clk cycles as the longest chain, 2,023, which is 80.9 us at the shift
 mode's 40 ns period. The shift mode's SDC times every port against scan_clk
 with 8 ns outside, from a named register's clock pin.
 
 ====== ========== ========= ==================================================
 Chain  Clock      Registers Ports
 ====== ========== ========= ==================================================
-0 to 4 core_clk   1,990     ``scan_in[0..4]`` to ``scan_out[0..4]``, each
-5      core_clk   1,991     ``scan_in[5]`` to ``scan_out[5]``
+0, 1   core_clk   2,022     ``scan_in[0..1]`` to ``scan_out[0..1]``, each
+2      core_clk   2,023     ``scan_in[2]`` to ``scan_out[2]``
+3, 4   core_clk   2,022     ``scan_in[3..4]`` to ``scan_out[3..4]``, each
+5      core_clk   2,023     ``scan_in[5]`` to ``scan_out[5]``
 6      dec_clk    381       ``scan_in[6]`` to ``scan_out[6]``
 7      reg_clk    132       ``scan_in[7]`` to ``scan_out[7]``
 ====== ========== ========= ==================================================
@@ -283,9 +285,9 @@ the factors at which the sign-off command times the slow and fast corners
 all three corners. ``scripts/scale_spef.py`` writes the two corners, and
 stops on any capacitance line that it cannot read or on a net whose total
 does not equal the sum of its capacitances. On these parasitics the router's
-worst slack is +0.677 ns of setup in plan A at the slow corner and +0.048 ns
-of hold at the fast corner, beside the sign-off command's +0.661 and
-+0.049 ns in run signoff-E.
+worst slack is +0.353 ns of setup in plan A at the slow corner and +0.047 ns
+of hold at the fast corner, beside the sign-off command's +0.320 and
++0.045 ns in run signoff-H.
 
 The slack of each mode and corner, with its worst paths, is given in the
 timing summary (Axminster-DEMOD burst demodulator: timing summary), which
@@ -322,8 +324,9 @@ weaknesses where it is the project's own.
 - Metal density: the block has no fill, and the kit's density rules were
   not run on it (section 7).
 - The kit's extra DRC rules: the sign-off run leaves them out, as the
-  sign-off command does above 10,000 cells. They ran on the final layout in
-  a run of their own (drc-extra-4), all 272 of them, with no marker.
+  sign-off command does above 10,000 cells. In a run of their own
+  (drc-extra-4) all 272 found no marker on the layout before the tracker
+  grew, and they have not run on the present layout.
 - The kit's memories: every DRC run takes them as black boxes, checking
   spacing and shorts to their metal but not their insides.
 - Timing with crosstalk: the router's timer and the sign-off command's time
@@ -343,12 +346,12 @@ weaknesses where it is the project's own.
   ``scan_en`` at 0 only; the chains themselves are checked by the scan shift
   run.
 - The sign-off command's register-by-register check against the RTL proved
-  every output, clock, reset and macro input, and 11,981 of 12,547
-  registers' next states; the other 566 compare points (the demapper's
+  every output, clock, reset and macro input, and 12,120 of 12,744
+  registers' next states; the other 624 compare points (the demapper's
   distance registers among them) rest on 64 random runs of 20,000 cycles
-  (run signoff-D).
+  (run signoff-H).
 - Scan: no ATPG and no fault coverage; the synchronizer stages and the plan
   mux's own registers (106) are on no chain.
-- The starting utilization: the floorplan holds 56.2% of its core, against
+- The starting utilization: the floorplan holds 58.0% of its core, against
   the specification's 52%, because the outline was kept when the estimator
-  grew (README, targets).
+  and the tracker grew (README, targets).

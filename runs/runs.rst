@@ -46,4 +46,6 @@ drc-extra-3   e2f028c route --       --       --       --       --     --       
 signoff-F     e2f028c route --       --       --       --       --     --            final_signoff.rst
 drc-extra-4   af6d6ee route --       --       --       --       0      --            final_signoff.rst
 signoff-G     335e478 route +0.661   0.000    +0.049   --       0      2,705,638     final_signoff.rst
+route-8       95cb2cf route +0.86    0.000    +0.05    28       0      2,795,126     rtl_mends.rst
+signoff-H     be5ca19 route +0.320   0.000    +0.045   --       0      2,795,126     rtl_mends.rst
 ============= ======= ===== ======== ======== ======== ======== ====== ============= =====================
